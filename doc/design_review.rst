@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, on the requirements
+and the plan alone. Each fault below was shown with a concrete failing case.
+The table gives the case, its severity (S: a requirement fails as planned,
+M: minor), the change made to the plan or the reason for none, and the test
+or run that covers it. Bench runs are named as in ``design.json`` (for
+example ``test=deadline``), model tests as in ``model/tests/test_model.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 32 24
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - S
+     - A late error bin is written and never used, so ``err_ready`` stays low
+       for the next block and the port locks up. Left in place instead, the
+       2-bit tag aliases four blocks later.
+     - The slot of bin k in block m+3 retires the entry, applied or not. A
+       late bin is accepted, counted and dropped, never written.
+     - ``test=deadline``; model test of late bins
+   * - R2
+     - S
+     - An error bin accepted next to the transmit bin of its slot races the
+       slot's error reads, so the RTL and the model disagree on whether it
+       applies.
+     - Deadline one bin earlier, in the cycle of transmit bin k-1. A pending
+       error bin is written at the start of the next slot, and the error
+       words of bin k+1 are fetched in slot k.
+     - ``test=deadline`` (accepts one cycle before, at and after the
+       deadline)
+   * - R3
+     - S
+     - With 3 lanes every bank is busy 24 of 24 cycles, and no schedule fits
+       in one slot. Fixed spills collide at slot spacings of 25 to 31 cycles.
+     - Slots overlap with a pending-write register per bank. One script
+       generates and checks the tables for 3, 4 and 5 lanes at every spacing
+       from 24 to 31 cycles and after idle.
+     - ``scripts/schedule.py --check`` in CI; bench at ``LANES`` = 3, 4, 5
+   * - R4
+     - S
+     - History was not initialized, so block 0 reads X(-1) from unwritten
+       words.
+     - Both history macros are zeroed after core reset.
+     - Four-state reset check; ``test=core_reset``; gate-level runs from
+       random memory contents
+   * - R5
+     - S
+     - A core reset in mid-traffic restarts transmit and error block counts on
+       different upstream blocks, and the model, counting alike, hides it.
+     - Error bins are dropped until the estimate of bin 63 of block 0 has
+       left, and the next ``err_first`` starts error block 0.
+     - ``test=core_reset``; model test of a reset with errors in flight
+   * - R6
+     - S
+     - Mute with ``est_ready`` low keeps every gate open until the output
+       drains, so muted power stays high.
+     - Every gate but the output stage's closes when the slot in flight ends.
+     - ``test=mute`` with back-pressure; muted-power script
+   * - R7
+     - S
+     - ``mute`` sampled by an early register breaks the port-register skew
+       rule.
+     - ``mute`` is sampled at leaf latency. Only the gate-enable registers
+       are early.
+     - ``signoff`` clocks check; skew report
+   * - R8
+     - S
+     - Counters kept on ``ring_clk`` undercount bursts.
+     - Counters count on ``core_clk``. A snapshot crosses on each read.
+     - ``test=fullscale``; model test of saturation bursts
+   * - R9
+     - S
+     - A ring setting written in mid-traffic applies at block n or n+1
+       depending on the clock phase.
+     - The core records the block from which settings apply in
+       ``APPLIED_BLOCK``, and the bench passes it to the model.
+     - ``test=ring`` at two ring clock phases
+   * - R10
+     - S
+     - A 29-bit estimate accumulator wraps on the third full-scale product.
+     - 32-bit accumulators, rounding and saturation at the output.
+     - ``test=fullscale``; model test of the accumulator range
+   * - R11
+     - S
+     - A 16-bit power loses every increment below 2^beta, so a -30 dBFS bin
+       never leaves the floor.
+     - Power is a 20-bit float beside a 12-bit float step.
+     - Model test of a low-level bin; ``test=fullscale`` low-level part
+   * - R12
+     - S
+     - One clock offset per group cannot land within 150 ps of plan at both
+       corners, since tree stages halve in delay from slow to fast.
+     - Offsets are planned and reported per corner.
+     - Skew report script at both corners
+   * - R13
+     - S
+     - Macro input hold binds at the slow corner, where the plan budgeted it
+       at the fast one.
+     - Hold repaired at both corners; hold-buffer area reported at both.
+     - ``signoff`` slack at both corners; hold-buffer area script
+   * - R14
+     - M
+     - The clock mux would drive nine or more gates, over the fanout limit
+       of 8.
+     - A fan-out stage is drawn into the clock plan and counted in the
+       insertion budget.
+     - Insertion-delay script; ``signoff`` electrical check
+   * - R15
+     - M
+     - The read budget used a plain flop's setup and no clock-path derate.
+     - Budget corrected to about 1.0 ns for wire and skew.
+     - Placed timing of the read paths
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 32 24
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - S
+     - A ring read of a counter while muted reaches a stopped synchronizer
+       and never completes. A read during core reset, or a write that waits
+       for a block boundary, hangs the same way.
+     - The core end of the ring handshake runs on the free branch. Writes are
+       answered on capture. During core reset core registers read as 0 at
+       once.
+     - ``test=mute`` (ring read while muted); ``test=core_reset``
+   * - S2
+     - S
+     - Applying error block m in block m+2 leaves about 50 cycles for the
+       IFFT and FFT, so a streaming repeater never adapts.
+     - Error block m is applied in block m+3, which leaves about two blocks.
+       X(n-4) is still in history when it is prefetched. The post-reset
+       discard keeps its rule and relies on the transform chain being reset
+       with the core (see the integration notes).
+     - ``test=deadline``; ``test=workload`` (closed loop); model tests
+   * - S3
+     - S
+     - Smoothed power in 16 bits beside the step loses increments below
+       2048 at beta 4.
+     - Power is a float with a 15-bit mantissa and beta is at most 7, so the
+       dead zone is under 1% of P at any level.
+     - Model test of a low-level bin at every beta
+   * - S4
+     - S
+     - The response to a framing error is undefined, and natural choices
+       misnumber bins or unpair transmit and error blocks.
+     - A short transmit block is completed with zero bins. Bins are dropped
+       while ``tx_first`` is awaited. Error blocks follow the same rule, so
+       block numbers stay paired.
+     - ``test=framing``; model framing tests
+   * - S5
+     - S
+     - A core reset alone leaves the core on default settings while the ring
+       shows programmed ones. A ring reset alone is undefined.
+     - Both handshake ends return to idle after either reset, and the ring
+       sends all settings again. ``tx_ready`` stays low until they are
+       loaded. A ring reset applies the defaults at the next block boundary.
+     - ``test=core_reset``; ``test=ring_reset``
