@@ -223,7 +223,11 @@ overwriting data. It is also low for up to one slot while an accepted error
 bin waits to be written into the error buffer.
 
 Transmit and error blocks are counted from 0 after each core reset. Transmit
-bins inserted by the framing rule below count as transmit bins in every rule.
+bins inserted by the framing rule below count as transmit bins in every rule,
+each accepted in the cycle in which its slot starts. Those cycles are not
+seen at the ports, so whether an error bin whose deadline falls on an
+inserted bin is applied or counted late is left to the implementation. The
+counters show which.
 
 Back-pressure
 -------------
@@ -256,7 +260,9 @@ Framing
    * - Error bin with ``err_first`` while error bin k is expected, k from 1 to 63
      - ``ERR_FRAMING_COUNT`` increments by one. Bins k to 63 of the current
        error block are absent, and their slots skip their updates. The bin is
-       taken as bin 0 of the next error block
+       taken as bin 0 of the next error block. If the entry of bin 0 still
+       holds the previous error block, waiting for its slot, the bin is
+       accepted and dropped, and counts only as this framing event
    * - Error bin without ``err_first`` while error bin 0 is expected
      - The bin is accepted and dropped. ``ERR_FRAMING_COUNT`` increments by
        one for each dropped bin, except during the discard after core reset
@@ -276,7 +282,9 @@ error bin is accepted and dropped, uncounted. The first error bin with
 ``err_first`` after that starts error block 0. This pairs error block m with
 transmit block m provided that every error block for estimates sent before the
 reset has arrived by then, which the repeater ensures by resetting its
-transform chain with the canceller (see the integration notes).
+transform chain with the canceller (see the integration notes). An error bin
+accepted in the same cycle as the estimate of bin 63 of block 0 is still
+discarded.
 
 History of blocks before block 0 reads as zero, and blocks 0 to 2 have no
 error block, so their slots adapt nothing and count no skip.

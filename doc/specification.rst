@@ -71,7 +71,7 @@ Step
   - If D = 0, D is taken as 1.
   - L = bitlength(D). d is D normalized to 16 bits: D << (16 - L) if L is at
     most 16, else D >> (L - 16), truncated. d lies in [2^15, 2^16).
-  - q = floor(2^31 / d), which lies in (2^15, 2^16].
+  - q = floor(2^31 / d), which lies in [2^15, 2^16].
   - z = MU x q. If z = 0, S is zero.
   - Otherwise lz = bitlength(z), the 8-bit mantissa sm = z >> (lz - 8) (or
     z << (8 - lz) if lz is under 8) lies in [128, 255], and the exponent is
@@ -79,8 +79,10 @@ Step
   - If se is above 30, S is zero. If se is below 0, se = 0 and sm = 255.
 
   S is stored as 12 bits, se in ``[11:7]`` and sm - 128 in ``[6:0]``, with the
-  value S = sm x 2^(-7-se). se = 31 encodes zero. After reset P and S are
-  zero.
+  value S = sm x 2^(-7-se). se = 31 encodes zero. After reset every power
+  word is zero, so P is zero. The all-zero step field would read as 1.0, but
+  it is never used: blocks 0 to 2 write every step before block 3 first reads
+  one.
 
   The reciprocal q is exact. The RTL forms it from a table seed and a Newton
   step, followed by one correction step that compares d x q with 2^31, so

@@ -1,0 +1,46 @@
+# Tralee-ICS build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CONFIG := signoff/tralee_ics.toml
+
+include flow/flow.mk
+
+.PHONY: ci check model-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-scripts
+
+# Run what CI runs
+ci: model-test schedule-check bench mutants flow-ci early floorplan-check
+
+# Check the reference model
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+# Check the slot schedules
+schedule-check:
+	$(PYTHON) scripts/schedule.py --check
+
+# Run the bench on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+# Run the bench at three and five lanes
+variants:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D design_file=designs/tralee_ics_lanes3.json --only design,bench --out build/signoff/lanes3
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D design_file=designs/tralee_ics_lanes5.json --only design,bench --out build/signoff/lanes5
+
+# Run the mutants
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+
+# Measure coverage
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
+
+# Judge constraints on the placed block
+early: build/tralee_ics/placed.odb
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/tralee_ics/placed.odb --out build/signoff/early
+
+# Run the whole sign-off
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
