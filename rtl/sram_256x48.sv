@@ -1,0 +1,33 @@
+// SRAM 256x48
+
+module sram_256x48 (
+    input  logic        clock,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [47:0] write_data,
+    output logic [47:0] read_data
+);
+
+    // Write whole words, with no read-through
+    RM_IHPSG13_1P_256x48_c2_bm_bist macro (
+        .A_CLK      (clock),
+        .A_MEN      (enable),
+        .A_WEN      (write),
+        .A_REN      (!write),
+        .A_ADDR     (address),
+        .A_DIN      (write_data),
+        .A_DLY      (1'b1),
+        .A_DOUT     (read_data),
+        .A_BM       ({48{1'b1}}),
+        .A_BIST_CLK (1'b0),
+        .A_BIST_EN  (1'b0),
+        .A_BIST_MEN (1'b0),
+        .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0),
+        .A_BIST_ADDR('0),
+        .A_BIST_DIN ('0),
+        .A_BIST_BM  ('0)
+    );
+
+endmodule
