@@ -224,10 +224,10 @@ bin waits to be written into the error buffer.
 
 Transmit and error blocks are counted from 0 after each core reset. Transmit
 bins inserted by the framing rule below count as transmit bins in every rule,
-each accepted in the cycle in which its slot starts. Those cycles are not
-seen at the ports, so whether an error bin whose deadline falls on an
-inserted bin is applied or counted late is left to the implementation. The
-counters show which.
+as if accepted just before the bin with ``tx_first`` that caused them.
+``err_ready`` is low from the first inserted bin until that bin is accepted,
+so no error bin is judged against an inserted bin. The estimates of the
+inserted bins can leave before the bin with ``tx_first`` is accepted.
 
 Back-pressure
 -------------

@@ -248,7 +248,8 @@ read group or the write-back of an update group. The estimate reads of a bin
 precede its update write-backs.
 
 With 4 or 5 lanes the slot's work fits in its 24 cycles and lane r serves
-bank r. With 3 lanes every bank is busy 24 of 24 cycles, so slots overlap: a
+bank r. The fifth lane takes the partition-0 update of bank 3 and the
+partition-1 update of bank 2. With 3 lanes every bank is busy 24 of 24 cycles, so slots overlap: a
 slot's last write-backs fall in the first windows of the next slot, from a
 pending-write register per bank, and a new slot starts 24 cycles or more
 after the last one, once the tail has drained. The write-backs of bin k never
