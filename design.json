@@ -70,7 +70,8 @@
     "data": [
       "tests/cases/open_loop_tx.hex",
       "tests/cases/open_loop_err.hex",
-      "tests/cases/open_loop_est.hex"
+      "tests/cases/open_loop_est.hex",
+      "tests/cases/open_loop.txt"
     ],
     "seconds": 40,
     "plusargs": [
@@ -84,7 +85,8 @@
       "+test=mute +seed=8",
       "+test=ring +seed=9",
       "+test=fullscale +seed=10",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=ring +seed=11 +ring_phase_ns=37"
     ]
   },
   "spec": "doc/specification.rst",

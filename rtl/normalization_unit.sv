@@ -222,11 +222,14 @@ module normalization_unit #(
 
   assign gain_done_select = {gain_done_partition, gain_done_index};
 
+  // Decode the entry with constant slices, since Yosys read a variable slice here wrongly
   always_ff @(posedge clock) begin
-    if (gain_done) begin
-      gain_i[16 * gain_done_select +: 16] <= gain_out_i;
-      gain_q[16 * gain_done_select +: 16] <= gain_out_q;
-      gain_exponent[5 * gain_done_select +: 5] <= gain_out_exponent;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (gain_done && gain_done_select == 3'(entry)) begin
+        gain_i[16 * entry +: 16] <= gain_out_i;
+        gain_q[16 * entry +: 16] <= gain_out_q;
+        gain_exponent[5 * entry +: 5] <= gain_out_exponent;
+      end
     end
   end
 

@@ -1,0 +1,1855 @@
+// Tralee-ICS top-level testbench
+
+`timescale 1ns / 1ps
+
+module tralee_ics_tb;
+
+  import tralee_ics_model_pkg::*;
+
+  localparam int MAX_RING = 4096;
+  localparam longint COUNTER_SLACK = 96;
+  localparam real DRIVE_NS = 1.0;
+  localparam real RING_DRIVE_NS = 2.0;
+  localparam int INIT_CYCLES = 512;
+  localparam int READY_CYCLES = 1040;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int INTERVAL_LIMIT = 24;
+
+  // Transmit data patterns
+  localparam int PATTERN_RANDOM = 0;
+  localparam int PATTERN_FULL = 1;
+  localparam int PATTERN_LOW = 2;
+  localparam int PATTERN_CRAFTED = 3;
+  localparam int PATTERN_CONSTANT = 4;
+
+  // Estimate sink modes
+  localparam int SINK_READY = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_HOLD = 2;
+
+  // Placement of an error bin against the transmit bin of its deadline
+  localparam int LINK_NONE = 0;
+  localparam int LINK_ERROR_FIRST = 1;
+  localparam int LINK_SAME_CYCLE = 2;
+  localparam int LINK_TRANSMIT_FIRST = 3;
+
+  // Ring flit kinds
+  localparam logic [1:0] READ_REQUEST = 2'd0;
+  localparam logic [1:0] WRITE_REQUEST = 2'd1;
+  localparam logic [1:0] READ_RESPONSE = 2'd2;
+  localparam logic [1:0] WRITE_RESPONSE = 2'd3;
+
+  // Ring addresses
+  localparam int ADDRESS_ID = 'h00;
+  localparam int ADDRESS_CONTROL = 'h01;
+  localparam int ADDRESS_MU = 'h02;
+  localparam int ADDRESS_BETA = 'h03;
+  localparam int ADDRESS_DELTA = 'h04;
+  localparam int ADDRESS_APPLIED_BLOCK = 'h05;
+  localparam int ADDRESS_STATUS = 'h06;
+  localparam int ADDRESS_BLOCK_COUNT = 'h07;
+  localparam logic [15:0] BLOCK_ID = 16'h7A1C;
+
+  // Ports
+  logic core_clk;
+  logic core_rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic scan_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic tx_valid;
+  logic tx_first;
+  logic [95:0] tx_data;
+  logic tx_ready;
+  logic err_valid;
+  logic err_first;
+  logic [95:0] err_data;
+  logic err_ready;
+  logic est_valid;
+  logic est_first;
+  logic [127:0] est_data;
+  logic est_ready;
+  logic mute;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_in_ready;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic ring_out_ready;
+
+  tralee_ics dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .tx_valid(tx_valid),
+    .tx_first(tx_first),
+    .tx_data(tx_data),
+    .tx_ready(tx_ready),
+    .err_valid(err_valid),
+    .err_first(err_first),
+    .err_data(err_data),
+    .err_ready(err_ready),
+    .est_valid(est_valid),
+    .est_first(est_first),
+    .est_data(est_data),
+    .est_ready(est_ready),
+    .mute(mute),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_in_ready(ring_in_ready),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_ready(ring_out_ready)
+  );
+
+  // Run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real ring_phase_ns;
+  longint watchdog_cycles;
+  bit trace;
+  tralee_ics_model model;
+
+  // Results
+  int error_count;
+  string first_error;
+  bit measure_latency;
+  longint max_latency;
+  int latency_samples;
+
+  // Core side
+  longint edge_count;
+  bit core_in_reset;
+  bit check_reset_outputs;
+  longint release_edge;
+  bit tx_ready_seen;
+  logic [2:0] mute_history;
+  bit mute_level;
+  int reported_block;
+
+  // Transmit source
+  bit tx_enable;
+  int tx_spacing;
+  int tx_gap_percent;
+  longint tx_allow;
+  logic [96:0] tx_queue[$];
+  int source_block;
+  int source_bin;
+  int tx_short_block;
+  int tx_short_bin;
+  int tx_long_block;
+  int tx_long_extra;
+  int block_pattern[256];
+  int tx_amplitude;
+  bit tx_busy;
+  logic [96:0] tx_item;
+  longint tx_offer_edge;
+  bit tx_offer_seen;
+  longint tx_accepts;
+  longint tx_last_accept;
+
+  // Error source
+  bit err_enable;
+  int err_lead;
+  int err_gap_percent;
+  logic [96:0] err_queue[$];
+  int error_block;
+  int error_bin;
+  int err_short_block;
+  int err_short_bin;
+  int err_long_block;
+  int err_long_extra;
+  int err_hold_block;
+  int err_hold_bin;
+  bit err_release;
+  bit err_busy;
+  logic [96:0] err_item;
+  int err_last_outcome;
+  int err_outcomes[4];
+
+  // Leakage channel, in the coefficient scale of 2^14
+  longint channel_i[2][4][4][64];
+  longint channel_q[2][4][4][64];
+  longint error_energy;
+  longint block_energy;
+  longint leakage_power;
+  longint block_power_last;
+  int error_energy_bins;
+
+  // Estimate sink and scoreboard
+  int est_mode;
+  int est_ready_percent;
+  int est_hold_left;
+  int est_low_accepts;
+  logic [127:0] observed[MAX_SLOTS];
+  bit observed_first[MAX_SLOTS];
+  int observed_count;
+  int compared;
+  bit est_presenting;
+  longint est_present_edge;
+  bit est_waiting;
+  logic [128:0] est_waiting_word;
+
+  // Deadline placement
+  int link_mode;
+  bit link_done;
+  longint link_error_edge;
+  longint link_transmit_edge;
+  int link_outcome;
+  bit link_error_offered;
+  bit link_transmit_offered;
+
+  // Vector files
+  bit vector_mode;
+  logic [96:0] vector_tx[$];
+  logic [96:0] vector_err[$];
+  logic [128:0] vector_est[$];
+
+  // Ring side
+  longint ring_edge;
+  logic [31:0] ring_queue[$];
+  bit ring_busy;
+  logic [31:0] ring_item;
+  int ring_out_percent;
+  int ring_tickets;
+  int ring_accepted;
+  int ring_paired;
+  logic [31:0] ring_in_flit[MAX_RING];
+  longint ring_in_edge[MAX_RING];
+  longint ring_in_ring_edge[MAX_RING];
+  bit ring_in_core_reset[MAX_RING];
+  bit ring_check_data[MAX_RING];
+  logic [15:0] ring_expect_data[MAX_RING];
+  logic [31:0] ring_result[MAX_RING];
+  bit ring_result_valid[MAX_RING];
+  longint ring_result_edge[MAX_RING];
+  longint ring_result_ring_edge[MAX_RING];
+  bit ring_out_waiting;
+  logic [31:0] ring_out_waiting_flit;
+  bit ring_in_reset;
+  logic [15:0] ring_registers[5];
+
+  // Reporting
+
+  function automatic void report(string text);
+    error_count++;
+    if (first_error == "") first_error = text;
+    $display("ERROR %s at cycle %0d: %s", test_name, edge_count, text);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL: %s: %0d errors, first: %s", test_name, error_count, first_error);
+      $finish;
+    end
+  endfunction
+
+  task automatic bench_fail(string reason);
+    $display("BENCH FAIL: %s: %s", test_name, reason);
+    $finish;
+    #1;
+  endtask
+
+  // Random numbers
+
+  longint unsigned random_state;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic longint random_range(longint low, longint high);
+    longint span;
+    span = high - low + 1;
+    return low + longint'(random32()) % span;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // Transmit data
+
+  function automatic logic [95:0] random_bin(longint amplitude);
+    logic [95:0] word;
+    word = '0;
+    for (int a = 0; a < 4; a++)
+      word = pack_sample(word, a, random_range(-amplitude, amplitude), random_range(-amplitude, amplitude));
+    return word;
+  endfunction
+
+  function automatic logic [95:0] full_scale_bin();
+    logic [95:0] word;
+    longint value_i;
+    longint value_q;
+    word = '0;
+    for (int a = 0; a < 4; a++) begin
+      value_i = chance(70) ? (chance(50) ? 2047 : -2048) : random_range(-2048, 2047);
+      value_q = chance(70) ? (chance(50) ? 2047 : -2048) : random_range(-2048, 2047);
+      word = pack_sample(word, a, value_i, value_q);
+    end
+    return word;
+  endfunction
+
+  // Draw four-phase samples of one magnitude, as a constant-envelope channel gives
+  function automatic logic [95:0] constant_bin(longint amplitude);
+    logic [95:0] word;
+    word = '0;
+    for (int a = 0; a < 4; a++)
+      word = pack_sample(word, a, chance(50) ? amplitude : -amplitude, chance(50) ? amplitude : -amplitude);
+    return word;
+  endfunction
+
+  // Choose full-scale samples whose products with the partition 0 coefficients of receive antenna 0 add up
+  function automatic logic [95:0] crafted_bin(int k);
+    logic [95:0] word;
+    longint w_i;
+    longint w_q;
+    word = '0;
+    for (int t = 0; t < 4; t++) begin
+      w_i = model.coef_i[0][0][t][k] >>> 16;
+      w_q = model.coef_q[0][0][t][k] >>> 16;
+      word = pack_sample(word, t, (w_i >= 0) ? 2047 : -2048, (w_q >= 0) ? -2048 : 2047);
+    end
+    return word;
+  endfunction
+
+  function automatic logic [95:0] transmit_bin(int block, int k);
+    int pattern;
+    pattern = block_pattern[block % 256];
+    case (pattern)
+      PATTERN_FULL: return full_scale_bin();
+      PATTERN_CONSTANT: return constant_bin(tx_amplitude);
+      PATTERN_LOW: begin
+        case (k % 4)
+          0: return random_bin(1);
+          1: return random_bin(3);
+          2: return random_bin(16);
+          default: return random_bin(65);
+        endcase
+      end
+      PATTERN_CRAFTED: begin
+        // The coefficients are known once the last slot of this bin has been modelled
+        if (block >= 1 && model.done > (block - 1) * BINS + k) return crafted_bin(k);
+        return full_scale_bin();
+      end
+      default: return random_bin(tx_amplitude);
+    endcase
+  endfunction
+
+  function automatic logic [96:0] next_transmit();
+    logic [96:0] item;
+    if (tx_queue.size() > 0) return tx_queue.pop_front();
+
+    // Cut a block short or add bins after it
+    if (source_block == tx_short_block && source_bin == tx_short_bin) begin
+      source_block++;
+      source_bin = 0;
+    end
+    if (source_bin == 0 && source_block == tx_long_block + 1 && tx_long_extra > 0) begin
+      tx_long_extra--;
+      return {1'b0, random_bin(tx_amplitude)};
+    end
+
+    item = {source_bin == 0, transmit_bin(source_block, source_bin)};
+    source_bin++;
+    if (source_bin == BINS) begin
+      source_bin = 0;
+      source_block++;
+    end
+    return item;
+  endfunction
+
+  function automatic bit transmit_may_offer();
+    if (!tx_enable && tx_queue.size() == 0) return 1'b0;
+    if (tx_accepts >= tx_allow) return 1'b0;
+    if (edge_count + 1 - tx_last_accept < tx_spacing) return 1'b0;
+    if (tx_gap_percent > 0 && chance(tx_gap_percent)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Form the error from the leakage channel, less the estimate that the block sent
+  function automatic logic [95:0] closed_loop_error(int m, int k);
+    logic [95:0] word;
+    logic [95:0] current;
+    logic [95:0] previous;
+    logic [127:0] estimate;
+    longint total_i;
+    longint total_q;
+    longint x_i;
+    longint x_q;
+    longint e_i;
+    longint e_q;
+    int s;
+    s = m * BINS + k;
+    current = model.slot_data[s];
+    previous = (m >= 1) ? model.slot_data[s - BINS] : '0;
+    estimate = observed[s];
+    word = '0;
+    for (int r = 0; r < 4; r++) begin
+      total_i = 0;
+      total_q = 0;
+      for (int p = 0; p < 2; p++)
+        for (int t = 0; t < 4; t++) begin
+          x_i = (p == 0) ? sample_i(current, t) : sample_i(previous, t);
+          x_q = (p == 0) ? sample_q(current, t) : sample_q(previous, t);
+          total_i += channel_i[p][r][t][k] * x_i - channel_q[p][r][t][k] * x_q;
+          total_q += channel_i[p][r][t][k] * x_q + channel_q[p][r][t][k] * x_i;
+        end
+      e_i = saturate(((total_i + (1 << 13)) >>> 14) - estimate_i(estimate, r), 12);
+      e_q = saturate(((total_q + (1 << 13)) >>> 14) - estimate_q(estimate, r), 12);
+      word = pack_sample(word, r, e_i, e_q);
+    end
+    return word;
+  endfunction
+
+  function automatic void add_error_energy(logic [95:0] word);
+    for (int r = 0; r < 4; r++)
+      block_energy += sample_i(word, r) * sample_i(word, r) + sample_q(word, r) * sample_q(word, r);
+  endfunction
+
+  // Apply the framing hooks to the error generator position
+  function automatic void error_position();
+    if (error_block == err_short_block && error_bin == err_short_bin) begin
+      error_block++;
+      error_bin = 0;
+    end
+  endfunction
+
+  function automatic bit error_may_offer();
+    int s;
+    if (err_queue.size() > 0) return 1'b1;
+    if (!err_enable) return 1'b0;
+    error_position();
+    if (error_block == err_hold_block && error_bin == err_hold_bin && !err_release) return 1'b0;
+    if (err_gap_percent > 0 && chance(err_gap_percent)) return 1'b0;
+    s = error_block * BINS + error_bin;
+    if (vector_mode && s >= vector_err.size()) return 1'b0;
+    if (model.opened <= s + err_lead) return 1'b0;
+    if (!vector_mode && observed_count <= s) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [96:0] next_error();
+    logic [96:0] item;
+    logic [95:0] word;
+    int s;
+    if (err_queue.size() > 0) return err_queue.pop_front();
+    if (error_bin == 0 && error_block == err_long_block + 1 && err_long_extra > 0) begin
+      err_long_extra--;
+      return {1'b0, random_bin(2047)};
+    end
+    if (error_block == err_hold_block && error_bin == err_hold_bin) begin
+      err_hold_block = -1;
+      err_release = 1'b0;
+    end
+    s = error_block * BINS + error_bin;
+    if (vector_mode) begin
+      item = vector_err[s];
+    end else begin
+      word = closed_loop_error(error_block, error_bin);
+      add_error_energy(word);
+      item = {error_bin == 0, word};
+    end
+    error_bin++;
+    if (error_bin == BINS) begin
+      if (!vector_mode)
+        $display("%s: error block %0d sent, mean power %0d per antenna", test_name, error_block, block_energy / (4 * BINS));
+      if (error_block == 1) leakage_power = block_energy / (4 * BINS);
+      block_power_last = block_energy / (4 * BINS);
+      error_energy += block_energy;
+      error_energy_bins += BINS;
+      block_energy = 0;
+      error_bin = 0;
+      error_block++;
+    end
+    return item;
+  endfunction
+
+  // Core port events
+
+  function automatic string estimate_difference(logic [127:0] got, logic [127:0] want);
+    string text;
+    text = "";
+    for (int r = 0; r < 4; r++) begin
+      if (estimate_i(got, r) != estimate_i(want, r))
+        text = {text, $sformatf(" Y%0d.I got %0d expected %0d", r, estimate_i(got, r), estimate_i(want, r))};
+      if (estimate_q(got, r) != estimate_q(want, r))
+        text = {text, $sformatf(" Y%0d.Q got %0d expected %0d", r, estimate_q(got, r), estimate_q(want, r))};
+    end
+    return text;
+  endfunction
+
+  function automatic void compare_estimates();
+    int n;
+    int k;
+    while (compared < observed_count && compared < model.done) begin
+      n = compared / BINS;
+      k = compared % BINS;
+      if (observed[compared] !== model.expected[compared])
+        report($sformatf("estimate of block %0d bin %0d differs from the model:%s", n, k,
+                         estimate_difference(observed[compared], model.expected[compared])));
+      if (observed_first[compared] != (k == 0))
+        report($sformatf("estimate of block %0d bin %0d has est_first %0b", n, k, observed_first[compared]));
+      compared++;
+    end
+  endfunction
+
+  function automatic void enter_core_reset(longint e);
+    core_in_reset = 1'b1;
+    model.process();
+    compare_estimates();
+    if (model.pending) report("core reset while a settings change was still unresolved by the bench");
+    $display("%s: core reset at cycle %0d, %0d slots opened, %0d estimates lost", test_name, e,
+             model.opened, model.opened - observed_count);
+    if (trace) $display("TRACE reset %0d", e);
+    model.core_reset();
+    observed_count = 0;
+    compared = 0;
+    est_presenting = 1'b0;
+    est_waiting = 1'b0;
+    reported_block = -1;
+    error_block = 0;
+    error_bin = 0;
+    block_energy = 0;
+    release_edge = -1;
+    tx_ready_seen = 1'b0;
+  endfunction
+
+  function automatic void leave_core_reset(longint e);
+    core_in_reset = 1'b0;
+    release_edge = e;
+    tx_ready_seen = 1'b0;
+    tx_offer_seen = 1'b0;
+    model.current = model.written;
+    if (trace)
+      $display("TRACE settings %0d %0d %0d %0d 0", model.current.adapt, model.current.mu, model.current.beta,
+               model.current.delta);
+  endfunction
+
+  function automatic void transmit_accepted(longint e);
+    if (core_in_reset) report("transmit bin accepted during core reset");
+    if (release_edge >= 0 && e < release_edge + INIT_CYCLES)
+      report($sformatf("transmit bin accepted %0d cycles after core reset release", e - release_edge));
+    if (trace) $display("TRACE tx %0d %0d %h", e, tx_item[96], tx_item[95:0]);
+    model.transmit(tx_item[96], tx_item[95:0], tx_offer_edge, e);
+    tx_busy = 1'b0;
+    tx_offer_seen = 1'b0;
+    tx_accepts++;
+    tx_last_accept = e;
+    if (link_mode != LINK_NONE && link_transmit_edge < 0) begin
+      link_transmit_edge = e;
+      if (link_mode == LINK_TRANSMIT_FIRST) err_release = 1'b1;
+    end
+    if (model.opened / BINS > reported_block && model.opened % BINS != 0) begin
+      reported_block = model.opened / BINS;
+      $display("%s: block %0d opened at cycle %0d, %0d estimates checked, %0d updates applied", test_name,
+               reported_block, e, compared, model.adapted_slots);
+    end
+  endfunction
+
+  function automatic void error_accepted(longint e);
+    if (core_in_reset) report("error bin accepted during core reset");
+    if (release_edge >= 0 && e < release_edge + INIT_CYCLES)
+      report($sformatf("error bin accepted %0d cycles after core reset release", e - release_edge));
+    if (trace) $display("TRACE err %0d %0d %h", e, err_item[96], err_item[95:0]);
+    err_last_outcome = model.error(err_item[96], err_item[95:0], e);
+    err_outcomes[err_last_outcome]++;
+    err_busy = 1'b0;
+    if (link_mode != LINK_NONE && link_error_edge < 0) begin
+      link_error_edge = e;
+      link_outcome = err_last_outcome;
+    end
+  endfunction
+
+  function automatic void estimate_accepted(longint e);
+    int s;
+    s = observed_count;
+    if (core_in_reset) report("estimate transfer during core reset");
+    if (s >= model.opened) begin
+      report("estimate transfer with no transmit bin waiting for one");
+      return;
+    end
+    if (trace) $display("TRACE est %0d %0d %h", e, est_first, est_data);
+    observed[s] = est_data;
+    observed_first[s] = est_first;
+    observed_count++;
+    model.estimate_left(s);
+
+    // Count latency from the accept to the edge that raised est_valid
+    if (!model.slot_inserted[s]) begin
+      if (est_present_edge - 1 - model.slot_accept[s] > max_latency)
+        max_latency = est_present_edge - 1 - model.slot_accept[s];
+      latency_samples++;
+    end
+
+    if (vector_mode) begin
+      if (s >= vector_est.size()) report($sformatf("estimate %0d beyond the vector file", s));
+      else if (vector_est[s] !== {est_first, est_data})
+        report($sformatf("estimate of block %0d bin %0d differs from the vector file:%s first %0b/%0b", s / BINS,
+                         s % BINS, estimate_difference(est_data, vector_est[s][127:0]), est_first,
+                         vector_est[s][128]));
+    end
+  endfunction
+
+  // Release the held error bin and the deadline transmit bin so that they meet the next edges as planned.
+  // The ready outputs seen here are those of the next edge, since they do not depend on valid.
+  function automatic void place_link();
+    case (link_mode)
+      LINK_ERROR_FIRST: begin
+        if (!link_error_offered && err_ready) begin
+          err_release = 1'b1;
+          link_error_offered = 1'b1;
+          if (!tx_ready) begin
+            tx_allow = tx_accepts + 1;
+            link_transmit_offered = 1'b1;
+          end
+        end else if (link_error_edge >= 0 && !link_transmit_offered) begin
+          tx_allow = tx_accepts + 1;
+          link_transmit_offered = 1'b1;
+        end
+      end
+      LINK_SAME_CYCLE: begin
+        if (!link_transmit_offered && !(tx_ready && !err_ready)) begin
+          tx_allow = tx_accepts + 1;
+          link_transmit_offered = 1'b1;
+          if (tx_ready) begin
+            err_release = 1'b1;
+            link_error_offered = 1'b1;
+          end
+        end else if (link_transmit_offered && !link_error_offered && tx_ready) begin
+          err_release = 1'b1;
+          link_error_offered = 1'b1;
+        end
+      end
+      LINK_TRANSMIT_FIRST: begin
+        if (!link_transmit_offered) begin
+          tx_allow = tx_accepts + 1;
+          link_transmit_offered = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Drive the core inputs for the next edge
+  function automatic void core_drive();
+    if (!link_done) place_link();
+
+    if (!tx_busy && transmit_may_offer()) begin
+      tx_item = next_transmit();
+      tx_busy = 1'b1;
+      tx_offer_edge = edge_count + 1;
+    end
+    tx_valid = tx_busy;
+    tx_first = tx_busy ? tx_item[96] : 1'b0;
+    tx_data = tx_busy ? tx_item[95:0] : '0;
+
+    if (!err_busy && error_may_offer()) begin
+      err_item = next_error();
+      err_busy = 1'b1;
+    end
+    err_valid = err_busy;
+    err_first = err_busy ? err_item[96] : 1'b0;
+    err_data = err_busy ? err_item[95:0] : '0;
+
+    case (est_mode)
+      SINK_HOLD: est_ready = 1'b0;
+      SINK_RANDOM: begin
+        if (est_hold_left > 0) begin
+          est_hold_left--;
+          est_ready = 1'b0;
+        end else if (chance(2)) begin
+          est_hold_left = int'(random_range(20, 120));
+          est_ready = 1'b0;
+        end else begin
+          est_ready = chance(est_ready_percent);
+        end
+      end
+      default: est_ready = 1'b1;
+    endcase
+
+    mute = mute_level;
+  endfunction
+
+  // Sample what the next edge will see and act on it
+  function automatic void core_sample();
+    longint e;
+    bit error_transfer;
+    bit transmit_transfer;
+    bit estimate_transfer;
+    e = edge_count + 1;
+    mute_history = {mute_history[1:0], mute};
+
+    // Check reset and initialization
+    if (!core_rst_n) begin
+      if (check_reset_outputs && (tx_ready || err_ready || est_valid))
+        report($sformatf("tx_ready %0b err_ready %0b est_valid %0b during core reset", tx_ready, err_ready,
+                         est_valid));
+      if (!core_in_reset) enter_core_reset(e);
+    end else if (core_in_reset) begin
+      leave_core_reset(e);
+    end
+    if (!core_in_reset && release_edge >= 0) begin
+      if (e < release_edge + INIT_CYCLES && (tx_ready || err_ready))
+        report($sformatf("tx_ready %0b err_ready %0b %0d cycles after core reset release", tx_ready, err_ready,
+                         e - release_edge));
+      if (tx_ready) tx_ready_seen = 1'b1;
+      if (e == release_edge + READY_CYCLES && !tx_ready_seen && ring_rst_n && !mute_level)
+        report($sformatf("tx_ready still low %0d cycles after core reset release", READY_CYCLES));
+    end
+
+    // Check that mute closes both inputs from the second edge
+    if (mute_history == 3'b111 && (tx_ready || err_ready))
+      report($sformatf("tx_ready %0b err_ready %0b two edges after mute", tx_ready, err_ready));
+
+    // Check that an estimate is held until it is taken
+    if (est_waiting && core_rst_n && (!est_valid || {est_first, est_data} !== est_waiting_word))
+      report("est_valid or est_data changed before the estimate was taken");
+    if (est_valid && !est_presenting) begin
+      est_presenting = 1'b1;
+      est_present_edge = e;
+    end
+
+    error_transfer = err_valid && err_ready;
+    transmit_transfer = tx_valid && tx_ready;
+    estimate_transfer = est_valid && est_ready;
+
+    // Check that est_ready low lets at most two more bins in, since two estimates fill the output
+    if (est_ready) begin
+      est_low_accepts = 0;
+    end else if (transmit_transfer) begin
+      est_low_accepts++;
+      if (est_low_accepts == 3) report("third transmit bin accepted while est_ready stayed low");
+    end
+
+    // Take error bins first, then transmit bins, then estimates
+    if (error_transfer) error_accepted(e);
+
+    // Complete a short block once the bin with tx_first is offered, which can be before it is accepted
+    if (tx_valid && core_rst_n && !core_in_reset && !tx_offer_seen) begin
+      tx_offer_seen = 1'b1;
+      model.transmit_offered(tx_item[96], tx_offer_edge);
+    end
+    if (transmit_transfer) transmit_accepted(e);
+    if (estimate_transfer) begin
+      estimate_accepted(e);
+      est_presenting = 1'b0;
+    end
+    est_waiting = est_valid && !est_ready && core_rst_n;
+    est_waiting_word = {est_first, est_data};
+
+    if (link_mode != LINK_NONE && link_error_edge >= 0 && link_transmit_edge >= 0) link_done = 1'b1;
+
+    model.process();
+    compare_estimates();
+    if (model.fault != "") begin
+      report(model.fault);
+      model.fault = "";
+    end
+  endfunction
+
+  task automatic core_agent();
+    forever begin
+      @(posedge core_clk);
+      edge_count++;
+      #(DRIVE_NS);
+      core_drive();
+      @(negedge core_clk);
+      core_sample();
+    end
+  endtask
+
+  // Ring side
+
+  function automatic settings_t settings_of_registers();
+    settings_t values;
+    values.adapt = ring_registers[ADDRESS_CONTROL][0];
+    values.mu = ring_registers[ADDRESS_MU];
+    values.beta = ring_registers[ADDRESS_BETA][2:0];
+    values.delta = ring_registers[ADDRESS_DELTA];
+    return values;
+  endfunction
+
+  function automatic void default_ring_registers();
+    ring_registers[ADDRESS_ID] = BLOCK_ID;
+    ring_registers[ADDRESS_CONTROL] = 16'h0001;
+    ring_registers[ADDRESS_MU] = 16'h1000;
+    ring_registers[ADDRESS_BETA] = 16'h0004;
+    ring_registers[ADDRESS_DELTA] = 16'h0100;
+  endfunction
+
+  function automatic logic [15:0] register_mask(int address);
+    case (address)
+      ADDRESS_CONTROL: return 16'h0001;
+      ADDRESS_BETA: return 16'h0007;
+      default: return 16'hFFFF;
+    endcase
+  endfunction
+
+  function automatic void ring_flit_accepted(logic [31:0] flit);
+    int ticket;
+    int address;
+    ticket = ring_accepted;
+    ring_accepted++;
+    ring_busy = 1'b0;
+    ring_in_flit[ticket] = flit;
+    ring_in_edge[ticket] = edge_count;
+    ring_in_ring_edge[ticket] = ring_edge + 1;
+    ring_in_core_reset[ticket] = !core_rst_n;
+    ring_check_data[ticket] = 1'b0;
+    ring_expect_data[ticket] = 16'h0000;
+    address = flit[23:16];
+    if (flit[29:24] != 0 || flit[31]) return;
+
+    // Work out the answer of a request for this node
+    if (flit[31:30] == WRITE_REQUEST) begin
+      if (address >= ADDRESS_CONTROL && address <= ADDRESS_DELTA) begin
+        ring_registers[address] = flit[15:0] & register_mask(address);
+        model.settings_written(settings_of_registers(), edge_count, !core_rst_n);
+        if (trace && core_rst_n && model.opened == 0 && !model.pending)
+          $display("TRACE settings %0d %0d %0d %0d 0", model.current.adapt, model.current.mu, model.current.beta,
+                   model.current.delta);
+        if ((flit[15:0] & register_mask(address)) == flit[15:0]) begin
+          ring_check_data[ticket] = 1'b1;
+          ring_expect_data[ticket] = flit[15:0];
+        end
+      end
+    end else if (address <= ADDRESS_DELTA) begin
+      ring_check_data[ticket] = 1'b1;
+      ring_expect_data[ticket] = ring_registers[address];
+    end else if (address > 'h0D) begin
+      ring_check_data[ticket] = 1'b1;
+      ring_expect_data[ticket] = 16'h0000;
+    end else if (!core_rst_n) begin
+      ring_check_data[ticket] = 1'b1;
+      ring_expect_data[ticket] = 16'h0000;
+    end
+  endfunction
+
+  function automatic void ring_flit_sent(logic [31:0] flit);
+    int ticket;
+    logic [31:0] request;
+    logic [31:0] want;
+    ticket = ring_paired;
+    if (ticket >= ring_accepted) begin
+      report($sformatf("ring flit %h sent with no flit accepted", flit));
+      return;
+    end
+    ring_paired++;
+    request = ring_in_flit[ticket];
+    ring_result[ticket] = flit;
+    ring_result_edge[ticket] = edge_count;
+    ring_result_ring_edge[ticket] = ring_edge + 1;
+    ring_result_valid[ticket] = 1'b1;
+
+    // Responses pass unchanged, requests for later nodes lose one hop
+    if (request[31]) begin
+      want = request;
+    end else if (request[29:24] != 0) begin
+      want = {request[31:30], request[29:24] - 6'd1, request[23:0]};
+    end else begin
+      want = {(request[31:30] == READ_REQUEST) ? READ_RESPONSE : WRITE_RESPONSE, 6'd0, request[23:16],
+              ring_check_data[ticket] ? ring_expect_data[ticket] : flit[15:0]};
+    end
+    if (flit !== want) report($sformatf("ring flit %h answered with %h, expected %h", request, flit, want));
+
+    // A read of a core register during core reset is answered at once with zero
+    if (request[31:30] == READ_REQUEST && request[29:24] == 0 && request[23:16] >= ADDRESS_APPLIED_BLOCK &&
+        request[23:16] <= 'h0D && ring_in_core_reset[ticket] && ring_edge + 1 - ring_in_ring_edge[ticket] > 4)
+      report($sformatf("ring read of %h during core reset took %0d ring cycles", request[23:16],
+                       ring_edge + 1 - ring_in_ring_edge[ticket]));
+  endfunction
+
+  function automatic void ring_drive();
+    if (!ring_busy && ring_queue.size() > 0) begin
+      ring_item = ring_queue.pop_front();
+      ring_busy = 1'b1;
+    end
+    ring_in_valid = ring_busy;
+    ring_in_data = ring_busy ? ring_item : '0;
+    ring_out_ready = (ring_out_percent >= 100) ? 1'b1 : chance(ring_out_percent);
+  endfunction
+
+  function automatic void ring_sample();
+    if (!ring_rst_n) begin
+      if (ring_edge > 2 && (ring_in_ready || ring_out_valid))
+        report($sformatf("ring_in_ready %0b ring_out_valid %0b during ring reset", ring_in_ready, ring_out_valid));
+      if (!ring_in_reset) begin
+        ring_in_reset = 1'b1;
+        ring_paired = ring_accepted;
+        ring_out_waiting = 1'b0;
+        default_ring_registers();
+        model.settings_written(settings_of_registers(), edge_count, !core_rst_n);
+      end
+      return;
+    end
+    ring_in_reset = 1'b0;
+    if (ring_out_waiting && (!ring_out_valid || ring_out_data !== ring_out_waiting_flit))
+      report("ring_out_valid or ring_out_data changed before the flit was taken");
+    if (ring_in_valid && ring_in_ready) ring_flit_accepted(ring_in_data);
+    if (ring_out_valid && ring_out_ready) ring_flit_sent(ring_out_data);
+    ring_out_waiting = ring_out_valid && !ring_out_ready;
+    ring_out_waiting_flit = ring_out_data;
+  endfunction
+
+  task automatic ring_agent();
+    forever begin
+      @(posedge ring_clk);
+      ring_edge++;
+      #(RING_DRIVE_NS);
+      ring_drive();
+      @(negedge ring_clk);
+      ring_sample();
+    end
+  endtask
+
+  // Clocks
+
+  task automatic core_clock();
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  endtask
+
+  task automatic ring_clock();
+    #(ring_phase_ns);
+    forever #25.0 ring_clk = ~ring_clk;
+  endtask
+
+  task automatic scan_clock();
+    forever #20.0 scan_clk = ~scan_clk;
+  endtask
+
+  task automatic watchdog();
+    #(real'(watchdog_cycles) * period_ns);
+    bench_fail($sformatf("watchdog after %0d cycles", edge_count));
+  endtask
+
+  // Waiting
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_slots(int count);
+    longint start;
+    int seen;
+    start = edge_count;
+    seen = model.opened;
+    while (model.opened < count) begin
+      @(posedge core_clk);
+      if (model.opened != seen) begin
+        seen = model.opened;
+        start = edge_count;
+      end
+      if (edge_count - start > 6000)
+        bench_fail($sformatf("slot %0d not opened, traffic stopped at %0d slots", count, model.opened));
+    end
+  endtask
+
+  task automatic wait_model(longint response);
+    longint start;
+    start = edge_count;
+    while (model.done < model.opened && model.slot_offer[model.done] <= response) begin
+      @(posedge core_clk);
+      if (edge_count - start > 4000) bench_fail("the bench model stopped at an unresolved settings change");
+    end
+  endtask
+
+  task automatic wait_transmit_idle();
+    longint start;
+    start = edge_count;
+    while (tx_busy || tx_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (edge_count - start > 20000) bench_fail("transmit source never drained, tx_ready stays low");
+    end
+  endtask
+
+  // Ring accesses
+
+  function automatic int ring_push(logic [1:0] kind, int hop, int address, logic [15:0] data);
+    ring_queue.push_back({kind, 6'(hop), 8'(address), data});
+    ring_tickets++;
+    return ring_tickets - 1;
+  endfunction
+
+  task automatic ring_wait(int ticket);
+    longint start;
+    start = ring_edge;
+    while (!ring_result_valid[ticket]) begin
+      @(posedge ring_clk);
+      if (ring_edge - start > 300) bench_fail($sformatf("no ring response to flit %h", ring_in_flit[ticket]));
+    end
+  endtask
+
+  task automatic ring_read(int address, output logic [15:0] value, output longint request, output longint response);
+    int ticket;
+    ticket = ring_push(READ_REQUEST, 0, address, 16'h0000);
+    ring_wait(ticket);
+    value = ring_result[ticket][15:0];
+    request = ring_in_edge[ticket];
+    response = ring_result_edge[ticket];
+  endtask
+
+  task automatic ring_write(int address, logic [15:0] value, output longint response);
+    int ticket;
+    ticket = ring_push(WRITE_REQUEST, 0, address, value);
+    ring_wait(ticket);
+    response = ring_result_edge[ticket];
+  endtask
+
+  task automatic read_expect(int address, logic [15:0] value, string name);
+    logic [15:0] got;
+    longint request;
+    longint response;
+    ring_read(address, got, request, response);
+    if (got !== value) report($sformatf("%s (0x%02h) reads 0x%04h, expected 0x%04h", name, address, got, value));
+  endtask
+
+  task automatic check_counter(int id);
+    logic [15:0] got;
+    longint request;
+    longint response;
+    longint low;
+    longint high;
+    ring_read(counter_address(id), got, request, response);
+    wait_model(response);
+    model.counter_bounds(id, request, response, COUNTER_SLACK, low, high);
+    if (longint'(got) < low || longint'(got) > high)
+      report($sformatf("%s reads %0d, model gives %0d to %0d", counter_name(id), got, low, high));
+  endtask
+
+  task automatic check_block_count();
+    logic [15:0] got;
+    longint request;
+    longint response;
+    longint low;
+    longint high;
+    ring_read(ADDRESS_BLOCK_COUNT, got, request, response);
+    wait_model(response);
+    model.block_bounds(request, response, COUNTER_SLACK, low, high);
+    if (longint'(got) < (low & 'hFFFF) || longint'(got) > (high & 'hFFFF))
+      report($sformatf("BLOCK_COUNT reads %0d, model gives %0d to %0d", got, low, high));
+  endtask
+
+  task automatic check_counters();
+    check_block_count();
+    for (int id = 0; id < COUNTERS; id++) check_counter(id);
+  endtask
+
+  // Wait for APPLIED_BLOCK to move and give the block to the model
+  task automatic resolve_settings(longint response);
+    logic [15:0] got;
+    longint request;
+    longint reply;
+    int block;
+    int low;
+    int high;
+    if (!model.pending) return;
+    repeat (400) begin
+      ring_read(ADDRESS_APPLIED_BLOCK, got, request, reply);
+      if (int'(got) != (model.applied_block & 'hFFFF)) begin
+        block = model.full_block(got);
+        low = model.first_block_after(model.pending_issued - 32);
+        high = (response >= 0) ? model.first_block_after(response + 1) : block;
+        if (block < low || block > high)
+          report($sformatf("APPLIED_BLOCK reads %0d, settings must apply from block %0d to %0d", block, low, high));
+        $display("%s: settings apply from block %0d (blocks %0d to %0d possible)", test_name, block, low, high);
+        model.settings_applied(block);
+        if (trace)
+          $display("TRACE settings %0d %0d %0d %0d %0d", model.pending_values.adapt, model.pending_values.mu,
+                   model.pending_values.beta, model.pending_values.delta, block);
+        return;
+      end
+    end
+    bench_fail("APPLIED_BLOCK never moved after a settings change");
+  endtask
+
+  task automatic write_settings(settings_t values, bit hold_traffic);
+    longint response;
+    longint last_response;
+    if (hold_traffic) begin
+      tx_allow = tx_accepts + (tx_busy ? 1 : 0);
+      wait_transmit_idle();
+    end
+    last_response = -1;
+    if (values.adapt != ring_registers[ADDRESS_CONTROL][0]) begin
+      ring_write(ADDRESS_CONTROL, {15'd0, values.adapt}, response);
+      last_response = response;
+    end
+    if (values.mu != ring_registers[ADDRESS_MU]) begin
+      ring_write(ADDRESS_MU, values.mu, response);
+      last_response = response;
+    end
+    if (values.beta != ring_registers[ADDRESS_BETA][2:0]) begin
+      ring_write(ADDRESS_BETA, {13'd0, values.beta}, response);
+      last_response = response;
+    end
+    if (values.delta != ring_registers[ADDRESS_DELTA]) begin
+      ring_write(ADDRESS_DELTA, values.delta, response);
+      last_response = response;
+    end
+    tx_allow = 64'h7FFF_FFFF_FFFF_FFFF;
+    if (core_rst_n) resolve_settings(last_response);
+  endtask
+
+  // Run steps
+
+  task automatic start_block(settings_t values);
+    longint response;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_cycles(4);
+    check_reset_outputs = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    // Settings written during core reset apply from block 0
+    if (values.adapt != 1'b1) ring_write(ADDRESS_CONTROL, {15'd0, values.adapt}, response);
+    if (values.mu != 16'h1000) ring_write(ADDRESS_MU, values.mu, response);
+    if (values.beta != 3'd4) ring_write(ADDRESS_BETA, {13'd0, values.beta}, response);
+    if (values.delta != 16'h0100) ring_write(ADDRESS_DELTA, values.delta, response);
+
+    @(posedge core_clk);
+    #(DRIVE_NS / 2.0);
+    core_rst_n = 1'b1;
+    $display("%s: core reset released at cycle %0d", test_name, edge_count);
+    while (!tx_ready_seen) begin
+      @(posedge core_clk);
+      if (edge_count - release_edge > READY_CYCLES + 10) bench_fail("tx_ready never rose after reset");
+    end
+    $display("%s: block ready at cycle %0d", test_name, edge_count);
+  endtask
+
+  task automatic start_traffic(int spacing);
+    tx_spacing = spacing;
+    tx_enable = 1'b1;
+    err_enable = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    longint start;
+    $display("%s: draining", test_name);
+    tx_enable = 1'b0;
+    err_enable = 1'b0;
+    mute_level = 1'b0;
+    tx_allow = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_transmit_idle();
+    est_mode = SINK_READY;
+    start = edge_count;
+    while (observed_count < model.opened || compared < model.opened) begin
+      @(posedge core_clk);
+      if (edge_count - start > 4000)
+        bench_fail($sformatf("%0d of %0d estimates arrived, %0d modelled", observed_count, model.opened, model.done));
+    end
+    core_cycles(200);
+    if (observed_count != model.opened) report("estimates after the last transmit bin");
+
+    // Compare every counter and register at rest
+    check_counters();
+    read_expect(ADDRESS_APPLIED_BLOCK, 16'(model.applied_block), "APPLIED_BLOCK");
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS");
+    read_expect(ADDRESS_ID, BLOCK_ID, "ID");
+    $display("%s: %0d estimates checked, %0d updates applied, error bins taken %0d late %0d framing %0d discarded %0d",
+             test_name, compared, model.adapted_slots, err_outcomes[TAKEN], err_outcomes[LATE_BIN],
+             err_outcomes[FRAMING_BIN], err_outcomes[DISCARDED]);
+    for (int id = 0; id < COUNTERS; id++) $display("%s: %s %0d", test_name, counter_name(id), model.events[id]);
+    if (trace)
+      $display("TRACE counters %0d %0d %0d %0d %0d %0d %0d", (model.opened - 1) / BINS, model.events[TX_FRAMING],
+               model.events[ERR_FRAMING], model.events[SKIP], model.events[LATE], model.events[COEF_SAT],
+               model.events[EST_SAT]);
+    if (error_energy_bins > 0)
+      $display("%s: mean error power %0d per antenna over %0d error bins", test_name,
+               error_energy / (4 * error_energy_bins), error_energy_bins);
+    if (measure_latency) begin
+      $display("FIGURE latency_cycles %0d", max_latency);
+      if (latency_samples == 0) report("no latency measured");
+      if (max_latency > LATENCY_LIMIT)
+        report($sformatf("latency %0d cycles exceeds %0d", max_latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic conclude();
+    if (error_count > 0) begin
+      bench_fail($sformatf("%0d errors, first: %s", error_count, first_error));
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // Check a model count that the stimulus was built to give
+  function automatic void expect_events(int id, int count);
+    if (model.events[id] != count)
+      report($sformatf("stimulus gave %0d %s events where %0d were planned", model.events[id], counter_name(id),
+                       count));
+  endfunction
+
+  task automatic mute_block(bit level);
+    mute_level = level;
+    $display("%s: mute %0b at cycle %0d", test_name, level, edge_count);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real sustained_start;
+    real sustained_end;
+    real muted_start;
+    real muted_end;
+
+    // Constant-envelope spectra and fast power smoothing, so that the loop converges from reset
+    for (int b = 0; b < 256; b++) block_pattern[b] = PATTERN_CONSTANT;
+    tx_amplitude = 424;
+    start_block('{adapt: 1'b1, mu: 16'h1000, beta: 3'd1, delta: 16'h0100});
+    measure_latency = 1'b1;
+    start_traffic(30);
+
+    // Full load once updates run, from block 3
+    wait_slots(3 * BINS + 1);
+    sustained_start = $realtime;
+    wait_slots(5 * BINS + 1);
+    sustained_end = $realtime;
+
+    // Mute in mid-block for more than two blocks
+    wait_slots(6 * BINS + 20);
+    mute_block(1'b1);
+    core_cycles(100);
+    read_expect(ADDRESS_STATUS, 16'h0003, "STATUS while muted");
+    muted_start = $realtime;
+    core_cycles(4000);
+    muted_end = $realtime;
+    mute_block(1'b0);
+
+    wait_slots(16 * BINS);
+    finish_run();
+    if (leakage_power == 0 || 10 * block_power_last > 6 * leakage_power)
+      report($sformatf("error power fell only from %0d to %0d, the canceller does not adapt", leakage_power,
+                       block_power_last));
+    $display("FIGURE sustained_start_ns %0d", longint'(sustained_start));
+    $display("FIGURE sustained_end_ns %0d", longint'(sustained_end));
+    $display("FIGURE muted_start_ns %0d", longint'(muted_start));
+    $display("FIGURE muted_end_ns %0d", longint'(muted_end));
+  endtask
+
+  task automatic run_saturated();
+    longint first_accept;
+    longint last_accept;
+    longint interval;
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+    start_traffic(1);
+
+    // Measure over blocks 3 to 6, with updates active
+    wait_slots(7 * BINS + 1);
+    first_accept = model.slot_accept[3 * BINS];
+    last_accept = model.slot_accept[7 * BINS];
+    interval = (last_accept - first_accept + 4 * BINS - 1) / (4 * BINS);
+    $display("saturated: %0d bins accepted in %0d cycles", 4 * BINS, last_accept - first_accept);
+    $display("FIGURE bin_interval_cycles %0d", interval);
+    if (interval > INTERVAL_LIMIT) report($sformatf("bin interval %0d cycles exceeds %0d", interval, INTERVAL_LIMIT));
+    finish_run();
+    if (model.adapted_slots < 4 * BINS) report($sformatf("only %0d updates applied", model.adapted_slots));
+  endtask
+
+  task automatic run_backpressure();
+    start_block(DEFAULT_SETTINGS);
+    tx_gap_percent = 40;
+    err_gap_percent = 30;
+    est_mode = SINK_RANDOM;
+    est_ready_percent = 60;
+    start_traffic(1);
+    wait_slots(3 * BINS + 10);
+    check_counters();
+    wait_slots(7 * BINS);
+    finish_run();
+    if (model.adapted_slots < BINS) report($sformatf("only %0d updates applied", model.adapted_slots));
+  endtask
+
+  // Place error bin k of block m against the transmit bin of its deadline
+  task automatic place_error(int m, int k, int mode, int offset);
+    int deadline;
+    longint start;
+    deadline = (m + 3) * BINS + k - 1;
+    err_hold_block = m;
+    err_hold_bin = k;
+    err_release = 1'b0;
+    tx_allow = deadline;
+    start = edge_count;
+    while (model.opened < deadline || tx_busy || err_busy || error_block != m || error_bin != k) begin
+      @(posedge core_clk);
+      if (edge_count - start > 20000) bench_fail($sformatf("could not hold error bin %0d of block %0d", k, m));
+    end
+    core_cycles(30);
+    link_error_edge = -1;
+    link_transmit_edge = -1;
+    link_error_offered = 1'b0;
+    link_transmit_offered = 1'b0;
+    link_done = 1'b0;
+    link_mode = mode;
+    start = edge_count;
+    while (!link_done) begin
+      @(posedge core_clk);
+      if (edge_count - start > 2000) bench_fail($sformatf("error bin %0d of block %0d not placed", k, m));
+    end
+    link_mode = LINK_NONE;
+    tx_allow = 64'h7FFF_FFFF_FFFF_FFFF;
+    $display("deadline: error bin %0d of block %0d accepted at cycle %0d, deadline transmit bin at %0d, outcome %0s",
+             k, m, link_error_edge, link_transmit_edge, link_outcome == TAKEN ? "on time" : "late");
+    if (link_error_edge - link_transmit_edge != offset)
+      report($sformatf("error bin %0d of block %0d landed %0d cycles from its deadline instead of %0d", k, m,
+                       link_error_edge - link_transmit_edge, offset));
+  endtask
+
+  task automatic run_deadline();
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+    start_traffic(1);
+    place_error(0, 20, LINK_ERROR_FIRST, -1);
+    place_error(1, 20, LINK_SAME_CYCLE, 0);
+    place_error(2, 20, LINK_TRANSMIT_FIRST, 1);
+    place_error(3, 0, LINK_TRANSMIT_FIRST, 1);
+    place_error(4, 0, LINK_SAME_CYCLE, 0);
+    check_counter(LATE);
+
+    // On-time blocks follow, and updates resume
+    wait_slots(11 * BINS);
+    finish_run();
+    expect_events(LATE, 2);
+    expect_events(SKIP, 2);
+    if (model.adapted_slots < 7 * BINS) report($sformatf("only %0d updates applied", model.adapted_slots));
+  endtask
+
+  task automatic run_framing();
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+
+    // Bins before the first block are dropped and not counted
+    for (int j = 0; j < 5; j++) tx_queue.push_back({1'b0, random_bin(tx_amplitude)});
+
+    // Short and long transmit blocks, short and long error blocks
+    tx_short_block = 2;
+    tx_short_bin = 41;
+    tx_long_block = 4;
+    tx_long_extra = 3;
+    err_short_block = 1;
+    err_short_bin = 50;
+    err_long_block = 3;
+    err_long_extra = 2;
+    start_traffic(1);
+    wait_slots(6 * BINS);
+    check_counter(TX_FRAMING);
+    check_counter(ERR_FRAMING);
+    wait_slots(9 * BINS);
+    finish_run();
+    expect_events(TX_FRAMING, 4);
+    expect_events(ERR_FRAMING, 3);
+    expect_events(SKIP, 14);
+    expect_events(LATE, 0);
+  endtask
+
+  task automatic run_core_reset();
+    settings_t values;
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+    start_traffic(1);
+
+    // Program the ring in mid-traffic
+    wait_slots(BINS + 10);
+    values = '{adapt: 1'b1, mu: 16'h2000, beta: 3'd3, delta: 16'h0080};
+    write_settings(values, 1'b1);
+
+    // Reset the core alone with an error bin offered and more of its block to come
+    wait_slots(4 * BINS + 8);
+    err_enable = 1'b0;
+    while (error_bin != 0 && error_bin < BINS && observed_count > error_block * BINS + error_bin) begin
+      err_queue.push_back({1'b0, closed_loop_error(error_block, error_bin)});
+      error_bin++;
+    end
+    if (err_queue.size() == 0) err_queue.push_back({1'b0, random_bin(2047)});
+    $display("core_reset: %0d error bins in flight", err_queue.size() + int'(err_busy));
+
+    // Assert the reset in a cycle in which an error bin is offered
+    do begin
+      @(posedge core_clk);
+      #(DRIVE_NS * 1.5);
+    end while (!err_busy);
+    core_rst_n = 1'b0;
+    source_block = 0;
+    source_bin = 0;
+    core_cycles(20);
+
+    // Core registers read as zero during core reset
+    read_expect(ADDRESS_BLOCK_COUNT, 16'h0000, "BLOCK_COUNT during core reset");
+    read_expect(counter_address(SKIP), 16'h0000, "SKIP_COUNT during core reset");
+
+    // Offer transfers from the first cycle after the reset
+    @(posedge core_clk);
+    #(DRIVE_NS / 2.0);
+    core_rst_n = 1'b1;
+    err_enable = 1'b1;
+    $display("core_reset: released at cycle %0d", edge_count);
+    while (!tx_ready_seen) @(posedge core_clk);
+
+    // The core keeps the settings from the ring
+    read_expect(ADDRESS_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK after core reset");
+    read_expect(ADDRESS_MU, 16'h2000, "MU after core reset");
+    read_expect(ADDRESS_BETA, 16'h0003, "BETA after core reset");
+    read_expect(ADDRESS_DELTA, 16'h0080, "DELTA after core reset");
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS after core reset");
+
+    wait_slots(6 * BINS);
+    finish_run();
+    expect_events(ERR_FRAMING, 0);
+    expect_events(TX_FRAMING, 0);
+    if (model.adapted_slots < 2 * BINS) report($sformatf("only %0d updates applied after reset", model.adapted_slots));
+  endtask
+
+  task automatic run_ring_reset();
+    settings_t values;
+    int ticket;
+    longint start;
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+    start_traffic(1);
+    wait_slots(BINS + 10);
+    values = '{adapt: 1'b1, mu: 16'h3000, beta: 3'd2, delta: 16'h0200};
+    write_settings(values, 1'b1);
+
+    // Reset the ring while it handles a read of the core
+    wait_slots(3 * BINS + 30);
+    ticket = ring_push(READ_REQUEST, 0, ADDRESS_BLOCK_COUNT, 16'h0000);
+    while (ring_accepted <= ticket) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b0;
+    $display("ring_reset: ring reset at cycle %0d", edge_count);
+    repeat (4) @(posedge ring_clk);
+
+    // Offer a read in the first ring cycle after the reset
+    ticket = ring_push(READ_REQUEST, 0, ADDRESS_ID, 16'h0000);
+    #(RING_DRIVE_NS / 2.0);
+    ring_rst_n = 1'b1;
+    start = ring_edge;
+    ring_wait(ticket);
+    $display("ring_reset: first read accepted %0d ring cycles after the reset, answered %0d cycles later",
+             ring_in_ring_edge[ticket] - start, ring_result_ring_edge[ticket] - ring_in_ring_edge[ticket]);
+
+    // Defaults return to the core at a block boundary, counters stay
+    resolve_settings(-1);
+    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL after ring reset");
+    read_expect(ADDRESS_MU, 16'h1000, "MU after ring reset");
+    read_expect(ADDRESS_BETA, 16'h0004, "BETA after ring reset");
+    read_expect(ADDRESS_DELTA, 16'h0100, "DELTA after ring reset");
+    check_counters();
+    wait_slots(7 * BINS);
+    finish_run();
+  endtask
+
+  task automatic run_mute();
+    start_block(DEFAULT_SETTINGS);
+    start_traffic(1);
+
+    // Mute in mid-block with the estimate taken
+    wait_slots(3 * BINS + 20);
+    mute_block(1'b1);
+    core_cycles(150);
+    read_expect(ADDRESS_STATUS, 16'h0003, "STATUS while muted");
+    check_counters();
+    core_cycles(100);
+    mute_block(1'b0);
+    core_cycles(60);
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS after mute");
+
+    // Mute while est_ready is held low
+    wait_slots(4 * BINS + 40);
+    est_mode = SINK_HOLD;
+    core_cycles(100);
+    mute_block(1'b1);
+    core_cycles(40);
+    check_counter(SKIP);
+    check_block_count();
+    est_mode = SINK_READY;
+    core_cycles(100);
+    read_expect(ADDRESS_STATUS, 16'h0003, "STATUS while muted after the output drained");
+    mute_block(1'b0);
+
+    wait_slots(7 * BINS);
+    finish_run();
+  endtask
+
+  task automatic run_ring();
+    longint write_latency;
+    longint interval;
+    longint target;
+    int ticket;
+    int offsets[4];
+    longint response;
+    logic [1:0] kind;
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+
+    // Every register after reset
+    read_expect(ADDRESS_ID, BLOCK_ID, "ID");
+    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL");
+    read_expect(ADDRESS_MU, 16'h1000, "MU");
+    read_expect(ADDRESS_BETA, 16'h0004, "BETA");
+    read_expect(ADDRESS_DELTA, 16'h0100, "DELTA");
+    read_expect(ADDRESS_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK");
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS");
+    read_expect(ADDRESS_BLOCK_COUNT, 16'h0000, "BLOCK_COUNT");
+    for (int id = 0; id < COUNTERS; id++) read_expect(counter_address(id), 16'h0000, counter_name(id));
+    read_expect('h0E, 16'h0000, "unknown address");
+    read_expect('h40, 16'h0000, "unknown address");
+    read_expect('hFF, 16'h0000, "unknown address");
+
+    // Writes to read-only and unknown addresses change nothing
+    ring_write(ADDRESS_ID, 16'h1234, response);
+    ring_write(ADDRESS_STATUS, 16'h0003, response);
+    ring_write(counter_address(SKIP), 16'h0009, response);
+    ring_write('h21, 16'hBEEF, response);
+    read_expect(ADDRESS_ID, BLOCK_ID, "ID after a write");
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS after a write");
+    read_expect(counter_address(SKIP), 16'h0000, "SKIP_COUNT after a write");
+    read_expect('h21, 16'h0000, "unknown address after a write");
+
+    // Unused bits read as zero
+    ring_write(ADDRESS_CONTROL, 16'hFFFE, response);
+    read_expect(ADDRESS_CONTROL, 16'h0000, "CONTROL");
+    ring_write(ADDRESS_BETA, 16'hFFF9, response);
+    read_expect(ADDRESS_BETA, 16'h0001, "BETA");
+    ring_write(ADDRESS_CONTROL, 16'h0003, response);
+    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL");
+    ring_write(ADDRESS_BETA, 16'h0005, response);
+    ring_write(ADDRESS_MU, 16'h0C00, response);
+    write_latency = response - ring_in_edge[ring_accepted - 1];
+    $display("ring: a settings write takes %0d cycles", write_latency);
+    ring_write(ADDRESS_DELTA, 16'h0040, response);
+
+    // Flits for other nodes, with back-pressure on ring_out_ready
+    ring_out_percent = 50;
+    for (int j = 0; j < 24; j++) begin
+      kind = 2'(random32());
+      ticket = ring_push(kind, (kind < 2) ? int'(random_range(1, 63)) : int'(random_range(0, 63)),
+                         int'(random_range(0, 255)), 16'(random32()));
+    end
+    ring_wait(ticket);
+    read_expect(ADDRESS_MU, 16'h0C00, "MU after flits for other nodes");
+    ring_out_percent = 100;
+
+    // Settings written so that their capture meets a block boundary
+    start_traffic(1);
+    offsets = '{-20, 0, 15, 30};
+    for (int j = 0; j < 4; j++) begin
+      wait_slots((2 + j) * BINS - 3);
+      interval = (model.slot_accept[model.opened - 1] - model.slot_accept[model.opened - 11]) / 10;
+      target = model.slot_accept[model.opened - 1] + ((2 + j) * BINS - model.opened + 1) * interval -
+               write_latency + offsets[j];
+      while (edge_count < target) @(posedge core_clk);
+      ring_write(ADDRESS_MU, 16'(16'h0400 * (j + 1)), response);
+      resolve_settings(response);
+      check_counter(SKIP);
+    end
+
+    // A write request for another node is passed on, not executed
+    ticket = ring_push(WRITE_REQUEST, 1, ADDRESS_MU, 16'h7777);
+    ring_wait(ticket);
+    read_expect(ADDRESS_MU, 16'h1000, "MU after a write for another node");
+    check_block_count();
+    check_counter(EST_SAT);
+    wait_slots(8 * BINS);
+    finish_run();
+  endtask
+
+  task automatic run_fullscale();
+    settings_t values;
+    values = '{adapt: 1'b1, mu: 16'hFFFF, beta: 3'd0, delta: 16'h0000};
+    block_pattern[0] = PATTERN_FULL;
+    block_pattern[1] = PATTERN_LOW;
+    block_pattern[2] = PATTERN_FULL;
+    block_pattern[3] = PATTERN_LOW;
+    block_pattern[4] = PATTERN_FULL;
+    block_pattern[5] = PATTERN_LOW;
+    block_pattern[6] = PATTERN_CRAFTED;
+    block_pattern[7] = PATTERN_CRAFTED;
+    for (int b = 8; b < 256; b++) block_pattern[b] = PATTERN_LOW;
+    start_block(values);
+    measure_latency = 1'b1;
+    start_traffic(1);
+    wait_slots(6 * BINS);
+    check_counter(COEF_SAT);
+    check_counter(EST_SAT);
+
+    // Low-level spectra with the slowest smoothing
+    wait_slots(8 * BINS + 5);
+    values = '{adapt: 1'b1, mu: 16'h1000, beta: 3'd7, delta: 16'h0001};
+    write_settings(values, 1'b1);
+    wait_slots(12 * BINS);
+    finish_run();
+    if (model.events[COEF_SAT] == 0) report("no coefficient saturated");
+    if (model.events[EST_SAT] == 0) report("no estimate saturated");
+  endtask
+
+  task automatic read_vectors(string path, int target);
+    int file;
+    int status;
+    string line;
+    logic [128:0] word;
+    file = $fopen(path, "r");
+    if (file == 0) bench_fail($sformatf("cannot read %s", path));
+    while (!$feof(file)) begin
+      line = "";
+      status = $fgets(line, file);
+      if (line.len() < 2 || line.substr(0, 1) == "//") continue;
+      word = '0;
+      status = $sscanf(line, "%h", word);
+      if (status != 1) bench_fail($sformatf("unreadable line in %s: %s", path, line));
+      case (target)
+        0: vector_tx.push_back(word[96:0]);
+        1: vector_err.push_back(word[96:0]);
+        default: vector_est.push_back(word);
+      endcase
+    end
+    $fclose(file);
+  endtask
+
+  // Compare the counters listed in the scenario notes with the bench model
+  task automatic check_vector_counters(string path);
+    int file;
+    int status;
+    int value;
+    int found;
+    string line;
+    string name;
+    bit listing;
+    found = 0;
+    listing = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) bench_fail($sformatf("cannot read %s", path));
+    while (!$feof(file)) begin
+      line = "";
+      status = $fgets(line, file);
+      if (line.len() > 9 && line.substr(0, 8) == "Counters ") begin
+        listing = 1'b1;
+        continue;
+      end
+      if (!listing || line.len() < 4) continue;
+      status = $sscanf(line, "%s %d", name, value);
+      if (status != 2) bench_fail($sformatf("unreadable counter line in %s: %s", path, line));
+      found++;
+      if (name == "BLOCK_COUNT") begin
+        if (value != (model.opened - 1) / BINS) report($sformatf("notes give BLOCK_COUNT %0d, bench model %0d", value,
+                                                               (model.opened - 1) / BINS));
+        continue;
+      end
+      for (int id = 0; id < COUNTERS; id++)
+        if (name == counter_name(id) && value != model.events[id])
+          report($sformatf("notes give %s %0d, bench model %0d", name, value, model.events[id]));
+    end
+    $fclose(file);
+    if (found != COUNTERS + 1) report($sformatf("%0d counters listed in %s", found, path));
+  endtask
+
+  task automatic run_vectors();
+    string prefix;
+    if (!$value$plusargs("vectors=%s", prefix)) prefix = "tests/cases/open_loop";
+    read_vectors({prefix, "_tx.hex"}, 0);
+    read_vectors({prefix, "_err.hex"}, 1);
+    read_vectors({prefix, "_est.hex"}, 2);
+    $display("vectors: %0d transmit, %0d error and %0d estimate words", vector_tx.size(), vector_err.size(),
+             vector_est.size());
+    if (vector_tx.size() == 0 || vector_est.size() != vector_tx.size() || vector_err.size() == 0)
+      bench_fail("vector files are empty or do not match");
+    vector_mode = 1'b1;
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+    foreach (vector_tx[j]) tx_queue.push_back(vector_tx[j]);
+    tx_spacing = 1;
+    err_enable = 1'b1;
+    wait_transmit_idle();
+    finish_run();
+    if (observed_count != vector_est.size())
+      report($sformatf("%0d estimates for %0d vector words", observed_count, vector_est.size()));
+    check_vector_counters({prefix, ".txt"});
+  endtask
+
+  // Bench state
+
+  task automatic initialize();
+    model = new();
+    error_count = 0;
+    first_error = "";
+    measure_latency = 1'b0;
+    max_latency = 0;
+    latency_samples = 0;
+    edge_count = 0;
+    core_in_reset = 1'b0;
+    check_reset_outputs = 1'b0;
+    release_edge = -1;
+    tx_ready_seen = 1'b0;
+    mute_history = 3'b000;
+    mute_level = 1'b0;
+    reported_block = -1;
+
+    tx_enable = 1'b0;
+    tx_spacing = 1;
+    tx_gap_percent = 0;
+    tx_allow = 64'h7FFF_FFFF_FFFF_FFFF;
+    source_block = 0;
+    source_bin = 0;
+    tx_short_block = -1;
+    tx_short_bin = 0;
+    tx_long_block = -10;
+    tx_long_extra = 0;
+    for (int b = 0; b < 256; b++) block_pattern[b] = PATTERN_RANDOM;
+    tx_amplitude = 600;
+    tx_busy = 1'b0;
+    tx_item = '0;
+    tx_offer_edge = 0;
+    tx_offer_seen = 1'b0;
+    tx_accepts = 0;
+    tx_last_accept = -1000;
+
+    err_enable = 1'b0;
+    err_lead = 160;
+    err_gap_percent = 0;
+    error_block = 0;
+    error_bin = 0;
+    err_short_block = -1;
+    err_short_bin = 0;
+    err_long_block = -10;
+    err_long_extra = 0;
+    err_hold_block = -1;
+    err_hold_bin = 0;
+    err_release = 1'b0;
+    err_busy = 1'b0;
+    err_item = '0;
+    err_last_outcome = TAKEN;
+    for (int j = 0; j < 4; j++) err_outcomes[j] = 0;
+    error_energy = 0;
+    block_energy = 0;
+    error_energy_bins = 0;
+    leakage_power = 0;
+    block_power_last = 0;
+
+    est_mode = SINK_READY;
+    est_ready_percent = 100;
+    est_hold_left = 0;
+    est_low_accepts = 0;
+    observed_count = 0;
+    compared = 0;
+    est_presenting = 1'b0;
+    est_present_edge = 0;
+    est_waiting = 1'b0;
+    est_waiting_word = '0;
+
+    link_mode = LINK_NONE;
+    link_done = 1'b0;
+    link_error_edge = -1;
+    link_transmit_edge = -1;
+    link_outcome = TAKEN;
+    link_error_offered = 1'b0;
+    link_transmit_offered = 1'b0;
+    vector_mode = 1'b0;
+
+    ring_edge = 0;
+    ring_busy = 1'b0;
+    ring_item = '0;
+    ring_out_percent = 100;
+    ring_tickets = 0;
+    ring_accepted = 0;
+    ring_paired = 0;
+    for (int j = 0; j < MAX_RING; j++) ring_result_valid[j] = 1'b0;
+    ring_out_waiting = 1'b0;
+    ring_out_waiting_flit = '0;
+    ring_in_reset = 1'b0;
+    default_ring_registers();
+
+    // Draw leakage paths of about -20 dB
+    for (int p = 0; p < 2; p++)
+      for (int r = 0; r < 4; r++)
+        for (int t = 0; t < 4; t++)
+          for (int k = 0; k < BINS; k++) begin
+            channel_i[p][r][t][k] = random_range(-2000, 2000);
+            channel_q[p][r][t][k] = random_range(-2000, 2000);
+          end
+
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    scan_clk = 1'b0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tx_valid = 1'b0;
+    tx_first = 1'b0;
+    tx_data = '0;
+    err_valid = 1'b0;
+    err_first = 1'b0;
+    err_data = '0;
+    est_ready = 1'b1;
+    mute = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b1;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
+    if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns)) ring_phase_ns = 11.0;
+    trace = $test$plusargs("trace");
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+    initialize();
+    $display("%s: seed %0d, core_clk %.3f ns, ring_clk 50 ns from %.1f ns", test_name, seed, period_ns, ring_phase_ns);
+
+    case (test_name)
+      "workload": watchdog_cycles = 50000;
+      "ring": watchdog_cycles = 30000;
+      "vectors": watchdog_cycles = 60000;
+      "backpressure": watchdog_cycles = 40000;
+      default: watchdog_cycles = 25000;
+    endcase
+    fork
+      core_clock();
+      ring_clock();
+      scan_clock();
+      core_agent();
+      ring_agent();
+      watchdog();
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "saturated": run_saturated();
+      "backpressure": run_backpressure();
+      "deadline": run_deadline();
+      "framing": run_framing();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "mute": run_mute();
+      "ring": run_ring();
+      "fullscale": run_fullscale();
+      "vectors": run_vectors();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    conclude();
+  end
+
+endmodule
