@@ -24,9 +24,9 @@ schedule-check:
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
-# Run the bench at three and five lanes
+# Run the bench at four and five lanes
 variants:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D design_file=designs/tralee_ics_lanes3.json --only design,bench --out build/signoff/lanes3
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D design_file=designs/tralee_ics_lanes4.json --only design,bench --out build/signoff/lanes4
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D design_file=designs/tralee_ics_lanes5.json --only design,bench --out build/signoff/lanes5
 
 # Run the mutants

@@ -179,8 +179,27 @@ Micro-architecture
      - Clock muxes, fan-out stage, mute clock gates, reset synchronizers and
        the SRAM wrappers
 
-``LANES`` is a parameter from 3 to 5 (4 in the built design). The block
-sustains one bin every 24 cycles at every value.
+``LANES`` is a parameter from 3 to 5. The block sustains one bin every 24
+cycles at every value. The built design has 3 lanes, the value whose first
+synthesis comes nearest the planned 32,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Logic cells (buffers and ties aside)
+     - Flip-flops
+   * - 3
+     - 42,444
+     - 5,879
+   * - 4
+     - 45,260
+     - 5,885
+
+Both counts come from the flow's synthesis at the slow corner before scan
+insertion (``make synth``). Every value is above the plan's estimate, because
+each lane holds four 16 by 12 multipliers and about 740 pipeline flip-flops,
+and the kit has no full-adder cell.
 
 Memories
 --------

@@ -1,7 +1,7 @@
 // Tralee-ICS feedback canceller
 
 `ifndef TRALEE_LANES
-`define TRALEE_LANES 4
+`define TRALEE_LANES 3
 `endif
 
 module tralee_ics #(

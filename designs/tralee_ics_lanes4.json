@@ -112,6 +112,6 @@
     "documents": []
   },
   "defines": {
-    "TRALEE_LANES": "3"
+    "TRALEE_LANES": "4"
   }
 }
