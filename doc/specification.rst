@@ -196,8 +196,10 @@ synthesis comes nearest the planned 32,000 cells:
      - 45,260
      - 5,885
 
-Both counts come from the flow's synthesis at the slow corner before scan
-insertion (``make synth``). Every value is above the plan's estimate, because
+Both counts come from the flow's first synthesis at the slow corner, before
+scan insertion (``make synth``), on the same RTL. The pipeline stages added
+after the first placement bring the built design to 44,261 logic cells and
+6,348 flip-flops. Every value is above the plan's estimate, because
 each lane holds four 16 by 12 multipliers and about 740 pipeline flip-flops,
 and the kit has no full-adder cell.
 
@@ -279,9 +281,12 @@ which also checks bank, lane and order conflicts at every slot spacing from
 24 to 31 cycles and after an idle gap, and fails on any conflict.
 
 Latency, with 4 lanes, in cycles from the transmit accept: slot start and
-coefficient address (0 to 1), SRAM access, read register, multiply (two
-stages), accumulate of the four partition-0 products, round and saturate,
-output register. The bound is 16 cycles at every ``LANES`` value.
+coefficient address, SRAM access, read register, operand select, multiply,
+complex combine, accumulate of the four partition-0 products, saturate and
+output register, 11 cycles in all. With 3 lanes the last partition-0 group
+ends four cycles later (15). The bound is 16 cycles at every ``LANES`` value.
+The estimate accumulators start at 2^13, so the output stage only shifts and
+clamps.
 
 The partition sum is one accumulator per receive antenna. Partition 1 of bin
 k+1 (from X(n-1), already in history) is accumulated in slot k, and partition

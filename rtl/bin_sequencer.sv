@@ -58,6 +58,7 @@ module bin_sequencer #(
   localparam int DRAIN = schedule_pkg::drain_cycles(3'(LANES));
 
   logic [9:0] init_count;
+  logic       slot_free;
   logic [5:0] drain_count;
   logic       adapt_now;
   logic       applied_adapt;
@@ -83,7 +84,7 @@ module bin_sequencer #(
   assign slot_ready = core_ready
                    && accept_enable
                    && output_room
-                   && (!slot_active || slot_cycle == 5'(LAST_CYCLE));
+                   && slot_free;
 
   // Apply new settings at a bin 0 slot
   assign settings_apply = slot_start && expected_bin == 6'd0 && settings_pending;
@@ -106,17 +107,23 @@ module bin_sequencer #(
   end
 
   // Step the slot cycle
+  // slot_free repeats !slot_active || slot_cycle == LAST_CYCLE as a register,
+  // which keeps the decode of slot_cycle off the tx_ready output path.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_active <= 1'b0;
       slot_cycle <= '0;
+      slot_free <= 1'b1;
     end else if (slot_start) begin
       slot_active <= 1'b1;
       slot_cycle <= '0;
+      slot_free <= LAST_CYCLE == 0;
     end else if (slot_active && slot_cycle != 5'(LAST_CYCLE)) begin
       slot_cycle <= slot_cycle + 5'd1;
+      slot_free <= slot_cycle == 5'(LAST_CYCLE - 1);
     end else begin
       slot_active <= 1'b0;
+      slot_free <= 1'b1;
     end
   end
 

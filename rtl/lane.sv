@@ -66,6 +66,10 @@ module lane #(
   localparam logic       ONE_BANK = (BANKS & (BANKS - 4'd1)) == 4'd0;
   localparam logic [1:0] HOME_BANK = first_bank(BANKS);
 
+  // Start every estimate sum at the output's rounding constant
+  // The sum stays below 2^30 in magnitude, so the offset never wraps it.
+  localparam logic signed [31:0] ROUNDING = 32'sd8192;
+
   lane_command_t command;
   stage_t        issue;
   stage_t        stage_1;
@@ -80,25 +84,35 @@ module lane #(
   logic [1:0]    done_bank;
   logic [1:0]    result_bank_next;
 
+  logic signed [15:0] select_a_i;
+  logic signed [15:0] select_a_q;
+  logic signed [11:0] select_b_i;
+  logic signed [11:0] select_b_q;
+  logic        [63:0] coefficient;
+  logic        [4:0]  exponent;
+
   logic signed [15:0] operand_a_i;
   logic signed [15:0] operand_a_q;
   logic signed [11:0] operand_b_i;
   logic signed [11:0] operand_b_q;
-  logic        [63:0] coefficient;
-  logic        [4:0]  exponent;
+  logic        [63:0] coefficient_4;
+  logic        [4:0]  exponent_4;
 
   logic signed [27:0] product_ii;
   logic signed [27:0] product_qq;
   logic signed [27:0] product_iq;
   logic signed [27:0] product_qi;
-  logic        [63:0] coefficient_4;
-  logic        [4:0]  exponent_4;
-
-  logic signed [28:0] product_i;
-  logic signed [28:0] product_q;
   logic        [63:0] coefficient_5;
   logic        [4:0]  exponent_5;
 
+  logic signed [28:0] product_i;
+  logic signed [28:0] product_q;
+  logic        [63:0] coefficient_6;
+  logic        [4:0]  exponent_6;
+
+  logic               restart;
+  logic signed [31:0] start_i;
+  logic signed [31:0] start_q;
   logic signed [31:0] base_i;
   logic signed [31:0] base_q;
   logic signed [31:0] accumulator_i;
@@ -110,7 +124,7 @@ module lane #(
   logic signed [55:0] shifted_q;
   logic signed [33:0] scaled_i;
   logic signed [33:0] scaled_q;
-  logic        [63:0] coefficient_6;
+  logic        [63:0] coefficient_7;
   logic signed [34:0] sum_i;
   logic signed [34:0] sum_q;
   logic               clamp_i;
@@ -157,7 +171,7 @@ module lane #(
 
   // Hardwire the bank of a lane that reads only one
   assign operand_bank = ONE_BANK ? HOME_BANK : stage_3.bank;
-  assign done_bank = ONE_BANK ? HOME_BANK : stage_6.bank;
+  assign done_bank = ONE_BANK ? HOME_BANK : stage_7.bank;
   assign result_bank_next = ONE_BANK ? HOME_BANK : stage_7.bank;
 
   // Select the operands as the bank's read register fills
@@ -168,30 +182,31 @@ module lane #(
     coefficient = bank_data[64 * operand_bank +: 64];
     exponent = gain_exponent[5 * gain_select +: 5];
     if (stage_3.update) begin
-      operand_a_i = signed'(gain_i[16 * gain_select +: 16]);
-      operand_a_q = signed'(gain_q[16 * gain_select +: 16]);
-      operand_b_i = signed'(error_samples[24 * operand_bank +: 12]);
-      operand_b_q = signed'(error_samples[24 * operand_bank + 12 +: 12]);
+      select_a_i = signed'(gain_i[16 * gain_select +: 16]);
+      select_a_q = signed'(gain_q[16 * gain_select +: 16]);
+      select_b_i = signed'(error_samples[24 * operand_bank +: 12]);
+      select_b_q = signed'(error_samples[24 * operand_bank + 12 +: 12]);
     end else begin
-      operand_a_i = signed'(coefficient[31:16]);
-      operand_a_q = signed'(coefficient[63:48]);
+      select_a_i = signed'(coefficient[31:16]);
+      select_a_q = signed'(coefficient[63:48]);
       if (stage_3.partition) begin
-        operand_b_i = signed'(partition_samples[24 * stage_3.index +: 12]);
-        operand_b_q = signed'(partition_samples[24 * stage_3.index + 12 +: 12]);
+        select_b_i = signed'(partition_samples[24 * stage_3.index +: 12]);
+        select_b_q = signed'(partition_samples[24 * stage_3.index + 12 +: 12]);
       end else begin
-        operand_b_i = signed'(transmit_samples[24 * stage_3.index +: 12]);
-        operand_b_q = signed'(transmit_samples[24 * stage_3.index + 12 +: 12]);
+        select_b_i = signed'(transmit_samples[24 * stage_3.index +: 12]);
+        select_b_q = signed'(transmit_samples[24 * stage_3.index + 12 +: 12]);
       end
     end
   end
 
-  // Multiply
+  // Register the operands ahead of the multipliers
+  // The select fans out to every operand bit, so it gets a cycle of its own.
   always_ff @(posedge clock) begin
     if (stage_3.estimate || stage_3.update) begin
-      product_ii <= operand_a_i * operand_b_i;
-      product_qq <= operand_a_q * operand_b_q;
-      product_iq <= operand_a_i * operand_b_q;
-      product_qi <= operand_a_q * operand_b_i;
+      operand_a_i <= select_a_i;
+      operand_a_q <= select_a_q;
+      operand_b_i <= select_b_i;
+      operand_b_q <= select_b_q;
     end
     if (stage_3.update) begin
       coefficient_4 <= coefficient;
@@ -199,11 +214,13 @@ module lane #(
     end
   end
 
-  // Combine the complex product
+  // Multiply
   always_ff @(posedge clock) begin
     if (stage_4.estimate || stage_4.update) begin
-      product_i <= 29'(product_ii) - 29'(product_qq);
-      product_q <= 29'(product_iq) + 29'(product_qi);
+      product_ii <= operand_a_i * operand_b_i;
+      product_qq <= operand_a_q * operand_b_q;
+      product_iq <= operand_a_i * operand_b_q;
+      product_qi <= operand_a_q * operand_b_i;
     end
     if (stage_4.update) begin
       coefficient_5 <= coefficient_4;
@@ -211,26 +228,48 @@ module lane #(
     end
   end
 
-  // Accumulate the estimate
-  // The partition 1 sum of the next bin waits in the accumulator, or in a
-  // partial register when another receive antenna's group runs in between.
-  always_comb begin
-    base_i = accumulator_i;
-    base_q = accumulator_q;
-    if (stage_5.index == 2'd0 && stage_5.partition) begin
-      base_i = '0;
-      base_q = '0;
-    end else if (stage_5.index == 2'd0 && stage_5.from_partial) begin
-      base_i = signed'(partial_i[32 * stage_5.bank +: 32]);
-      base_q = signed'(partial_q[32 * stage_5.bank +: 32]);
+  // Combine the complex product
+  always_ff @(posedge clock) begin
+    if (stage_5.estimate || stage_5.update) begin
+      product_i <= 29'(product_ii) - 29'(product_qq);
+      product_q <= 29'(product_iq) + 29'(product_qi);
+    end
+    if (stage_5.update) begin
+      coefficient_6 <= coefficient_5;
+      exponent_6 <= exponent_5;
     end
   end
 
+  // Pick the start of each sum a cycle early
+  // Partition 1 of the next bin starts from the rounding constant. Its sum
+  // waits in the accumulator, or in a partial register when another receive
+  // antenna's group runs in between. Decoding the start here keeps the
+  // accumulate loop down to one multiplexer and the adder.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      accumulator_i <= '0;
-      accumulator_q <= '0;
-    end else if (stage_5.estimate) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= stage_5.index == 2'd0 && (stage_5.partition || stage_5.from_partial);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (stage_5.estimate && stage_5.index == 2'd0) begin
+      start_i <= stage_5.partition ? ROUNDING : signed'(partial_i[32 * stage_5.bank +: 32]);
+      start_q <= stage_5.partition ? ROUNDING : signed'(partial_q[32 * stage_5.bank +: 32]);
+    end
+  end
+
+  // Accumulate the estimate
+  // The reset value stands for the empty partition 1 sum of the first slot.
+  assign base_i = restart ? start_i : accumulator_i;
+  assign base_q = restart ? start_q : accumulator_q;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      accumulator_i <= ROUNDING;
+      accumulator_q <= ROUNDING;
+    end else if (stage_6.estimate) begin
       accumulator_i <= base_i + 32'(product_i);
       accumulator_q <= base_q + 32'(product_q);
     end
@@ -243,10 +282,10 @@ module lane #(
 
       always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-          held_i <= '0;
-          held_q <= '0;
-        end else if (stage_6.estimate && stage_6.to_partial && stage_6.index == 2'd3
-                     && stage_6.bank == 2'(receive)) begin
+          held_i <= ROUNDING;
+          held_q <= ROUNDING;
+        end else if (stage_7.estimate && stage_7.to_partial && stage_7.index == 2'd3
+                     && stage_7.bank == 2'(receive)) begin
           held_i <= accumulator_i;
           held_q <= accumulator_q;
         end
@@ -260,33 +299,27 @@ module lane #(
     end
   end
 
-  assign estimate_valid = stage_6.estimate && !stage_6.partition && stage_6.index == 2'd3;
+  assign estimate_valid = stage_7.estimate && !stage_7.partition && stage_7.index == 2'd3;
   assign estimate_receive = done_bank;
   assign estimate_i = accumulator_i;
   assign estimate_q = accumulator_q;
 
   // Scale the increment by the step exponent and clamp it to 34 bits
   // Anything beyond 34 bits saturates the sum anyway, since |W| < 2^31.
-  assign shifted_i = signed'({product_i, 27'b0}) >>> exponent_5;
-  assign shifted_q = signed'({product_q, 27'b0}) >>> exponent_5;
+  assign shifted_i = signed'({product_i, 27'b0}) >>> exponent_6;
+  assign shifted_q = signed'({product_q, 27'b0}) >>> exponent_6;
 
-  always_ff @(posedge clock) begin
-    if (stage_5.update) begin
-      scaled_i <= (shifted_i[55:33] == {23{shifted_i[33]}}) ? shifted_i[33:0] : {shifted_i[55], {33{!shifted_i[55]}}};
-      scaled_q <= (shifted_q[55:33] == {23{shifted_q[33]}}) ? shifted_q[33:0] : {shifted_q[55], {33{!shifted_q[55]}}};
-      coefficient_6 <= coefficient_5;
-    end
-  end
-
-  // Add to the coefficient
   always_ff @(posedge clock) begin
     if (stage_6.update) begin
-      sum_i <= 35'(signed'(coefficient_6[31:0])) + 35'(scaled_i);
-      sum_q <= 35'(signed'(coefficient_6[63:32])) + 35'(scaled_q);
+      scaled_i <= (shifted_i[55:33] == {23{shifted_i[33]}}) ? shifted_i[33:0] : {shifted_i[55], {33{!shifted_i[55]}}};
+      scaled_q <= (shifted_q[55:33] == {23{shifted_q[33]}}) ? shifted_q[33:0] : {shifted_q[55], {33{!shifted_q[55]}}};
+      coefficient_7 <= coefficient_6;
     end
   end
 
-  // Clamp the new coefficient to 32 bits
+  // Add to the coefficient and clamp the sum to 32 bits
+  assign sum_i = 35'(signed'(coefficient_7[31:0])) + 35'(scaled_i);
+  assign sum_q = 35'(signed'(coefficient_7[63:32])) + 35'(scaled_q);
   assign clamp_i = sum_i[34:31] != {4{sum_i[31]}};
   assign clamp_q = sum_q[34:31] != {4{sum_q[31]}};
 

@@ -2,8 +2,8 @@
 
 package normalization_pkg;
 
-  localparam int POWER_LATENCY = 3;
-  localparam int STEP_LATENCY = 7;
-  localparam int GAIN_LATENCY = 1;
+  localparam int POWER_LATENCY = 4;
+  localparam int STEP_LATENCY = 9;
+  localparam int GAIN_LATENCY = 2;
 
 endpackage

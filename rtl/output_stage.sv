@@ -52,14 +52,15 @@ module output_stage #(
   logic                   leaving;
 
   // Round and saturate each lane's sum to 16 bits
+  // The lanes start every sum at 2^13, so rounding is only the shift.
   for (genvar lane = 0; lane < LANES; lane++) begin : round
     logic signed [18:0] scaled_i;
     logic signed [18:0] scaled_q;
     logic               clamp_i;
     logic               clamp_q;
 
-    assign scaled_i = 19'((signed'(estimate_i[32 * lane +: 32]) + 32'sd8192) >>> 14);
-    assign scaled_q = 19'((signed'(estimate_q[32 * lane +: 32]) + 32'sd8192) >>> 14);
+    assign scaled_i = 19'(signed'(estimate_i[32 * lane +: 32]) >>> 14);
+    assign scaled_q = 19'(signed'(estimate_q[32 * lane +: 32]) >>> 14);
     assign clamp_i = scaled_i[18:15] != {4{scaled_i[15]}};
     assign clamp_q = scaled_q[18:15] != {4{scaled_q[15]}};
 

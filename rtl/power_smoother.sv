@@ -25,12 +25,17 @@ module power_smoother (
     return sum;
   endfunction
 
-  logic [23:0] energy;
+  logic [19:0] power_word_0;
+  logic [11:0] sample_i_0;
+  logic [11:0] sample_q_0;
+  logic [2:0]  beta_0;
+
   logic [39:0] power;
   logic [39:0] decay;
   logic        decay_inexact;
   logic [39:0] retained_1;
-  logic [23:0] energy_1;
+  logic [22:0] square_i_1;
+  logic [22:0] square_q_1;
   logic [2:0]  beta_1;
 
   logic [39:0] power_2;
@@ -39,8 +44,14 @@ module power_smoother (
   logic [14:0] mantissa;
   logic [39:0] power_3;
 
-  // Square the sample
-  assign energy = square(sample_i) + square(sample_q);
+  // Register the inputs
+  // The caller selects the antenna's power and sample in front of them.
+  always_ff @(posedge clock) begin
+    power_word_0 <= power_word;
+    sample_i_0 <= sample_i;
+    sample_q_0 <= sample_q;
+    beta_0 <= beta;
+  end
 
   // Unpack the power and keep F - ceil(F / 2^beta)
   // Q has 16 zero fraction bits, so F + ((Q - F) >>> beta) splits exactly
@@ -48,20 +59,27 @@ module power_smoother (
   // Powers are kept to 40 bits, because a stored power never exceeds the
   // full-scale energy 2^39 once the memory has been cleared.
   always_comb begin
-    power = 40'(power_word[14:0]) << power_word[19:15];
-    decay = power >> beta;
-    decay_inexact = |(power[6:0] & ~(7'h7f << beta));
+    power = 40'(power_word_0[14:0]) << power_word_0[19:15];
+    decay = power >> beta_0;
+    decay_inexact = |(power[6:0] & ~(7'h7f << beta_0));
   end
 
   always_ff @(posedge clock) begin
     retained_1 <= power - decay - 40'(decay_inexact);
-    energy_1 <= energy;
-    beta_1 <= beta;
+    beta_1 <= beta_0;
+  end
+
+  // Square I and Q apart
+  // Their sum moves to the next stage, whose add has room for a third term.
+  always_ff @(posedge clock) begin
+    square_i_1 <= 23'(square(sample_i_0));
+    square_q_1 <= 23'(square(sample_q_0));
   end
 
   // Add the scaled energy
+  // Each square is shifted on its own, which is exact while beta stays below 16.
   always_ff @(posedge clock) begin
-    power_2 <= retained_1 + ({energy_1, 16'b0} >> beta_1);
+    power_2 <= retained_1 + ({square_i_1, 16'b0} >> beta_1) + ({square_q_1, 16'b0} >> beta_1);
   end
 
   // Find the exponent

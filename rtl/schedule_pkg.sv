@@ -8,9 +8,9 @@ package schedule_pkg;
   localparam int WINDOWS = 6;
 
   // Latencies the cycles below were planned with
-  localparam int PLANNED_POWER_LATENCY = 3;
-  localparam int PLANNED_STEP_LATENCY = 7;
-  localparam int PLANNED_GAIN_LATENCY = 1;
+  localparam int PLANNED_POWER_LATENCY = 4;
+  localparam int PLANNED_STEP_LATENCY = 9;
+  localparam int PLANNED_GAIN_LATENCY = 2;
 
   typedef struct packed {
     logic access;
@@ -285,9 +285,9 @@ package schedule_pkg;
   function automatic int history_gain_0_cycle(logic [2:0] lanes);
     history_gain_0_cycle = 0;
     case (lanes)
-      3'd3: history_gain_0_cycle = 7;
-      3'd4: history_gain_0_cycle = 3;
-      3'd5: history_gain_0_cycle = 3;
+      3'd3: history_gain_0_cycle = 6;
+      3'd4: history_gain_0_cycle = 2;
+      3'd5: history_gain_0_cycle = 2;
       default: history_gain_0_cycle = 0;
     endcase
   endfunction
@@ -295,9 +295,9 @@ package schedule_pkg;
   function automatic int history_gain_1_cycle(logic [2:0] lanes);
     history_gain_1_cycle = 0;
     case (lanes)
-      3'd3: history_gain_1_cycle = 11;
-      3'd4: history_gain_1_cycle = 7;
-      3'd5: history_gain_1_cycle = 7;
+      3'd3: history_gain_1_cycle = 10;
+      3'd4: history_gain_1_cycle = 6;
+      3'd5: history_gain_1_cycle = 6;
       default: history_gain_1_cycle = 0;
     endcase
   endfunction
@@ -335,9 +335,9 @@ package schedule_pkg;
   function automatic int drain_cycles(logic [2:0] lanes);
     drain_cycles = 0;
     case (lanes)
-      3'd3: drain_cycles = 30;
-      3'd4: drain_cycles = 30;
-      3'd5: drain_cycles = 30;
+      3'd3: drain_cycles = 31;
+      3'd4: drain_cycles = 31;
+      3'd5: drain_cycles = 31;
       default: drain_cycles = 0;
     endcase
   endfunction
@@ -345,9 +345,9 @@ package schedule_pkg;
   function automatic int estimate_latency(logic [2:0] lanes);
     estimate_latency = 0;
     case (lanes)
-      3'd3: estimate_latency = 14;
-      3'd4: estimate_latency = 10;
-      3'd5: estimate_latency = 10;
+      3'd3: estimate_latency = 15;
+      3'd4: estimate_latency = 11;
+      3'd5: estimate_latency = 11;
       default: estimate_latency = 0;
     endcase
   endfunction

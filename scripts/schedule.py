@@ -26,8 +26,10 @@ SPACINGS = range(24, 32)
 LATENCY_BOUND = 16
 
 # Lane pipeline, in cycles after the bank access of a product
+# The start of a sum (the rounding constant or a partial register) is picked one cycle ahead of the accumulate.
 OPERAND_STAGE = 3
-ACCUMULATE_STAGE = 5
+START_STAGE = 5
+ACCUMULATE_STAGE = 6
 RESULT_STAGE = 8
 
 # Error buffer write-back of the pending bin, after the retire at the slot start
@@ -807,6 +809,7 @@ def simulate(schedule, starts):
                 for t in range(WINDOW_CYCLES):
                     cycle = start + window * WINDOW_CYCLES + t
                     operand = cycle + OPERAND_STAGE
+                    start_pick = cycle + START_STAGE
                     accumulate = cycle + ACCUMULATE_STAGE
                     timeline.use(f"lane {lane}", operand, f"slot {slot} {command}")
                     what = f"slot {slot} lane {lane} {command[0]} {command[1]} t={t}"
@@ -824,9 +827,11 @@ def simulate(schedule, starts):
                             timeline.read("partition samples", operand, ("X1", following), what)
                             target = following
                         if t == 0 and partition == 0:
-                            source = ("partial", lane, bank) if from_partial else ("accumulator", lane)
                             expected = ("sum", bank, slot, 1, 3) if slot > 0 else None
-                            timeline.read(source, accumulate, expected, what)
+                            if from_partial:
+                                timeline.read(("partial", lane, bank), start_pick, expected, what)
+                            else:
+                                timeline.read(("accumulator", lane), accumulate, expected, what)
                         elif t > 0:
                             timeline.read(("accumulator", lane), accumulate,
                                           ("sum", bank, target, partition, t - 1), what)
