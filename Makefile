@@ -6,11 +6,12 @@ SIGNOFF_JOBS ?= 8
 CONFIG := signoff/tralee_ics.toml
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: ci check model-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-scripts
 
 # Run what CI runs
-ci: model-test schedule-check bench mutants flow-ci early floorplan-check
+ci: model-test schedule-check reset-x bench variants coverage mutants flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed
 
 # Check the reference model
 model-test:
@@ -41,6 +42,9 @@ coverage:
 early: build/tralee_ics/placed.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/tralee_ics/placed.odb --out build/signoff/early
 
-# Run the whole sign-off
-signoff: final
+# Run the whole sign-off and the project's own checks
+signoff: final views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) checks-place checks-final
+
+signoff-scripts: checks-place checks-final

@@ -1,0 +1,101 @@
+# Tralee-ICS own sign-off checks
+
+FLOW_BUILD ?= build/tralee_ics
+CHECKS_BUILD := build/checks
+CHECKS_FAULTS := $(CHECKS_BUILD)/faults
+CHECKS_OPENROAD := openroad -no_init -exit
+CHECKS_SPEF_DIR ?= build/signoff/tralee_ics/parasitics
+
+# Databases that the checks read
+UTILIZATION_DB ?= $(FLOW_BUILD)/grid.odb
+PLACED_DB ?= $(FLOW_BUILD)/placed.odb
+FINAL_DB ?= $(FLOW_BUILD)/final.odb
+
+.PHONY: checks-place checks-final reset-x scan-shift scan-shift-placed utilization-check clock-check \
+	hold-buffer-check mute-power-check check-faults check-faults-place check-faults-final
+
+reset-x scan-shift scan-shift-placed utilization-check clock-check hold-buffer-check mute-power-check \
+check-faults check-faults-place check-faults-final: SHELL := /bin/bash
+reset-x scan-shift scan-shift-placed utilization-check clock-check hold-buffer-check mute-power-check \
+check-faults check-faults-place check-faults-final: .SHELLFLAGS := -o pipefail -ec
+
+# Checks that need only the placed block
+checks-place: reset-x utilization-check scan-shift-placed
+
+# Checks of the final block
+checks-final: scan-shift clock-check hold-buffer-check mute-power-check
+
+# Four-state reset check on the RTL
+reset-x:
+	scripts/reset_x.sh $(CHECKS_BUILD)/reset_x
+
+# Scan shift through every chain of the final or the placed block
+scan-shift: $(FINAL_DB)
+	scripts/scan_shift.sh $(FINAL_DB) $(CHECKS_BUILD)/scan_final
+
+scan-shift-placed: $(PLACED_DB)
+	scripts/scan_shift.sh $(PLACED_DB) $(CHECKS_BUILD)/scan_placed
+
+# Starting utilization of the database entering placement
+utilization-check: $(UTILIZATION_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(UTILIZATION_DB) $(CHECKS_OPENROAD) scripts/utilization.tcl 2>&1 | tee $(CHECKS_BUILD)/utilization.log
+	@grep -q '^utilization-check: PASS' $(CHECKS_BUILD)/utilization.log
+
+# Insertion delay, skew and offsets against the skew plan
+clock-check: $(FINAL_DB) doc/skew_plan.rst
+	@mkdir -p $(CHECKS_BUILD)/clock
+	CHECK_DB=$(FINAL_DB) CHECK_PLAN=doc/skew_plan.rst CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) CHECK_OUT=$(CHECKS_BUILD)/clock \
+	    $(CHECKS_OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock/clock.log
+	@grep -q '^clock-check: PASS' $(CHECKS_BUILD)/clock/clock.log
+
+# Area of hold repair
+hold-buffer-check: $(FINAL_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(FINAL_DB) $(CHECKS_OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS_BUILD)/hold_buffers.log
+	@grep -q '^hold-buffer-check: PASS' $(CHECKS_BUILD)/hold_buffers.log
+
+# Standard-cell power of the muted window against the sustained one
+mute-power-check: $(FINAL_DB)
+	CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) scripts/mute_power.sh $(FINAL_DB) $(CHECKS_BUILD)/mute_power
+	@grep -q '^mute-power-check: PASS' $(CHECKS_BUILD)/mute_power/power.log
+
+# Show that every check rejects a bad input
+check-faults: check-faults-place check-faults-final
+
+check-faults-place: $(UTILIZATION_DB) $(PLACED_DB)
+	@mkdir -p $(CHECKS_FAULTS)
+	@echo "check-faults: reset-x on output_stage.sv without the reset of read_index"
+	patch --quiet -o - rtl/output_stage.sv tests/cases/reset_x_fault.patch > $(CHECKS_FAULTS)/output_stage.sv
+	! scripts/reset_x.sh $(CHECKS_FAULTS)/reset_x rtl/output_stage.sv=$(CHECKS_FAULTS)/output_stage.sv
+	grep -q '^reset-x: FAIL' $(CHECKS_FAULTS)/reset_x/sim.log
+	@echo "check-faults: utilization-check on a database with every second cell removed"
+	FAULT_KIND=cells CHECK_DB=$(UTILIZATION_DB) FAULT_OUT=$(CHECKS_FAULTS)/cells.odb $(CHECKS_OPENROAD) scripts/fault_database.tcl
+	! CHECK_DB=$(CHECKS_FAULTS)/cells.odb $(CHECKS_OPENROAD) scripts/utilization.tcl 2>&1 | tee $(CHECKS_FAULTS)/utilization.log
+	grep -q '^utilization-check: FAIL' $(CHECKS_FAULTS)/utilization.log
+	@echo "check-faults: scan-shift on a database with one chain link cut"
+	FAULT_KIND=chain CHECK_DB=$(PLACED_DB) FAULT_OUT=$(CHECKS_FAULTS)/chain.odb $(CHECKS_OPENROAD) scripts/fault_database.tcl
+	! scripts/scan_shift.sh $(CHECKS_FAULTS)/chain.odb $(CHECKS_FAULTS)/scan 2>&1 | tee $(CHECKS_FAULTS)/scan.log
+	grep -q '^scan-shift: FAIL' $(CHECKS_FAULTS)/scan.log
+	@echo "check-faults: every placed-block check rejected its bad input"
+
+check-faults-final: $(FINAL_DB) doc/skew_plan.rst
+	@mkdir -p $(CHECKS_FAULTS)/clock
+	@echo "check-faults: clock-check on a skew plan with one offset moved by 200 ps"
+	python3 scripts/fault_skew_plan.py doc/skew_plan.rst $(CHECKS_FAULTS)/skew_plan.rst 0.2 | tee $(CHECKS_FAULTS)/skew_plan.txt
+	! CHECK_DB=$(FINAL_DB) CHECK_PLAN=$(CHECKS_FAULTS)/skew_plan.rst CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) CHECK_OUT=$(CHECKS_FAULTS)/clock \
+	    $(CHECKS_OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_FAULTS)/clock/clock.log
+	grep -q "^clock-check: slow corner, $$(sed -n "s/.*of '\(.*\)' from.*/\1/p" $(CHECKS_FAULTS)/skew_plan.txt) .* misses" $(CHECKS_FAULTS)/clock/clock.log
+	@echo "check-faults: hold-buffer-check on a database with extra delay cells"
+	FAULT_KIND=delay CHECK_DB=$(FINAL_DB) FAULT_OUT=$(CHECKS_FAULTS)/delay.odb $(CHECKS_OPENROAD) scripts/fault_database.tcl
+	! CHECK_DB=$(CHECKS_FAULTS)/delay.odb $(CHECKS_OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS_FAULTS)/hold_buffers.log
+	grep -q '^hold-buffer-check: FAIL' $(CHECKS_FAULTS)/hold_buffers.log
+	@echo "check-faults: mute-power-check with the sustained and muted windows swapped"
+	[ $(CHECKS_BUILD)/mute_power/counts.txt -nt $(FINAL_DB) ] || CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) scripts/mute_power.sh $(FINAL_DB) $(CHECKS_BUILD)/mute_power || true
+	[ $(CHECKS_BUILD)/mute_power/counts.txt -nt $(FINAL_DB) ]
+	awk 'NR == 2 { held = $$0; next } NR == 3 { print; print held; next } NR > 3 { print $$3, $$4, $$1, $$2; next } { print }' \
+	    $(CHECKS_BUILD)/mute_power/counts.txt > $(CHECKS_FAULTS)/counts_swapped.txt
+	! CHECK_JUDGE_ONLY=1 CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) scripts/mute_power.sh $(FINAL_DB) $(CHECKS_BUILD)/mute_power \
+	    $(CHECKS_FAULTS)/counts_swapped.txt 2>&1 | tee $(CHECKS_FAULTS)/mute_power.log
+	grep -q '^mute-power-check: FAIL, muted .* of sustained' $(CHECKS_FAULTS)/mute_power.log
+	@echo "check-faults: every final-block check rejected its bad input"

@@ -1,0 +1,280 @@
+# Clock tree check
+
+source flow/setup.tcl
+set_thread_count 4
+
+set database $::env(CHECK_DB)
+set plan_file $::env(CHECK_PLAN)
+set output $::env(CHECK_OUT)
+set spef_dir [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : ""}]
+set insertion_limit 2.7
+set skew_limit 0.6
+set offset_tolerance 0.15
+
+proc fail {message} {
+    puts "clock-check: FAIL, $message"
+    exit 1
+}
+
+# Read the planned offsets
+# Each data row of the table gives a group, its sink patterns and its offsets at the slow and fast corner.
+proc read_list_table {path header} {
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set tables {}
+    set rows {}
+    set inside 0
+    foreach line $lines {
+        if {[regexp {^\.\. list-table::} $line]} {
+            if {$inside} { lappend tables $rows }
+            set inside 1
+            set rows {}
+            continue
+        }
+        if {!$inside} continue
+        if {[regexp {^\s+:[a-z-]+:} $line] || [string trim $line] eq ""} continue
+        if {[regexp {^\s+\* - ?(.*)$} $line -> text]} {
+            lappend rows [list [string trim $text]]
+        } elseif {[regexp {^\s+- ?(.*)$} $line -> text] && [llength $rows] > 0} {
+            set row [lindex $rows end]
+            lappend row [string trim $text]
+            lset rows end $row
+        } elseif {[regexp {^\s+(\S.*)$} $line -> text] && [llength $rows] > 0} {
+            set row [lindex $rows end]
+            lset row end "[lindex $row end] [string trim $text]"
+            lset rows end $row
+        } else {
+            lappend tables $rows
+            set inside 0
+        }
+    }
+    if {$inside} { lappend tables $rows }
+    foreach rows $tables {
+        if {[lrange [lindex $rows 0] 0 [expr {[llength $header] - 1}]] eq $header} {
+            return [lrange $rows 1 end]
+        }
+    }
+    return {}
+}
+
+if {![file exists $plan_file]} {
+    fail "no skew plan $plan_file"
+}
+set plan_rows [read_list_table $plan_file {Group Sinks {Slow (ns)} {Fast (ns)}}]
+if {[llength $plan_rows] == 0} {
+    fail "$plan_file has no table with the columns Group, Sinks, Slow (ns) and Fast (ns)"
+}
+set groups {}
+foreach row $plan_rows {
+    lassign $row name sinks slow fast
+    set patterns [regexp -all -inline {``[^`]+``} $sinks]
+    if {[llength $row] < 4 || $name eq "" || [llength $patterns] == 0 || ![string is double -strict $slow] || ![string is double -strict $fast]} {
+        fail "unparsed row in $plan_file: $row"
+    }
+    set expressions {}
+    foreach pattern $patterns {
+        set text [string trim $pattern "`"]
+        lappend expressions "^[string map {* .*} [regsub -all {[^A-Za-z0-9_*]} $text {\\&}]]\$"
+    }
+    lappend groups [dict create name $name patterns $expressions slow $slow fast $fast]
+    puts [format "clock-check: plan %-38s slow %+.2f ns, fast %+.2f ns" $name $slow $fast]
+}
+
+# Read the layout with the slow and fast views
+if {![file exists $database]} {
+    fail "no database $database"
+}
+puts "clock-check: reading $database"
+if {[catch {
+    read_db $database
+    define_corners slow fast
+    foreach corner {slow fast} {
+        read_liberty -corner $corner [dict get $cell_libs $corner]
+        foreach macro $macro_names {
+            read_liberty -corner $corner [macro_view $macro lib $corner]
+        }
+    }
+    set ::clock_tree_built 1
+    read_sdc constraints/tralee_ics_func.sdc
+    set_propagated_clock [all_clocks]
+} message]} {
+    fail "could not read the design: $message"
+}
+set block [ord::get_db_block]
+
+# Annotate parasitics
+# Sign-off's extraction is preferred where it is newer than the database. Otherwise a routed database is
+# extracted here and an unrouted one estimated from placement.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set slow_spef ""
+set fast_spef ""
+if {[file isdirectory $spef_dir]} {
+    set slow_spef [lindex [glob -nocomplain -directory $spef_dir *slow*.spef] 0]
+    set fast_spef [lindex [glob -nocomplain -directory $spef_dir *fast*.spef] 0]
+}
+set fresh [expr {$slow_spef ne "" && $fast_spef ne "" && [file mtime $slow_spef] >= [file mtime $database] && [file mtime $fast_spef] >= [file mtime $database]}]
+if {$slow_spef ne "" && !$fresh} {
+    puts "clock-check: note: the parasitics in $spef_dir are older than $database and are not used"
+}
+if {$fresh} {
+    puts "clock-check: parasitics from $slow_spef and $fast_spef"
+    read_spef -corner slow $slow_spef
+    read_spef -corner fast $fast_spef
+    set parasitics "sign-off extraction"
+} elseif {$routed} {
+    puts "clock-check: extracting the routed wires"
+    file mkdir $output
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $output/routed.spef
+    read_spef -corner slow $output/routed.spef
+    read_spef -corner fast $output/routed.spef
+    set parasitics "extracted here"
+} else {
+    puts "clock-check: note: the database has no routed wires, so parasitics are estimated from placement"
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# Collect the early and late arrival of every core_clk register clock pin
+sta::worst_slack_cmd max
+proc arrivals {vertex} {
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+            if {$clock ne "core_clk"} continue
+            set time [expr {[$path arrival] * 1e9}]
+            set key $corner,$side
+            if {![dict exists $found $key]} {
+                dict set found $key $time
+            } elseif {$side eq "min"} {
+                dict set found $key [expr {min($time, [dict get $found $key])}]
+            } else {
+                dict set found $key [expr {max($time, [dict get $found $key])}]
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+set sinks {}
+set unclocked {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [regsub {\$.*$} [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] ""]
+    set times [arrivals [lindex [$pin vertices] 0]]
+    if {[dict size $times] != 4} {
+        lappend unclocked $name
+        continue
+    }
+    set group ""
+    foreach entry $groups {
+        foreach expression [dict get $entry patterns] {
+            if {[regexp $expression $name]} { set group [dict get $entry name]; break }
+        }
+        if {$group ne ""} break
+    }
+    set macro [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+    lappend sinks [dict create name $name group $group macro $macro times $times]
+}
+if {[llength $unclocked] > 0} {
+    fail "[llength $unclocked] core_clk clock pins have no propagated arrival at both corners, such as [lrange $unclocked 0 2]"
+}
+if {[llength $sinks] == 0} {
+    fail "no register is clocked by core_clk"
+}
+puts "clock-check: [llength $sinks] core_clk clock pins, parasitics $parasitics"
+
+# Check that every group matches some clock pin
+foreach entry $groups {
+    set count 0
+    foreach sink $sinks {
+        if {[dict get $sink group] eq [dict get $entry name]} { incr count }
+    }
+    if {$count == 0} {
+        fail "group '[dict get $entry name]' of the skew plan matches no core_clk clock pin"
+    }
+}
+
+# Judge each corner
+set misses 0
+set figures {}
+foreach corner {slow fast} {
+    set insertion 0.0
+    set latest ""
+    set flop_sum 0.0
+    set flop_count 0
+    foreach sink $sinks {
+        set times [dict get $sink times]
+        set late [dict get $times $corner,max]
+        if {$late > $insertion} {
+            set insertion $late
+            set latest [dict get $sink name]
+        }
+        if {![dict get $sink macro]} {
+            set flop_sum [expr {$flop_sum + ([dict get $times $corner,min] + $late) / 2}]
+            incr flop_count
+        }
+    }
+    set mean [expr {$flop_sum / $flop_count}]
+    puts [format "clock-check: %s corner, mean flip-flop arrival %.3f ns" $corner $mean]
+
+    # Insertion delay
+    set verdict [expr {$insertion <= $insertion_limit ? "meets" : "misses"}]
+    if {$insertion > $insertion_limit} { incr misses }
+    puts [format "clock-check: %s corner, insertion delay %.3f ns at %s, %s %.1f ns" $corner $insertion $latest $verdict $insertion_limit]
+
+    # Group offsets
+    set planned [dict create "" 0.0]
+    foreach entry $groups {
+        dict set planned [dict get $entry name] [dict get $entry $corner]
+    }
+    foreach entry $groups {
+        set name [dict get $entry name]
+        set sum 0.0
+        set count 0
+        foreach sink $sinks {
+            if {[dict get $sink group] ne $name} continue
+            set times [dict get $sink times]
+            set sum [expr {$sum + ([dict get $times $corner,min] + [dict get $times $corner,max]) / 2}]
+            incr count
+        }
+        set achieved [expr {$sum / $count - $mean}]
+        set error [expr {$achieved - [dict get $planned $name]}]
+        set verdict [expr {abs($error) <= $offset_tolerance ? "meets" : "misses"}]
+        if {abs($error) > $offset_tolerance} { incr misses }
+        puts [format "clock-check: %s corner, %-38s %4d pins, planned %+.3f, achieved %+.3f, error %+.3f ns, %s %.2f" \
+            $corner $name $count [dict get $planned $name] $achieved $error $verdict $offset_tolerance]
+    }
+
+    # Skew outside the planned offsets
+    set earliest ""
+    set latest_adjusted ""
+    foreach sink $sinks {
+        set times [dict get $sink times]
+        set adjusted [expr {([dict get $times $corner,min] + [dict get $times $corner,max]) / 2 - [dict get $planned [dict get $sink group]]}]
+        if {$earliest eq "" || $adjusted < [lindex $earliest 0]} { set earliest [list $adjusted [dict get $sink name]] }
+        if {$latest_adjusted eq "" || $adjusted > [lindex $latest_adjusted 0]} { set latest_adjusted [list $adjusted [dict get $sink name]] }
+    }
+    set skew [expr {[lindex $latest_adjusted 0] - [lindex $earliest 0]}]
+    set verdict [expr {$skew <= $skew_limit ? "meets" : "misses"}]
+    if {$skew > $skew_limit} { incr misses }
+    puts [format "clock-check: %s corner, skew outside offsets %.3f ns from %s to %s, %s %.1f ns" \
+        $corner $skew [lindex $earliest 1] [lindex $latest_adjusted 1] $verdict $skew_limit]
+    lappend figures [format "%s insertion %.2f ns skew %.2f ns" $corner $insertion $skew]
+}
+
+if {$misses > 0} {
+    fail "$misses misses, [join $figures {, }]"
+}
+puts "clock-check: PASS, [join $figures {, }]"
