@@ -306,11 +306,16 @@ package tralee_ics_model_pkg;
     function int error(bit first, logic [95:0] data, longint accept);
       int k;
       int m;
+      bit short_block;
       if (err_discard) return DISCARDED;
 
       // Place the bin in its error block
+      short_block = 1'b0;
       if (first) begin
-        if (err_expected != 0) count(ERR_FRAMING, accept, accept);
+        if (err_expected != 0) begin
+          count(ERR_FRAMING, accept, accept);
+          short_block = 1'b1;
+        end
         err_block_now++;
         k = 0;
       end else if (err_expected == 0) begin
@@ -327,6 +332,9 @@ package tralee_ics_model_pkg;
         count(LATE, accept, accept);
         return LATE_BIN;
       end
+
+      // Drop the first bin after a short block while bin 0 still holds the previous block
+      if (short_block && last_taken[0] >= 0 && (last_taken[0] + 3) * BINS >= opened) return FRAMING_BIN;
 
       // An entry still waiting for its slot means err_ready should have been low
       if (last_taken[k] >= 0 && (last_taken[k] + 3) * BINS + k >= opened)

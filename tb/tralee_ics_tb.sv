@@ -14,6 +14,14 @@ module tralee_ics_tb;
   localparam int READY_CYCLES = 1040;
   localparam int LATENCY_LIMIT = 16;
   localparam int INTERVAL_LIMIT = 24;
+  localparam int SLOT_CYCLES = 24;
+
+  // Step sizes of the reciprocal sweep, one block each. Blocks 0 to 2 adapt nothing, so they keep the first.
+  localparam int SWEEP_BLOCKS = 18;
+  localparam logic [15:0] SWEEP_MU[SWEEP_BLOCKS] = '{
+    16'h1000, 16'h1000, 16'h1000, 16'h0C00, 16'h0A00, 16'h0E00, 16'h0900, 16'h0B00, 16'h0D00,
+    16'h0F00, 16'h0880, 16'h0980, 16'h0A80, 16'h0B80, 16'h0C80, 16'h0D80, 16'h0E80, 16'h0F80
+  };
 
   // Transmit data patterns
   localparam int PATTERN_RANDOM = 0;
@@ -21,6 +29,7 @@ module tralee_ics_tb;
   localparam int PATTERN_LOW = 2;
   localparam int PATTERN_CRAFTED = 3;
   localparam int PATTERN_CONSTANT = 4;
+  localparam int PATTERN_RECIPROCAL = 5;
 
   // Estimate sink modes
   localparam int SINK_READY = 0;
@@ -151,12 +160,18 @@ module tralee_ics_tb;
   int tx_long_extra;
   int block_pattern[256];
   int tx_amplitude;
+  int reciprocal_points[$];
+  int reciprocal_next;
   bit tx_busy;
   logic [96:0] tx_item;
   longint tx_offer_edge;
   bit tx_offer_seen;
   longint tx_accepts;
   longint tx_last_accept;
+  int tx_spacing_low;
+  int tx_spacing_high;
+  int tx_idle_percent;
+  int tx_spacings[8];
 
   // Error source
   bit err_enable;
@@ -176,6 +191,9 @@ module tralee_ics_tb;
   logic [96:0] err_item;
   int err_last_outcome;
   int err_outcomes[4];
+  bit err_burst;
+  longint err_excused_edge;
+  int err_pending_slot;
 
   // Leakage channel, in the coefficient scale of 2^14
   longint channel_i[2][4][4][64];
@@ -237,6 +255,7 @@ module tralee_ics_tb;
   bit ring_out_waiting;
   logic [31:0] ring_out_waiting_flit;
   bit ring_in_reset;
+  bit ring_held_at_release;
   logic [15:0] ring_registers[5];
 
   // Reporting
@@ -324,12 +343,101 @@ module tralee_ics_tb;
     return word;
   endfunction
 
+  function automatic longint square_root(longint value);
+    longint low;
+    longint high;
+    longint middle;
+    low = 0;
+    high = 4097;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      if (middle * middle <= value) low = middle;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  // Take the 8-bit mantissa of MU x q, a product of at least 8 bits here
+  function automatic longint step_mantissa(longint mu, longint q);
+    longint product;
+    product = mu * q;
+    return product >>> ($clog2(product + 1) - 8);
+  endfunction
+
+  // Keep every d at which an error of one in q = floor(2^31 / d) would change the step mantissa
+  function automatic void collect_reciprocal_points(longint mu);
+    longint q;
+    longint mantissa;
+    reciprocal_points.delete();
+    reciprocal_next = 0;
+    for (longint d = 32768; d < 65536; d++) begin
+      q = (longint'(1) <<< 31) / d;
+      mantissa = step_mantissa(mu, q);
+      if (step_mantissa(mu, q - 1) != mantissa || step_mantissa(mu, q + 1) != mantissa)
+        reciprocal_points.push_back(int'(d));
+    end
+  endfunction
+
+  // Find a sample whose power starts with the 16 bits d, as large as the 12-bit range allows.
+  // With BETA 0 and DELTA 0 the normalized divisor of the step is then exactly d.
+  function automatic void reciprocal_sample(longint d, output longint value_i, output longint value_q);
+    longint low;
+    longint high;
+    longint first;
+    longint last;
+    longint start;
+    longint magnitude;
+    longint root;
+    longint swap;
+    for (int shift = 7; shift >= 0; shift--) begin
+      low = d <<< shift;
+      high = ((d + 1) <<< shift) - 1;
+
+      // Try the magnitudes for which the other sample still fits in 12 bits, from a random one on
+      last = square_root(high);
+      if (last > 2047) last = 2047;
+      first = (low > 2047 * 2047) ? square_root(low - 2047 * 2047) : 1;
+      if (first > last) continue;
+      start = random_range(0, last - first);
+      for (longint j = 0; j <= last - first; j++) begin
+        magnitude = first + (start + j) % (last - first + 1);
+        root = square_root(high - magnitude * magnitude);
+        if (root > 2047 || magnitude * magnitude + root * root < low) continue;
+        value_i = chance(50) ? magnitude : -magnitude;
+        value_q = chance(50) ? root : -root;
+        if (chance(50)) begin
+          swap = value_i;
+          value_i = value_q;
+          value_q = swap;
+        end
+        return;
+      end
+    end
+    report($sformatf("no sample has a power that starts with %0d", d));
+    value_i = 0;
+    value_q = 0;
+  endfunction
+
+  function automatic logic [95:0] reciprocal_bin();
+    logic [95:0] word;
+    longint value_i;
+    longint value_q;
+    word = '0;
+    for (int t = 0; t < 4; t++) begin
+      reciprocal_sample(reciprocal_points[reciprocal_next % reciprocal_points.size()], value_i, value_q);
+      reciprocal_next++;
+      word = pack_sample(word, t, value_i, value_q);
+    end
+    return word;
+  endfunction
+
   function automatic logic [95:0] transmit_bin(int block, int k);
     int pattern;
     pattern = block_pattern[block % 256];
     case (pattern)
       PATTERN_FULL: return full_scale_bin();
       PATTERN_CONSTANT: return constant_bin(tx_amplitude);
+      PATTERN_RECIPROCAL: return reciprocal_bin();
       PATTERN_LOW: begin
         case (k % 4)
           0: return random_bin(1);
@@ -435,7 +543,7 @@ module tralee_ics_tb;
     if (err_gap_percent > 0 && chance(err_gap_percent)) return 1'b0;
     s = error_block * BINS + error_bin;
     if (vector_mode && s >= vector_err.size()) return 1'b0;
-    if (model.opened <= s + err_lead) return 1'b0;
+    if (model.opened <= (err_burst ? error_block * BINS : s) + err_lead) return 1'b0;
     if (!vector_mode && observed_count <= s) return 1'b0;
     return 1'b1;
   endfunction
@@ -546,7 +654,14 @@ module tralee_ics_tb;
     tx_busy = 1'b0;
     tx_offer_seen = 1'b0;
     tx_accepts++;
+    if (e - tx_last_accept >= 24 && e - tx_last_accept < 32) tx_spacings[e - tx_last_accept - 24]++;
     tx_last_accept = e;
+
+    // Draw the spacing to the next bin
+    if (tx_spacing_high > 0) begin
+      if (chance(tx_idle_percent)) tx_spacing = int'(random_range(tx_spacing_high + 1, 4 * tx_spacing_high));
+      else tx_spacing = int'(random_range(tx_spacing_low, tx_spacing_high));
+    end
     if (link_mode != LINK_NONE && link_transmit_edge < 0) begin
       link_transmit_edge = e;
       if (link_mode == LINK_TRANSMIT_FIRST) err_release = 1'b1;
@@ -642,6 +757,18 @@ module tralee_ics_tb;
     endcase
   endfunction
 
+  // Give the reasons for which err_ready may be low: a taken bin waiting for the next slot to write it,
+  // the entry of the expected bin still waiting for its slot, inserted bins, mute, reset and the discard
+  function automatic bit err_ready_excused();
+    int k;
+    if (!core_rst_n || core_in_reset || !tx_ready_seen || model.err_discard) return 1'b1;
+    if (mute_level || mute_history != 3'b000) return 1'b1;
+    if (model.opened > 0 && model.slot_inserted[model.opened - 1]) return 1'b1;
+    if (err_pending_slot >= 0 && model.opened <= err_pending_slot) return 1'b1;
+    k = model.err_expected;
+    return model.last_taken[k] >= 0 && (model.last_taken[k] + 3) * BINS + k >= model.opened;
+  endfunction
+
   // Drive the core inputs for the next edge
   function automatic void core_drive();
     if (!link_done) place_link();
@@ -704,6 +831,9 @@ module tralee_ics_tb;
       if (e < release_edge + INIT_CYCLES && (tx_ready || err_ready))
         report($sformatf("tx_ready %0b err_ready %0b %0d cycles after core reset release", tx_ready, err_ready,
                          e - release_edge));
+      if (tx_ready && ring_held_at_release && !ring_rst_n)
+        report($sformatf("tx_ready rose %0d cycles after core reset release, before the ring could send settings",
+                         e - release_edge));
       if (tx_ready) tx_ready_seen = 1'b1;
       if (e == release_edge + READY_CYCLES && !tx_ready_seen && ring_rst_n && !mute_level)
         report($sformatf("tx_ready still low %0d cycles after core reset release", READY_CYCLES));
@@ -742,6 +872,13 @@ module tralee_ics_tb;
       model.transmit_offered(tx_item[96], tx_offer_edge);
     end
     if (transmit_transfer) transmit_accepted(e);
+
+    // Check that err_ready is low only for a reason the interface gives, or within one slot after it ends
+    if (err_ready) err_pending_slot = -1;
+    if (error_transfer && err_last_outcome == TAKEN) err_pending_slot = model.opened;
+    if (err_ready_excused()) err_excused_edge = e;
+    else if (err_valid && !err_ready && e - err_excused_edge == SLOT_CYCLES + 1)
+      report($sformatf("err_ready low for %0d cycles with no entry waiting and no bin to write", SLOT_CYCLES + 1));
     if (estimate_transfer) begin
       estimate_accepted(e);
       est_presenting = 1'b0;
@@ -1135,6 +1272,45 @@ module tralee_ics_tb;
     $display("%s: block ready at cycle %0d", test_name, edge_count);
   endtask
 
+  // Release the core while the ring stays in reset, then write MU in the first ring cycle after the ring reset
+  task automatic start_block_ring_late(logic [15:0] mu);
+    int ticket;
+    longint ring_release;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_cycles(4);
+    check_reset_outputs = 1'b1;
+    @(posedge core_clk);
+    #(DRIVE_NS / 2.0);
+    core_rst_n = 1'b1;
+    ring_held_at_release = 1'b1;
+    $display("%s: core reset released at cycle %0d with the ring in reset", test_name, edge_count);
+
+    // The core has no settings, so tx_ready stays low
+    core_cycles(READY_CYCLES + 500);
+    if (tx_ready_seen) report("tx_ready rose while the ring was in reset");
+    ticket = ring_push(WRITE_REQUEST, 0, ADDRESS_MU, mu);
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS / 2.0);
+    ring_rst_n = 1'b1;
+    ring_release = edge_count;
+    $display("%s: ring reset released at cycle %0d", test_name, ring_release);
+    ring_wait(ticket);
+
+    while (!tx_ready_seen) begin
+      @(posedge core_clk);
+      if (edge_count - ring_release > READY_CYCLES) bench_fail("tx_ready never rose after the ring reset");
+    end
+    ring_held_at_release = 1'b0;
+    $display("%s: block ready %0d cycles after the ring reset release", test_name, edge_count - ring_release);
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS after the ring reset");
+    read_expect(ADDRESS_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK after the ring reset");
+    read_expect(ADDRESS_MU, mu, "MU written after the ring reset");
+  endtask
+
   task automatic start_traffic(int spacing);
     tx_spacing = spacing;
     tx_enable = 1'b1;
@@ -1276,8 +1452,22 @@ module tralee_ics_tb;
     wait_slots(3 * BINS + 10);
     check_counters();
     wait_slots(7 * BINS);
+
+    // Space transmit bins 24 to 31 cycles apart, with an idle gap now and then
+    $display("backpressure: irregular transmit spacing from slot %0d", model.opened);
+    tx_gap_percent = 0;
+    est_mode = SINK_READY;
+    tx_spacing_low = 24;
+    tx_spacing_high = 31;
+    tx_idle_percent = 10;
+    wait_slots(11 * BINS);
     finish_run();
     if (model.adapted_slots < BINS) report($sformatf("only %0d updates applied", model.adapted_slots));
+    for (int j = 0; j < 8; j++) begin
+      $display("backpressure: %0d bins accepted %0d cycles after the previous one", tx_spacings[j], 24 + j);
+      if (tx_spacings[j] == 0)
+        report($sformatf("no transmit bin was accepted %0d cycles after the previous one", 24 + j));
+    end
   endtask
 
   // Place error bin k of block m against the transmit bin of its deadline
@@ -1350,6 +1540,10 @@ module tralee_ics_tb;
     err_short_bin = 50;
     err_long_block = 3;
     err_long_extra = 2;
+
+    // Offer each error block in one burst, so that its bins wait on err_ready for their entries
+    err_burst = 1'b1;
+    err_lead = 2 * BINS + 2;
     start_traffic(1);
     wait_slots(6 * BINS);
     check_counter(TX_FRAMING);
@@ -1413,17 +1607,38 @@ module tralee_ics_tb;
     read_expect(ADDRESS_STATUS, 16'h0001, "STATUS after core reset");
 
     wait_slots(6 * BINS);
+    measure_latency = 1'b0;
     finish_run();
     expect_events(ERR_FRAMING, 0);
     expect_events(TX_FRAMING, 0);
     if (model.adapted_slots < 2 * BINS) report($sformatf("only %0d updates applied after reset", model.adapted_slots));
+
+    // Pulse the core reset just after a ring clock edge and for less than one core cycle, so that the ring
+    // clock cannot sample it. The core must still ask the ring for its settings.
+    @(posedge ring_clk);
+    #0.5;
+    core_rst_n = 1'b0;
+    source_block = 0;
+    source_bin = 0;
+    @(negedge core_clk);
+    #1.0;
+    core_rst_n = 1'b1;
+    $display("core_reset: reset pulse ended at cycle %0d", edge_count);
+    measure_latency = 1'b1;
+    start_traffic(1);
+    wait_slots(5 * BINS);
+    finish_run();
+    expect_events(ERR_FRAMING, 0);
+    expect_events(TX_FRAMING, 0);
+    if (model.adapted_slots < 2 * BINS)
+      report($sformatf("only %0d updates applied after the pulse", model.adapted_slots));
   endtask
 
   task automatic run_ring_reset();
     settings_t values;
     int ticket;
     longint start;
-    start_block(DEFAULT_SETTINGS);
+    start_block_ring_late(16'h1800);
     measure_latency = 1'b1;
     start_traffic(1);
     wait_slots(BINS + 10);
@@ -1571,8 +1786,18 @@ module tralee_ics_tb;
     read_expect(ADDRESS_MU, 16'h1000, "MU after a write for another node");
     check_block_count();
     check_counter(EST_SAT);
-    wait_slots(8 * BINS);
+
+    // Stop adaptation for two blocks while error bins keep arriving, then resume
+    ring_write(ADDRESS_CONTROL, 16'h0000, response);
+    resolve_settings(response);
+    wait_slots((model.applied_block + 2) * BINS + 10);
+    ring_write(ADDRESS_CONTROL, 16'h0001, response);
+    resolve_settings(response);
+    check_counter(SKIP);
+    wait_slots((model.applied_block + 2) * BINS);
     finish_run();
+    if (model.events[SKIP] > 0) report($sformatf("%0d updates skipped, so ADAPT was not tested on every bin",
+                                                 model.events[SKIP]));
   endtask
 
   task automatic run_fullscale();
@@ -1599,9 +1824,40 @@ module tralee_ics_tb;
     values = '{adapt: 1'b1, mu: 16'h1000, beta: 3'd7, delta: 16'h0001};
     write_settings(values, 1'b1);
     wait_slots(12 * BINS);
+    measure_latency = 1'b0;
     finish_run();
     if (model.events[COEF_SAT] == 0) report("no coefficient saturated");
     if (model.events[EST_SAT] == 0) report("no estimate saturated");
+
+    // Restart from zero coefficients. Each block takes its own MU and drives the d at which its step mantissa turns.
+    for (int b = 0; b < 256; b++) block_pattern[b] = (b < SWEEP_BLOCKS) ? PATTERN_RECIPROCAL : PATTERN_FULL;
+    source_block = 0;
+    source_bin = 0;
+    values = '{adapt: 1'b1, mu: SWEEP_MU[0], beta: 3'd0, delta: 16'h0000};
+    collect_reciprocal_points(values.mu);
+    start_block(values);
+    measure_latency = 1'b1;
+    start_traffic(1);
+    for (int b = 1; b < SWEEP_BLOCKS; b++) begin
+      wait_slots((b - 1) * BINS + 5);
+      values.mu = SWEEP_MU[b];
+      collect_reciprocal_points(values.mu);
+      $display("fullscale: MU 0x%04h with %0d reciprocal points", values.mu, reciprocal_points.size());
+      write_settings(values, 1'b1);
+    end
+
+    // Zero the step through MU and through a large divisor, then take MU and DELTA at full scale
+    wait_slots((SWEEP_BLOCKS - 1) * BINS + 5);
+    values.mu = 16'h0000;
+    write_settings(values, 1'b1);
+    wait_slots(SWEEP_BLOCKS * BINS + 5);
+    values = '{adapt: 1'b1, mu: 16'h0001, beta: 3'd0, delta: 16'hFFFF};
+    write_settings(values, 1'b1);
+    wait_slots((SWEEP_BLOCKS + 1) * BINS + 5);
+    values = '{adapt: 1'b1, mu: 16'hFFFF, beta: 3'd0, delta: 16'hFFFF};
+    write_settings(values, 1'b1);
+    wait_slots((SWEEP_BLOCKS + 3) * BINS);
+    finish_run();
   endtask
 
   task automatic read_vectors(string path, int target);
@@ -1723,6 +1979,12 @@ module tralee_ics_tb;
     tx_offer_seen = 1'b0;
     tx_accepts = 0;
     tx_last_accept = -1000;
+    tx_spacing_low = 0;
+    tx_spacing_high = 0;
+    tx_idle_percent = 0;
+    for (int j = 0; j < 8; j++) tx_spacings[j] = 0;
+    reciprocal_points.delete();
+    reciprocal_next = 0;
 
     err_enable = 1'b0;
     err_lead = 160;
@@ -1739,6 +2001,9 @@ module tralee_ics_tb;
     err_busy = 1'b0;
     err_item = '0;
     err_last_outcome = TAKEN;
+    err_burst = 1'b0;
+    err_excused_edge = 0;
+    err_pending_slot = -1;
     for (int j = 0; j < 4; j++) err_outcomes[j] = 0;
     error_energy = 0;
     block_energy = 0;
@@ -1777,6 +2042,7 @@ module tralee_ics_tb;
     ring_out_waiting = 1'b0;
     ring_out_waiting_flit = '0;
     ring_in_reset = 1'b0;
+    ring_held_at_release = 1'b0;
     default_ring_registers();
 
     // Draw leakage paths of about -20 dB
@@ -1824,6 +2090,8 @@ module tralee_ics_tb;
       "ring": watchdog_cycles = 30000;
       "vectors": watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 40000;
+      "fullscale": watchdog_cycles = 90000;
+      "core_reset": watchdog_cycles = 40000;
       default: watchdog_cycles = 25000;
     endcase
     fork
