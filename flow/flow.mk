@@ -1,0 +1,124 @@
+# Tralee-ICS layout flow
+
+FLOW_BUILD ?= build/tralee_ics
+FLOW_DESIGN_JSON ?= design.json
+FLOW_RTL ?= $(if $(FLOW_DESIGN_JSON),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["files"]))'))
+FLOW_DEFINES ?= $(if $(FLOW_DESIGN_JSON),$(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(FLOW_DESIGN_JSON)")).get("defines") or {}).items()))'))
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_ENV := BUILD_DIR=$(FLOW_BUILD)
+OPENROAD := openroad -no_init -exit
+
+.PHONY: synth floorplan grid place cts route final views flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+grid: $(FLOW_BUILD)/grid.odb
+place: $(FLOW_BUILD)/placed.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/routed.odb
+final: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/views/tralee_ics.lef
+
+# Stage inputs
+# Each stage depends on a digest of its inputs that is rewritten only when their content changes,
+# so a touched file or a fresh checkout rebuilds nothing.
+FLOW_COMMON := flow/setup.tcl flow/open.tcl constraints/tralee_ics_flow.sdc
+FLOW_INPUTS_synth := flow/setup.tcl flow/synth.tcl $(FLOW_RTL) $(FLOW_DESIGN_JSON)
+FLOW_INPUTS_floorplan := $(FLOW_COMMON) flow/scan.tcl flow/floorplan.tcl $(FLOW_BUILD)/synth.v
+FLOW_INPUTS_grid := $(FLOW_COMMON) flow/grid.tcl $(FLOW_BUILD)/floorplan.odb
+FLOW_INPUTS_placed := $(FLOW_COMMON) flow/scan.tcl flow/place.tcl flow/picture.tcl $(FLOW_BUILD)/grid.odb
+FLOW_INPUTS_cts := $(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/placed.odb
+FLOW_INPUTS_routed := $(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/cts.odb
+FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl $(FLOW_BUILD)/routed.odb
+FLOW_INPUTS_views := flow/setup.tcl flow/views.tcl constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/%.digest: FORCE
+	@mkdir -p $(FLOW_LOGS)
+	@sha256sum $(FLOW_INPUTS_$*) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+FORCE:
+
+$(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/grid.digest: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/placed.digest: $(FLOW_BUILD)/grid.odb
+$(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/placed.odb
+$(FLOW_BUILD)/routed.digest: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/views.digest: $(FLOW_BUILD)/final.gds
+
+# Stages
+# Recipes run under bash with pipefail, so that tee hides no failure.
+$(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/tralee_ics.lef: SHELL := /bin/bash
+$(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/tralee_ics.lef: .SHELLFLAGS := -o pipefail -ec
+$(FLOW_BUILD)/%.odb: SHELL := /bin/bash
+$(FLOW_BUILD)/%.odb: .SHELLFLAGS := -o pipefail -ec
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
+	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL files, set FLOW_DESIGN_JSON or FLOW_RTL"; exit 1; }
+	$(FLOW_ENV) RTL_FILES="$(FLOW_RTL)" RTL_DEFINES="$(FLOW_DEFINES)" yosys -c flow/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/synth.log; exit 1; }
+	@grep "^synth:" $(FLOW_LOGS)/synth.log
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.digest
+	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan.log
+
+$(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/grid.digest
+	$(FLOW_ENV) $(OPENROAD) flow/grid.tcl 2>&1 | tee $(FLOW_LOGS)/grid.log
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.digest
+	$(FLOW_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/place.log
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(FLOW_LOGS)/picture.log
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.digest
+	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/cts.log
+
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.digest
+	$(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
+	$(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/final.log
+
+# Stream out
+# The technology file names the LEFs relative to the DEF's folder, or the stream loses its vias.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FLOW_MACRO_LEFS := $(foreach macro,$(FLOW_MACROS),$(FLOW_SRAM)/lef/$(macro).lef)
+FLOW_MACRO_GDS := $(foreach macro,$(FLOW_MACROS),$(firstword $(wildcard $(FLOW_PLATFORM)/gds/$(macro).gds $(FLOW_SRAM)/gds/$(macro).gds)))
+FLOW_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
+	    --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(FLOW_PLATFORM)/sg13g2.map \
+	    --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_MACRO_LEFS)
+	GDS_ALLOW_EMPTY='$(FLOW_EMPTY_CELLS)' klayout -zz -rd design_name=tralee_ics -rd in_def=$(FLOW_BUILD)/final.def \
+	    -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_MACRO_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
+
+# Hand-off views, one session for each corner
+$(FLOW_BUILD)/views/tralee_ics.lef: $(FLOW_BUILD)/views.digest
+	for corner in slow typ fast; do \
+	    $(FLOW_ENV) VIEW=model VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$$corner.log; \
+	done
+	$(FLOW_ENV) VIEW=shift VIEW_CORNER=typ $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_shift.log
+	$(FLOW_ENV) VIEW=func VIEW_CORNER=typ $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_func.log
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/tralee_ics.gds
+
+# CI: the flow through placement with its own checks, then the floorplan and scan check
+flow-ci: $(FLOW_BUILD)/placed.odb
+
+floorplan-check: $(FLOW_BUILD)/placed.odb
+	$(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Spoil a copy of the placed block and expect the floorplan check to reject it
+floorplan-check-fault: $(FLOW_BUILD)/placed.odb
+	$(FLOW_ENV) $(OPENROAD) flow/spoil_floorplan.tcl
+	@if $(FLOW_ENV) CHECK_PLACED=$(FLOW_BUILD)/spoiled.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	    echo "floorplan-check-fault: the check passed a spoiled block"; exit 1; \
+	else \
+	    echo "floorplan-check-fault: the check rejected the spoiled block, as it must"; \
+	fi
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,81 @@
+Flow runs
+=========
+
+Each row is one run of the flow on the full design. Until the clock tree is
+built, slack is read with ideal clocks and placement parasitics at the slow
+corner, and hold is not yet repaired. The record named in a row gives the
+cause and the change that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Utilization
+   * - 1, ABC area script
+     - Arithmetic mapping in synthesis
+     - placed
+     - -3.732
+     - -494.29
+     - -0.718
+     - not routed
+     - not routed
+     - 0.9957
+     - 59.7%
+   * - 2, Booth multipliers
+     - Arithmetic mapping in synthesis
+     - placed
+     - -3.219
+     - -418.48
+     - -0.719
+     - not routed
+     - not routed
+     - 0.8985
+     - 58.9%
+   * - 3, Kogge-Stone adders
+     - Arithmetic mapping in synthesis
+     - placed
+     - -1.746
+     - -231.58
+     - -0.720
+     - not routed
+     - not routed
+     - 0.9355
+     - 58.3%
+   * - 4, revised normalization unit
+     -
+     - placed
+     - -1.643
+     - -204.52
+     - -0.713
+     - not routed
+     - not routed
+     - 0.9210
+     - 58.2%
+   * - 5, revised top level
+     - Placement checks
+     - placed, checked
+     - -1.342
+     - -101.85
+     - -0.708
+     - not routed
+     - not routed
+     - 0.8933
+     - 58.4%
+   * - 6, revised lanes
+     - Placement checks
+     - placed, checked
+     - 0.243
+     - 0.00
+     - -0.701
+     - not routed
+     - not routed
+     - 0.8678
+     - 56.1%
