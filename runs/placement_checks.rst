@@ -4,7 +4,7 @@ Placement checks
 This run is the part of the flow that CI runs: ``make place``, then
 ``make floorplan-check`` and ``signoff run signoff/tralee_ics.toml --early``
 on ``build/tralee_ics/placed.odb``. The RTL was the state of the tree after
-its normalization unit and top level were revised, at ``LANES`` = 4.
+its normalization unit and top level were revised, at ``LANES`` = 3.
 
 Results
 -------
