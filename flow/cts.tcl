@@ -2,16 +2,23 @@
 source flow/open.tcl
 open_stage placed
 
+# Estimate clock wires on Metal4 and Metal5
+# The platform's clock resistance (2.5 ohm/um) is about that of Metal2, against 0.7 ohm/um on Metal4 and Metal5.
+# The estimate holds only while routing keeps the clock trunks on those two layers.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 # Build the clock trees
 # The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
-# The tree starts behind the clock muxes and passes through the fan-out stage and the mute gates that the RTL places.
+# The tree starts behind the clock muxes and passes through the mute gates that the RTL places.
+# A leaf cluster of 100 um takes the 798 sinks of the largest gate into 110 clusters, where 60 um made 120.
+# Trunk buffers stand 250 um apart, where 100 um put two or three buffers into each upper H-tree level.
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 \
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 250 \
     -repair_clock_nets
 detailed_placement
 
