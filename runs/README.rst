@@ -79,3 +79,23 @@ cause and the change that followed.
      - not routed
      - 0.8678
      - 56.1%
+   * - 6, clock tree
+     - Run 6: clock tree and routing
+     - clock tree
+     - 0.065
+     - 0.00
+     - 0.050
+     - not routed
+     - not routed
+     - 0.9848
+     - 59.9%
+   * - 6, routed
+     - Run 6: clock tree and routing
+     - routed, GDS
+     - -0.687
+     - -34.50
+     - -0.410
+     - 0
+     - 0
+     - 0.9951
+     - 60.2%

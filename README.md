@@ -17,11 +17,27 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-The block is not signed off. RESULTS_STATUS
+The block is not signed off: no whole `signoff` run has been made on a
+routed database yet, and the clock insertion delay misses its target. The
+table gives each target against the latest measurement, with the run that
+made it (runs are recorded in `runs/`, bench figures come from
+`signoff run --only design,bench` on the commit named).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-RESULTS_TABLE
+| Clock | 8.680 ns (115.2 MHz) | placed slow setup WNS +0.243 ns, TNS 0; after the clock tree +0.065 ns (placement parasitics) | run 6, RTL of 34617ea |
+| Hold, slow and fast corner | no negative slack | +0.054 ns slow, +0.050 ns fast after the clock tree stage | run 6 |
+| Bin interval | 24 cycles or fewer | 24 at 3, 4 and 5 lanes | bench `test=saturated`, b332c2b |
+| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes, 11 at 4 and 5 | bench, b332c2b |
+| Starting utilization | 53% | 53.05% | `make utilization-check`, CI run of b332c2b |
+| Core insertion delay | 2.7 ns or less | 3.11 ns mean at slow (run 6); 2.62 ns mean with the current clock script, latest arrival 3.26 ns | run 6 and its clock tree rerun; **missed** |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.59 ns slow, 0.41 ns fast (placement parasitics) | clock tree rerun on run 6 |
+| Scheduled offsets | within 150 ps of plan | read registers +0.162 ns at slow; **missed** | clock tree rerun on run 6 |
+| Hold buffers | under 8% of cell area | 2.2% (trial tree on an earlier placement) | `make hold-buffer-check`, not yet on run 6 |
+| Muted power | 15% of full load or less | 2.9% (1.43 mW against 49.4 mW, gate-level activity, trial tree) | `make mute-power-check`, not yet on run 6 |
+| Static IR drop | 2% per rail | not measured | needs a whole sign-off run |
+| Routing | clean | 0 detailed-routing violations, no global-route overflow | run 6 |
+| Sign-off | SIGNOFF PASS | not run whole; `--early` passes sdc, constrained, exceptions | CI |
 
 ## Use
 
