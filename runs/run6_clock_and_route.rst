@@ -100,3 +100,32 @@ the parasitics of the routed long nets were never repaired. Both are open:
 the next run needs the clock trunk described above and a scripted ECO stage
 on the routed database (incremental repair, then detailed routing of the
 touched nets).
+
+Sign-off subset
+---------------
+
+``signoff run signoff/tralee_ics.toml --only timing,placement,macros,grid``
+on run 6's final database and synthesized netlist passed placement, macros,
+grid, parasitics, corners, sdc, constrained and exceptions, and failed
+slack, clocks and electrical::
+
+    fail setup/func/slow_1p08V_125C: -0.87803 ns (at least 0), u_error_stage.bin[0]$_DFFE_PN0P_/Q to _151211_/GATE; 85 of 13272 endpoints miss
+    fail hold/func/slow_1p08V_125C: -0.44713 ns (at least 0), slot_block[3]$_DFF_PN0_/Q to u_normalization.power_new[3][7]$_DFF_P_/SCD; 129 of 13230 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.15976 ns (at least 0), u_output.reserved[0]$_DFF_PN0_/Q to u_normalization.read_data[3]$_DFF_P_/SCD; 70 of 13230 endpoints miss
+    fail slew/func/slow_1p08V_125C: 131 pins over; worst bank_address[21]$_DFF_P_/D 3.952 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 68 pins over; worst bank_data[13]$_DFF_P_/Q 437.2 fF (at most 300)
+    fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_0__075157_/X 16 (at most 8)
+    fail slew/func/typ_1p20V_25C: 311.94 ps (at most 150), next_present$_DFFE_PN0P_/CLK; 11 of 6348 pins over
+    fail port_skew/shift/slow_1p08V_125C/scan_clk: 2.1612 ns (at most 1.2), u_ring.node.beta[0]$_DFFE_PN0P_/CLK at 1.486, mean 3.648
+
+Sign-off's setup figure (-0.878 ns) is 0.19 ns worse than the flow's own
+(-0.687 ns), so the flow's extraction is not yet a safe stand-in. The hold
+misses at the fast corner are scan-input paths (SCD pins), which the flow's
+hold repair covered on placement parasitics only. The slew and capacitance
+misses sit on the bank address and read-data nets, which run from the
+registers along the macro pin edge to the lanes: the lanes need buffering
+after routing, or the read registers need duplicating per lane. The four
+clock buffers with a fanout of 16 were added by the tree builder's repair of
+clock nets and break the kit's limit of 8. Gate-level simulation, structure,
+equivalence, crossings, routing, antenna, power, IR drop, DRC and LVS were
+not run.

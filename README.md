@@ -25,8 +25,8 @@ made it (runs are recorded in `runs/`, bench figures come from
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | placed slow setup WNS +0.243 ns, TNS 0; after the clock tree +0.065 ns (placement parasitics) | run 6, RTL of 34617ea |
-| Hold, slow and fast corner | no negative slack | +0.054 ns slow, +0.050 ns fast after the clock tree stage | run 6 |
+| Clock | 8.680 ns (115.2 MHz) | placed slow setup WNS +0.243 ns, TNS 0; after the clock tree +0.065 ns (placement parasitics); routed -0.687 ns, TNS -34.5 ns (flow's extraction) | run 6, RTL of 34617ea; **missed** after routing |
+| Hold, slow and fast corner | no negative slack | after the clock tree +0.054 ns slow, +0.050 ns fast; routed -0.410 ns slow, -0.199 ns fast | run 6; **missed** after routing |
 | Bin interval | 24 cycles or fewer | 24 at 3, 4 and 5 lanes | bench `test=saturated`, b332c2b |
 | Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes, 11 at 4 and 5 | bench, b332c2b |
 | Starting utilization | 53% | 53.05% | `make utilization-check`, CI run of b332c2b |
@@ -37,7 +37,7 @@ made it (runs are recorded in `runs/`, bench figures come from
 | Muted power | 15% of full load or less | 2.9% (1.43 mW against 49.4 mW, gate-level activity, trial tree) | `make mute-power-check`, not yet on run 6 |
 | Static IR drop | 2% per rail | not measured | needs a whole sign-off run |
 | Routing | clean | 0 detailed-routing violations, no global-route overflow | run 6 |
-| Sign-off | SIGNOFF PASS | not run whole; `--early` passes sdc, constrained, exceptions | CI |
+| Sign-off | SIGNOFF PASS | not run whole; on run 6 `--only timing,placement,macros,grid` fails slack, clocks and electrical (listed in `signoff/pending`); `--early` passes | run 6, CI |
 
 ## Use
 
