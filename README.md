@@ -6,7 +6,7 @@ a 4x4 complex leakage matrix by the transmit spectra of the current and the
 previous block, sends the leakage estimate to the IFFT, and adapts the matrix
 by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
-42,000 logic cells and eight single-port SRAM macros.
+44,000 logic cells and eight single-port SRAM macros.
 
 ![Placed block](doc/images/placed.png)
 
