@@ -27,6 +27,13 @@ reset.
 ``ring_rst_n`` can be asserted alone. The core then falls back to the
 default settings at its next block boundary.
 
+Do not pulse ``core_rst_n`` while a status read is in flight on the ring. If
+the core is reset just after it has acknowledged a read, the ring's request
+is still high when the reset is released, and the core end loads its
+snapshot again about four core cycles later. That load can fall within the
+ring_clk period in which the ring node takes the snapshot, so the word read
+can mix old and cleared counters. The testbench does not cover this case.
+
 Port timing
 -----------
 
@@ -76,7 +83,9 @@ Test
 ----
 
 Hold ``test_mode`` at 0 and ``scan_en`` at 0 in functional operation. For
-scan shift hold both at 1 and clock ``scan_clk``. There are eight chains:
+scan shift hold both at 1 and clock ``scan_clk``. In test mode both reset
+synchronizers are bypassed, so ``core_rst_n`` and ``ring_rst_n`` act straight
+from their ports and must be held high while shifting. There are eight chains:
 chain 0 holds the ring domain and chains 1 to 7 the core domain.
 
 Power

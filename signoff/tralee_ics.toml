@@ -5,11 +5,12 @@ design = "$design_file"
 
 [vars]
 design_file = "design.json"
+build = "build/tralee_ics"
 
 [files]
-synth = "build/tralee_ics/synth.v"
-odb = "build/tralee_ics/final.odb"
-gds = "build/tralee_ics/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # The kit's own Liberty and LEF: the flow platform's Liberty of the 512x64 and 256x48
 # macros gives A_DOUT a max_capacitance of 6.4e-14 pF, which no driver meets.
@@ -46,3 +47,48 @@ reason = "scan chains are stitched after global placement; the RTL only declares
 workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_end.request"]
+reason = "The ring node's request of the four-phase settings and snapshot handshake enters the core end through a two-stage sync_bit on the free core_clk branch."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge"]
+reason = "The core end's acknowledge of the four-phase handshake enters the ring node through a two-stage sync_bit on ring_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_end.running", "u_ring.core_end.settings_missing"]
+reason = "The core's out-of-reset and settings-missing levels enter the ring node through two-stage sync_bit instances on ring_clk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_end.request_settings", "u_ring.core_end.request_register", "u_ring.core_end.request_adapt", "u_ring.core_end.request_mu", "u_ring.core_end.request_beta", "u_ring.core_end.request_delta"]
+reason = "The ring node loads the request words in the cycle that request rises and holds them until the handshake is idle again, and the core end takes them only in the first cycle of the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_end.snapshot"]
+reason = "The core end loads the snapshot with the rise of acknowledge and holds it until the next request, and the ring node takes it only once the acknowledge is synchronized."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two-stage reset_sync on the free core_clk branch."
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the two-stage reset_sync on ring_clk."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In test mode reset_sync passes each reset straight from its port to the registers, and the tester holds both resets inactive while shifting."
