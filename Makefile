@@ -43,8 +43,11 @@ early: build/tralee_ics/placed.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/tralee_ics/placed.odb --out build/signoff/early
 
 # Run the whole sign-off and the project's own checks
+# The own checks run even when sign-off fails, and read the parasitics that it extracted.
 signoff: final views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) checks-place checks-final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out build/signoff/tralee_ics || status=1; \
+	$(MAKE) checks-place checks-final || status=1; \
+	exit $$status
 
 signoff-scripts: checks-place checks-final

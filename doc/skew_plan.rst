@@ -2,9 +2,16 @@ Tralee-ICS skew plan
 ====================
 
 The core tree starts at the clock mux that selects ``scan_clk`` in test mode.
-A fan-out stage of ``sg13g2_buf_8`` cells drives the free branch and the eight
-mute clock gates (``sg13g2_slgcp_1``), and the tree builder builds the
-branches below them. The ring tree is separate and has no offsets.
+The mux drives the seven mute clock gates (``sg13g2_slgcp_1``) and one branch
+buffer (``sg13g2_buf_8``) that takes the free registers. The fan-out buffer
+that the RTL draws behind the mux is removed with the other synthesis buffers
+at the floorplan, and the branch buffer takes its place, so the mux drives
+eight loads. Below each gate, the clock tree stage moves the registers onto
+a branch buffer of their own, and the macros onto another, and leaves the
+synthesized clock gates on the gate's output. The tree builder then builds each branch and each
+gate output as a tree of its own, and the stage delays every branch that
+arrives early to the latest one with delay cells at its root. The ring tree
+is built the same way from its own mux and has no offsets.
 
 An offset is the mean arrival of a group's clock pins, less the mean arrival
 of all ``core_clk`` flip-flops at the same corner. Each arrival is taken

@@ -382,6 +382,29 @@ The eight macros take 0.841 mm2: 512x64 is 784.48 x 191.34 um, 256x48 is
 rectangle of 1.4:1, wide side east-west, sized from the synthesized netlist
 for a starting utilization of 53%, and fixed at RTL freeze.
 
+The netlist of the current RTL (three lanes) gives the outline proposed for
+RTL freeze. The figures are those that the floorplan stage prints, after the
+synthesis buffers are removed and before scan cells, ties and repair buffers
+are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard-cell area entering placement
+     - 0.7757 mm2 (775,665 um2)
+   * - Macro area
+     - 0.8411 mm2 (841,086 um2)
+   * - Core
+     - 2072.64 x 1470.42 um (3.0477 mm2)
+   * - Die
+     - 2091.84 x 1493.10 um (3.1233 mm2)
+   * - Aspect ratio
+     - 1.401:1, wide side east-west
+   * - Starting utilization
+     - 53.0%
+
 ::
 
               north: mute, ring_*, clocks, resets, test

@@ -1,6 +1,6 @@
 # Final database
 source flow/open.tcl
-open_stage routed 1
+open_stage eco 1
 
 # Fill rows
 # Decap cells break Metal1 spacing next to routed wires, so only plain fillers go in.
@@ -22,9 +22,9 @@ check_antennas
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
-read_extracted final
-report_stage final
-
+# Save before extraction, which drops the router's patches from the database
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 puts "final: wrote $build_dir/final.odb and final.def"
+read_extracted final
+report_stage final

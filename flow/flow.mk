@@ -8,7 +8,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan grid place cts route final views flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
+.PHONY: synth floorplan grid place cts route eco final views flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -16,6 +16,7 @@ grid: $(FLOW_BUILD)/grid.odb
 place: $(FLOW_BUILD)/placed.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/routed.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/tralee_ics.lef
 
@@ -29,7 +30,8 @@ FLOW_INPUTS_grid := $(FLOW_COMMON) flow/grid.tcl $(FLOW_BUILD)/floorplan.odb
 FLOW_INPUTS_placed := $(FLOW_COMMON) flow/scan.tcl flow/place.tcl flow/picture.tcl $(FLOW_BUILD)/grid.odb
 FLOW_INPUTS_cts := $(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/placed.odb
 FLOW_INPUTS_routed := $(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/cts.odb
-FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl $(FLOW_BUILD)/routed.odb
+FLOW_INPUTS_eco := $(FLOW_COMMON) flow/eco.tcl $(FLOW_BUILD)/routed.odb
+FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/picture.tcl $(FLOW_BUILD)/eco.odb
 FLOW_INPUTS_views := flow/setup.tcl flow/views.tcl constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/%.digest: FORCE
@@ -44,7 +46,8 @@ $(FLOW_BUILD)/grid.digest: $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/placed.digest: $(FLOW_BUILD)/grid.odb
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/placed.odb
 $(FLOW_BUILD)/routed.digest: $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco.odb
 $(FLOW_BUILD)/views.digest: $(FLOW_BUILD)/final.gds
 
 # Stages
@@ -75,8 +78,12 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.digest
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.digest
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
 
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.digest
+	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/final.log
+	$(FLOW_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(FLOW_LOGS)/picture_final.log
 
 # Stream out
 # The technology file names the LEFs relative to the DEF's folder, or the stream loses its vias.

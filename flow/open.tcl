@@ -38,12 +38,21 @@ proc read_flow_constraints {} {
 }
 
 # Extract the routed wires and time them at both corners
-# Extraction fills the database only, so the timer reads the parasitics back from SPEF.
+# Sign-off reads the slow corner with maximum and the fast one with minimum interconnect, about 11% either side of
+# the nominal rules, so the extracted values are scaled for each corner's SPEF.
+set rc_scale {slow 1.11 fast 0.89}
+
 proc read_extracted {stage} {
     extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::build_dir/$stage.spef
+    set applied 1.0
+    foreach {corner scale} $::rc_scale {
+        set step [expr {$scale / $applied}]
+        adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+        set applied $scale
+        write_spef $::build_dir/${stage}_$corner.spef
+    }
     foreach corner {slow fast} {
-        read_spef -corner $corner $::build_dir/$stage.spef
+        read_spef -corner $corner $::build_dir/${stage}_$corner.spef
     }
 }
 

@@ -1,10 +1,11 @@
-# Layout picture of the placed block
+# Layout picture
 source flow/open.tcl
 read_views
-read_db $build_dir/placed.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+read_db $build_dir/$stage.odb
 
 # Render without a display
-set picture [file normalize $build_dir/placed.png]
+set picture [file normalize $build_dir/$stage.png]
 file delete $picture
 save_image -resolution 2.0 $picture
 if {![file exists $picture]} {

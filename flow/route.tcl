@@ -13,7 +13,9 @@ foreach net [[ord::get_db_block] getNets] {
 
 # Route globally on Metal2 to Metal5
 # Lower capacity on Metal2 and Metal3 keeps pin access open and roughly halves detailed routing time.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Clock nets start on Metal3, so that their long runs take Metal4 and Metal5 as the clock tree stage estimated
+# and none crosses the block on Metal2, which has four times the resistance.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
@@ -52,6 +54,7 @@ while {[check_antennas] > 0 && $rounds < 3} {
 }
 check_antennas -report_file $build_dir/route_antennas.rpt
 
+# Save before extraction, which drops the router's patches from the database
+save_stage routed
 read_extracted routed
 report_stage routed
-save_stage routed

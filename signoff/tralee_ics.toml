@@ -3,6 +3,9 @@
 include = "signoff/tralee_ics.limits.toml"
 design = "$design_file"
 
+# A flat block of 60,000 cells with eight macros takes several times a small block's time in each tool
+patience = 4
+
 [vars]
 design_file = "design.json"
 build = "build/tralee_ics"

@@ -1,0 +1,95 @@
+# Timing repair on the routed block
+source flow/open.tcl
+open_stage routed 1
+unset_dont_use sg13g2_antennanp
+set block [ord::get_db_block]
+
+# Time the routed wires
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/routed_$corner.spef
+}
+report_stage eco_start
+
+# Record the cells and connections before repair
+proc net_signature {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+}
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
+}
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+# Legalize only new and resized cells
+# Every other cell is locked, so the routed wires of its neighbours stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        dict set touched $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+global_connect
+
+# Route the touched nets
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+# Repair the antennas of the new wires
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp
+    global_connect
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build_dir/eco_antennas.rpt
+
+# Save before extraction, which drops the router's patches from the database
+save_stage eco
+read_extracted eco
+report_stage eco
