@@ -33,6 +33,7 @@ proc output_net {inst} {
 # gated leaves. Registers and macros on nets of their own get trees of their own that can be delayed alone.
 # The branch buffer is a size that the tree builder does not use, since it skips a net that one of its own drives.
 # The nets are renamed first, because the tree builder finds no listed net whose name has escaped brackets.
+# A gate with eight sinks or fewer gets a branch buffer too, since the tree builder leaves such a net to the gate.
 set roots [list [$block findInst {u_core_clocks.root_mux.mux_cell}] [$block findInst {u_ring_clock.mux_cell}]]
 foreach inst [$block getInsts] {
     if {[is_clock_gate $inst]} { lappend roots $inst }
@@ -55,7 +56,7 @@ foreach driver $roots {
             dict lappend kinds [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}] $iterm
         }
     }
-    if {[llength $gates] == 0 && [dict size $kinds] == 1} {
+    if {[llength $gates] == 0 && [dict size $kinds] == 1 && [llength [lindex [dict values $kinds] 0]] > 8} {
         dict set branches [$net getName] [lmap iterm [lindex [dict values $kinds] 0] {pin_of $iterm}]
         lappend trees [$net getName]
         continue
@@ -91,6 +92,41 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 100 \
     -distance_between_buffers 600 \
     -repair_clock_nets
+detailed_placement
+
+# Split clock buffers that drive more than eight loads
+# With trunk buffers 600 um apart, a small tree's root drives every leaf buffer of its branch directly.
+# The loads go into strips by x and groups of eight by y, each behind a buffer at its centre.
+set regrouped 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [lsearch -exact $trees [$net getName]] < 0 && ![string match clkbuf* [$inst getName]]} continue
+    set loads [input_loads $net]
+    if {[llength $loads] <= 8} continue
+    set placed {}
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        lappend placed [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set strips [expr {int(ceil(sqrt($groups)))}]
+    set per_strip [expr {int(ceil(double([llength $placed]) / $strips))}]
+    set placed [lsort -integer -index 1 $placed]
+    for {set first 0} {$first < [llength $placed]} {incr first $per_strip} {
+        set strip [lsort -integer -index 2 [lrange $placed $first [expr {$first + $per_strip - 1}]]]
+        for {set start 0} {$start < [llength $strip]} {incr start 8} {
+            set group [lrange $strip $start [expr {$start + 7}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $micron}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $micron}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+                -load_pins [lmap item $group {pin_of [lindex $item 0]}] -location [list $x $y] \
+                -buffer_name clock_group_$regrouped -net_name clock_group_${regrouped}_net
+            incr regrouped
+        }
+    }
+}
+puts "cts: $regrouped buffers added below clock buffers with more than eight loads"
 detailed_placement
 
 # Time the tree

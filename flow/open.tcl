@@ -38,16 +38,16 @@ proc read_flow_constraints {} {
 }
 
 # Extract the routed wires and time them at both corners
-# Sign-off reads the slow corner with maximum and the fast one with minimum interconnect, about 11% either side of
-# the nominal rules, so the extracted values are scaled for each corner's SPEF.
-set rc_scale {slow 1.11 fast 0.89}
+# Sign-off reads the slow corner with maximum and the fast one with minimum interconnect, the nominal rules' capacitance
+# times 1.12 and 0.88, so the extracted values are scaled for each corner's SPEF.
+set rc_scale {slow 1.12 fast 0.88}
 
 proc read_extracted {stage} {
     extract_parasitics -ext_model_file $::rcx_rules
     set applied 1.0
     foreach {corner scale} $::rc_scale {
         set step [expr {$scale / $applied}]
-        adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+        adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
         set applied $scale
         write_spef $::build_dir/${stage}_$corner.spef
     }

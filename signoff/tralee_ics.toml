@@ -47,7 +47,7 @@ stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL only declares the scan ports"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
