@@ -99,3 +99,43 @@ cause and the change that followed.
      - 0
      - 0.9951
      - 60.2%
+   * - 7, branch clock tree, routed
+     - Runs 7 to 9: clock branches and routed repair
+     - routed
+     - -1.178
+     - -27.49
+     - -0.040
+     - 0
+     - 0
+     - 0.9621
+     - 59.2%
+   * - 8, macro branches, routed
+     - Runs 7 to 9: clock branches and routed repair
+     - routed
+     - -1.788
+     - -27.05
+     - -0.077
+     - 0
+     - 0
+     - 0.9626
+     - 59.2%
+   * - 9, run 8 routed again, saved before extraction
+     - Runs 7 to 9: clock branches and routed repair
+     - routed, signed off whole (before repair)
+     - -1.788
+     - -27.05
+     - -0.077
+     - 0
+     - 0
+     - 0.9626
+     - 59.2%
+   * - 9, repair after routing
+     - Runs 7 to 9: clock branches and routed repair
+     - repaired, GDS
+     - -1.045
+     - -3.49
+     - -0.004
+     - 0
+     - 0
+     - 0.9641
+     - 59.2%

@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 44,000 logic cells and eight single-port SRAM macros.
 
-![Placed block](doc/images/placed.png)
+![Routed block, run 9](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,27 +17,37 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-The block is not signed off: no whole `signoff` run has been made on a
-routed database yet, and the clock insertion delay misses its target. The
+The block is not signed off. A whole `signoff` run was started on run 9's
+routed block before its repair stage (`build/run9r`, the route stage's
+database with fill and GDS added). Lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, antenna, lvs, corners, parasitics, sdc, constrained and exceptions
+pass. Slack, electrical and clocks fail, each listed in `signoff/pending`.
+Power and ir stopped on a fault of the configuration (the workload was named
+without its seed) and pass on the same database when run again with the
+corrected name. The kit's DRC deck with its extra rules had not finished
+when this was written, so drc is not judged. Run 9's final database, after
+the repair stage, was judged with `signoff run --only timing,layout`. The
 table gives each target against the latest measurement, with the run that
-made it (runs are recorded in `runs/`, bench figures come from
-`signoff run --only design,bench` on the commit named).
+made it (runs are recorded in `runs/`, bench figures come from `signoff run
+--only design,bench` on the commit named).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | placed slow setup WNS +0.243 ns, TNS 0; after the clock tree +0.065 ns (placement parasitics); routed -0.687 ns, TNS -34.5 ns (flow's extraction) | run 6, RTL of 34617ea; **missed** after routing |
-| Hold, slow and fast corner | no negative slack | after the clock tree +0.054 ns slow, +0.050 ns fast; routed -0.410 ns slow, -0.199 ns fast | run 6; **missed** after routing |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS -1.818 ns at slow before repair; -1.045 ns after the repair stage (12 endpoints, TNS -2.92 ns); worst path a clock-gate enable (`u_error_stage.bin` to `_151211_/GATE`) | run 9; **missed** |
+| Hold, slow and fast corner | no negative slack | sign-off -0.067 ns slow, -0.060 ns fast before repair; -0.038 ns fast after it (one endpoint), met at slow | run 9 |
 | Bin interval | 24 cycles or fewer | 24 at 3, 4 and 5 lanes | bench `test=saturated`, b332c2b |
 | Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes, 11 at 4 and 5 | bench, b332c2b |
 | Starting utilization | 53% | 53.05% | `make utilization-check`, CI run of b332c2b |
-| Core insertion delay | 2.7 ns or less | 3.11 ns mean at slow (run 6); 2.62 ns mean with the current clock script, latest arrival 3.26 ns | run 6 and its clock tree rerun; **missed** |
-| Skew outside scheduled offsets | 0.6 ns or less | 0.59 ns slow, 0.41 ns fast (placement parasitics) | clock tree rerun on run 6 |
-| Scheduled offsets | within 150 ps of plan | read registers +0.162 ns at slow; **missed** | clock tree rerun on run 6 |
-| Hold buffers | under 8% of cell area | 2.2% (trial tree on an earlier placement) | `make hold-buffer-check`, not yet on run 6 |
-| Muted power | 15% of full load or less | 2.9% (1.43 mW against 49.4 mW, gate-level activity, trial tree) | `make mute-power-check`, not yet on run 6 |
-| Static IR drop | 2% per rail | not measured | needs a whole sign-off run |
-| Routing | clean | 0 detailed-routing violations, no global-route overflow | run 6 |
-| Sign-off | SIGNOFF PASS | not run whole; on run 6 `--only timing,placement,macros,grid` fails slack, clocks and electrical (listed in `signoff/pending`); `--early` passes | run 6, CI |
+| Core insertion delay | 2.7 ns or less | 3.11 ns latest late arrival at slow, mean 2.55 ns; **missed** after three tree builds | `make clock-check` on run 9 before repair |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.73 ns slow, 0.49 ns fast; **missed** at slow | `make clock-check` on run 9 before repair |
+| Scheduled offsets | within 150 ps of plan | coefficient banks +0.153 ns, gate-enable registers -0.304 ns at slow; **missed** | `make clock-check` on run 9 before repair |
+| Hold buffers | under 8% of cell area | 2.28% (1,349 hold cells, 21,931 um2) | `make hold-buffer-check` on run 9 before repair |
+| Muted power | 15% of full load or less | 1.0% (0.459 mW against 44.461 mW, gate-level activity, sign-off parasitics) | `make mute-power-check` on run 9 before repair |
+| Static IR drop | 2% per rail | 0.21% (2.57 mV), total power 69.5 mW | sign-off `ir` and `power` on run 9 after repair |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations, sign-off routing, antenna and LVS pass | run 9 |
+| DRC | clean | not judged yet: the kit's deck with its extra rules had not finished when this was written | sign-off `drc` on run 9 before repair |
+| Sign-off | SIGNOFF PASS | not passed: slack, electrical and clocks fail (`signoff/pending`), drc not finished | run 9 |
 
 ## Use
 
@@ -60,7 +70,8 @@ and scan checks, and `signoff run --early` on the placed database.
 |---|---|
 | `make bench` | the testbench on the RTL |
 | `make synth`, `make place` | synthesized netlist and placed database in `build/tralee_ics/` |
-| `make final` | routed database and GDS |
+| `make route`, `make eco` | routed database, and the same after timing repair on its extracted wires |
+| `make final` | filled database, GDS and a picture of the routed block |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | every stage from a clean checkout, the whole sign-off and the project's own checks |
 
