@@ -124,8 +124,7 @@ Sign-off
 
 A whole ``signoff run`` ran on run 9's routed database before repair, with
 fill and GDS added by the final stage (``build/run9r``), because the repaired
-database was not ready in time for a whole run. Its figures are recorded in
-``runs/signoff.csv``.
+database was not ready in time for a whole run.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +141,16 @@ database was not ready in time for a whole run. Its figures are recorded in
      - power and ir: the configuration named the workload run without its
        seed, and both checks pass on the same database with the name
        corrected (power 69.5 mW in the sustained window)
-   * - not finished
-     - drc: the kit's deck with its extra rules was still running when this
-       record was written
+   * - pass, after 80 minutes
+     - drc: the kit's deck with its extra rules
+
+The run ended with::
+
+    SIGNOFF FAIL tralee_ics (not signed off): 24 passed; failed: power, ir; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its 18 figures. The power and ir figures are not
+among them, since those checks stopped on the configuration fault and were
+not recorded again.
 
 ``signoff run --only timing,layout`` on run 9's final database, after the
 repair stage, gives::

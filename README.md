@@ -25,8 +25,9 @@ routing, antenna, lvs, corners, parasitics, sdc, constrained and exceptions
 pass. Slack, electrical and clocks fail, each listed in `signoff/pending`.
 Power and ir stopped on a fault of the configuration (the workload was named
 without its seed) and pass on the same database when run again with the
-corrected name. The kit's DRC deck with its extra rules had not finished
-when this was written, so drc is not judged. Run 9's final database, after
+corrected name. The kit's DRC deck with its extra rules passes (drc, 80
+minutes). The run ended SIGNOFF FAIL, on power and ir, and its figures are
+in `runs/signoff.csv` (power and ir figures missing). Run 9's final database, after
 the repair stage, was judged with `signoff run --only timing,layout`. The
 table gives each target against the latest measurement, with the run that
 made it (runs are recorded in `runs/`, bench figures come from `signoff run
@@ -46,8 +47,8 @@ made it (runs are recorded in `runs/`, bench figures come from `signoff run
 | Muted power | 15% of full load or less | 1.0% (0.459 mW against 44.461 mW, gate-level activity, sign-off parasitics) | `make mute-power-check` on run 9 before repair |
 | Static IR drop | 2% per rail | 0.21% (2.57 mV), total power 69.5 mW | sign-off `ir` and `power` on run 9 after repair |
 | Routing | clean | no global-route overflow, 0 detailed-routing violations, sign-off routing, antenna and LVS pass | run 9 |
-| DRC | clean | not judged yet: the kit's deck with its extra rules had not finished when this was written | sign-off `drc` on run 9 before repair |
-| Sign-off | SIGNOFF PASS | not passed: slack, electrical and clocks fail (`signoff/pending`), drc not finished | run 9 |
+| DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 9 before repair |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and clocks fail (`signoff/pending`), power and ir stopped on the configuration fault | run 9 |
 
 ## Use
 
