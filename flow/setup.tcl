@@ -51,5 +51,5 @@ set scan_twin {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
 set core_period 8.680
 
 # Outline
-# Empty until RTL freeze, when the die that the floorplan stage computes is entered here as {width height} in um.
-set frozen_die {}
+# Frozen at RTL freeze, from the die that the floorplan stage computed for 53% starting utilization
+set frozen_die {2091.84 1493.10}

@@ -57,10 +57,24 @@ module error_stage #(
   logic [15:0]      block;
   logic [15:0]      first_block;
   logic [21:0]      last_slot;
-  logic signed [21:0] next_margin;
-  logic signed [21:0] first_margin;
   logic             late_next;
   logic             late_first;
+  logic             entry_free;
+
+  // Deadline and entry judgements of the next cycle, one for each way that the
+  // slot and the error position can move
+  logic [21:0]      coming_slot;
+  logic             coming_any_slot;
+  logic [21:0]      next_target;
+  logic [21:0]      step_target;
+  logic [21:0]      first_target;
+  logic [21:0]      first_step_target;
+  logic [21:0]      restart_target;
+  logic [5:0]       step_bin;
+  logic             entry_retired;
+  logic             late_next_d;
+  logic             late_first_d;
+  logic             entry_free_d;
 
   logic             accept;
   logic             taken;
@@ -93,17 +107,72 @@ module error_stage #(
   assign err_ready = accept_enable
                   && !init_active
                   && !padding
-                  && (discarding || (!pending_full && !entry_valid[bin]));
+                  && (discarding || (!pending_full && entry_free));
   assign accept = err_valid && err_ready && !discarding;
 
-  // Judge both possible deadlines ahead of the accept
-  // err_first only selects between them, which keeps the port path short.
+  // Judge the deadlines a cycle ahead of the accept
+  // A bin at position {block, bin} is late once the last slot started has
+  // reached {block, bin} + DEADLINE_OFFSET (the sign of the 22-bit difference).
+  // The judgement for the next cycle is made now for each way that the state
+  // can move: a slot starts or not, and the position stays, steps to the next
+  // bin (a taken bin with err_first low) or restarts at bin 1 of first_block
+  // (err_first high). The cycle's slot start, taken and err_first only select
+  // among the results, so the accept path holds no compare. late_next,
+  // late_first and entry_free equal the direct judgements of the same cycle;
+  // the testbench asserts it on every cycle.
+  function automatic logic reached(input logic [21:0] slot, input logic [21:0] target);
+    logic [21:0] margin;
+    margin = slot - target;
+    return !margin[21];
+  endfunction
+
+  function automatic logic entry_free_after(input logic [5:0] index, input logic retired,
+                                            input logic written);
+    return !((written && pending_bin == index)
+          || (entry_valid[index] && !(retired && expected_bin == index)));
+  endfunction
+
   assign first_block = started ? block + 16'd1 : 16'd0;
   assign last_slot = {slot_block, slot_bin};
-  assign next_margin = last_slot - ({block, bin} + DEADLINE_OFFSET);
-  assign first_margin = last_slot - ({first_block, 6'd0} + DEADLINE_OFFSET);
-  assign late_next = any_slot && next_margin >= 0;
-  assign late_first = any_slot && first_margin >= 0;
+  assign coming_slot = {next_block, expected_bin};
+  assign coming_any_slot = any_slot || slot_start;
+  assign step_bin = bin + 6'd1;
+  assign next_target = {block, bin} + DEADLINE_OFFSET;
+  assign step_target = {block, step_bin} + DEADLINE_OFFSET;
+  assign first_target = {first_block, 6'd0} + DEADLINE_OFFSET;
+  assign first_step_target = {first_block, 6'd1} + DEADLINE_OFFSET;
+  assign restart_target = {16'(first_block + 16'd1), 6'd0} + DEADLINE_OFFSET;
+  assign entry_retired = slot_start && next_mature && entry_tag[expected_bin] == 2'(next_block - 16'd3);
+
+  // Each compare is made against the slot held and the slot coming; slot_start,
+  // taken and err_first, which follow the ports, select last.
+  always_comb begin
+    if (taken && err_first) begin
+      late_next_d = slot_start ? reached(coming_slot, first_step_target) : reached(last_slot, first_step_target);
+      late_first_d = slot_start ? reached(coming_slot, restart_target) : reached(last_slot, restart_target);
+      entry_free_d = entry_free_after(6'd1, entry_retired, write_start);
+    end else if (taken) begin
+      late_next_d = slot_start ? reached(coming_slot, step_target) : reached(last_slot, step_target);
+      late_first_d = slot_start ? reached(coming_slot, first_target) : reached(last_slot, first_target);
+      entry_free_d = entry_free_after(step_bin, entry_retired, write_start);
+    end else begin
+      late_next_d = slot_start ? reached(coming_slot, next_target) : reached(last_slot, next_target);
+      late_first_d = slot_start ? reached(coming_slot, first_target) : reached(last_slot, first_target);
+      entry_free_d = entry_free_after(bin, entry_retired, write_start);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      late_next <= 1'b0;
+      late_first <= 1'b0;
+      entry_free <= 1'b1;
+    end else begin
+      late_next <= coming_any_slot && late_next_d;
+      late_first <= coming_any_slot && late_first_d;
+      entry_free <= entry_free_d;
+    end
+  end
 
   assign taken = accept && (err_first || (started && bin != 6'd0));
   assign late = err_first ? late_first : late_next;

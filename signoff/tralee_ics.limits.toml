@@ -81,5 +81,10 @@ figure = "bench_bin_interval_cycles"
 max = 24
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: die 2091.84 x 1493.10 um (1.401:1) from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3123327
