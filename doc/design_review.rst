@@ -27,7 +27,7 @@ First review
        2-bit tag aliases four blocks later.
      - The slot of bin k in block m+3 retires the entry, applied or not. A
        late bin is accepted, counted and dropped, never written.
-     - ``test=deadline``; model test of late bins
+     - ``test=deadline``; ``test_late_error_bins_are_counted_and_dropped``
    * - R2
      - S
      - An error bin accepted next to the transmit bin of its slot races the
@@ -37,7 +37,8 @@ First review
        error bin is written at the start of the next slot, and the error
        words of bin k+1 are fetched in slot k.
      - ``test=deadline`` (accepts one cycle before, at and after the
-       deadline)
+       deadline, and bins on consecutive cycles);
+       ``test_error_bin_around_its_deadline``
    * - R3
      - S
      - With 3 lanes every bank is busy 24 of 24 cycles, and no schedule fits
@@ -45,81 +46,86 @@ First review
      - Slots overlap with a pending-write register per bank. One script
        generates and checks the tables for 3, 4 and 5 lanes at every spacing
        from 24 to 31 cycles and after idle.
-     - ``scripts/schedule.py --check`` in CI; bench at ``LANES`` = 3, 4, 5
+     - ``make schedule-check`` (``scripts/schedule.py --check``) in CI;
+       ``make bench`` and ``make variants`` (``LANES`` = 3, 4, 5)
    * - R4
      - S
      - History was not initialized, so block 0 reads X(-1) from unwritten
        words.
      - Both history macros are zeroed after core reset.
-     - Four-state reset check; ``test=core_reset``; gate-level runs from
-       random memory contents
+     - ``make reset-x``; ``test=core_reset``;
+       ``test_history_reads_zero_before_block_zero``; ``signoff`` gatesim
+       (random and all-ones starts, memories included)
    * - R5
      - S
      - A core reset in mid-traffic restarts transmit and error block counts on
        different upstream blocks, and the model, counting alike, hides it.
      - Error bins are dropped until the estimate of bin 63 of block 0 has
        left, and the next ``err_first`` starts error block 0.
-     - ``test=core_reset``; model test of a reset with errors in flight
+     - ``test=core_reset``;
+       ``test_core_reset_mid_traffic_discards_errors_in_flight``
    * - R6
      - S
      - Mute with ``est_ready`` low keeps every gate open until the output
        drains, so muted power stays high.
      - Every gate but the output stage's closes when the slot in flight ends.
-     - ``test=mute`` with back-pressure; muted-power script
+     - ``test=mute`` (with ``est_ready`` held low); ``make mute-power-check``
    * - R7
      - S
      - ``mute`` sampled by an early register breaks the port-register skew
        rule.
      - ``mute`` is sampled at leaf latency. Only the gate-enable registers
        are early.
-     - ``signoff`` clocks check; skew report
+     - ``signoff`` clocks; ``make clock-check``
    * - R8
      - S
      - Counters kept on ``ring_clk`` undercount bursts.
      - Counters count on ``core_clk``. A snapshot crosses on each read.
-     - ``test=fullscale``; model test of saturation bursts
+     - ``test=fullscale``; ``test_saturation_bursts_are_counted_exactly``
    * - R9
      - S
      - A ring setting written in mid-traffic applies at block n or n+1
        depending on the clock phase.
      - The core records the block from which settings apply in
        ``APPLIED_BLOCK``, and the bench passes it to the model.
-     - ``test=ring`` at two ring clock phases
+     - ``test=ring,seed=9`` and ``test=ring,seed=11,ring_phase_ns=37`` (two
+       ring clock phases); ``test_settings_apply_from_stated_block``
    * - R10
      - S
      - A 29-bit estimate accumulator wraps on the third full-scale product.
      - 32-bit accumulators, rounding and saturation at the output.
-     - ``test=fullscale``; model test of the accumulator range
+     - ``test=fullscale``; ``test_full_scale_estimate_does_not_wrap``
    * - R11
      - S
      - A 16-bit power loses every increment below 2^beta, so a -30 dBFS bin
        never leaves the floor.
      - Power is a 20-bit float beside a 12-bit float step.
-     - Model test of a low-level bin; ``test=fullscale`` low-level part
+     - ``test_low_level_bin_reaches_its_power_at_every_beta``;
+       ``test=fullscale`` (low-level blocks)
    * - R12
      - S
      - One clock offset per group cannot land within 150 ps of plan at both
        corners, since tree stages halve in delay from slow to fast.
      - Offsets are planned and reported per corner.
-     - Skew report script at both corners
+     - ``make clock-check`` (slow and fast corner)
    * - R13
      - S
      - Macro input hold binds at the slow corner, where the plan budgeted it
        at the fast one.
      - Hold repaired at both corners; hold-buffer area reported at both.
-     - ``signoff`` slack at both corners; hold-buffer area script
+     - ``signoff`` slack (slow and fast corner); ``make hold-buffer-check``
    * - R14
      - M
      - The clock mux would drive nine or more gates, over the fanout limit
        of 8.
      - A fan-out stage is drawn into the clock plan and counted in the
        insertion budget.
-     - Insertion-delay script; ``signoff`` electrical check
+     - ``make clock-check`` (insertion delay); ``signoff`` electrical
    * - R15
      - M
      - The read budget used a plain flop's setup and no clock-path derate.
      - Budget corrected to about 1.0 ns for wire and skew.
-     - Placed timing of the read paths
+     - ``signoff`` slack (slow corner, the macro read paths among all paths)
 
 Second review
 -------------
@@ -141,7 +147,8 @@ Second review
      - The core end of the ring handshake runs on the free branch. Writes are
        answered on capture. During core reset core registers read as 0 at
        once.
-     - ``test=mute`` (ring read while muted); ``test=core_reset``
+     - ``test=mute`` (ring reads while muted); ``test=core_reset`` (reads
+       during core reset, and a short core reset after the read's acknowledge)
    * - S2
      - S
      - Applying error block m in block m+2 leaves about 50 cycles for the
@@ -150,14 +157,17 @@ Second review
        X(n-4) is still in history when it is prefetched. The post-reset
        discard keeps its rule and relies on the transform chain being reset
        with the core (see the integration notes).
-     - ``test=deadline``; ``test=workload`` (closed loop); model tests
+     - ``test=deadline``; ``test=workload`` (closed loop);
+       ``test_error_bin_around_its_deadline``;
+       ``test_closed_loop_converges_by_20_db``
    * - S3
      - S
      - Smoothed power in 16 bits beside the step loses increments below
        2048 at beta 4.
      - Power is a float with a 15-bit mantissa and beta is at most 7, so the
        dead zone is under 1% of P at any level.
-     - Model test of a low-level bin at every beta
+     - ``test_low_level_bin_reaches_its_power_at_every_beta``;
+       ``test_power_follows_exact_recurrence_within_dead_zone``
    * - S4
      - S
      - The response to a framing error is undefined, and natural choices
@@ -165,7 +175,11 @@ Second review
      - A short transmit block is completed with zero bins. Bins are dropped
        while ``tx_first`` is awaited. Error blocks follow the same rule, so
        block numbers stay paired.
-     - ``test=framing``; model framing tests
+     - ``test=framing``; ``test=deadline`` (short error blocks);
+       ``test_short_transmit_block_inserts_zero_bins``,
+       ``test_long_transmit_block_drops_extra_bins``,
+       ``test_short_and_long_error_blocks_keep_pairing``,
+       ``test_first_bin_after_short_error_block_is_dropped_while_entry_waits``
    * - S5
      - S
      - A core reset alone leaves the core on default settings while the ring

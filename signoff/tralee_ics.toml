@@ -46,6 +46,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL only declares the scan ports"
 
+# Extra benches: they count for coverage and mutants (not at a release, and not in the bench check)
+# The design's own bench may not look inside the design, so the checks of the error stage's
+# registered deadline and entry flags and of the output stage's fill are bound in here, around
+# the same runs. +strict_output also holds est_data to the values of estimates while est_valid is
+# low, which the interface leaves open. The mutants check simulates a flattened netlist, in which
+# the bound checks find no instance and only the port checks act.
+[[extra_bench]]
+top = "tralee_ics_tb"
+files = ["tb/tralee_ics_model_pkg.sv", "tb/tralee_ics_tb.sv", "tests/error_stage_check.sv", "tests/output_stage_check.sv"]
+plusargs = ["+test=saturated +seed=2 +strict_output", "+test=deadline +seed=4 +strict_output", "+test=framing +seed=5 +strict_output", "+test=backpressure +seed=3 +strict_output", "+test=mute +seed=8 +strict_output", "+test=core_reset +seed=6 +strict_output"]
+
+# scan_en and test_mode open every mute gate; the design's own bench must hold both low, since
+# gate-level runs of it see scan flip-flops
+[[extra_bench]]
+top = "tralee_ics_gate_tb"
+files = ["tests/clock_gate_scan_tb.sv"]
+plusargs = ["+test=gate"]
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "sustained_start_ns"

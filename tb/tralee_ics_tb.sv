@@ -17,11 +17,17 @@ module tralee_ics_tb;
   localparam int SLOT_CYCLES = 24;
 
   // Step sizes of the reciprocal sweep, one block each. Blocks 0 to 2 adapt nothing, so they keep the first.
+  // They are large enough that one step of the 8-bit step mantissa moves an estimate by about one LSB
+  // under full-scale error bins.
   localparam int SWEEP_BLOCKS = 18;
   localparam logic [15:0] SWEEP_MU[SWEEP_BLOCKS] = '{
-    16'h1000, 16'h1000, 16'h1000, 16'h0C00, 16'h0A00, 16'h0E00, 16'h0900, 16'h0B00, 16'h0D00,
-    16'h0F00, 16'h0880, 16'h0980, 16'h0A80, 16'h0B80, 16'h0C80, 16'h0D80, 16'h0E80, 16'h0F80
+    16'h1100, 16'h1100, 16'h1100, 16'h1300, 16'h1500, 16'h1700, 16'h1900, 16'h1B00, 16'h1D00,
+    16'h1F00, 16'h2100, 16'h2300, 16'h2500, 16'h2700, 16'h2900, 16'h2B00, 16'h2D00, 16'h2F00
   };
+
+  // Error spectra: the closed loop, or full-scale random bins
+  localparam int ERRORS_CLOSED_LOOP = 0;
+  localparam int ERRORS_FULL_SCALE = 1;
 
   // Transmit data patterns
   localparam int PATTERN_RANDOM = 0;
@@ -139,6 +145,7 @@ module tralee_ics_tb;
   // Core side
   longint edge_count;
   bit core_in_reset;
+  bit core_reset_pulse;
   bit check_reset_outputs;
   longint release_edge;
   bit tx_ready_seen;
@@ -162,6 +169,7 @@ module tralee_ics_tb;
   int tx_amplitude;
   int reciprocal_points[$];
   int reciprocal_next;
+  int reciprocal_block;
   bit tx_busy;
   logic [96:0] tx_item;
   longint tx_offer_edge;
@@ -175,6 +183,7 @@ module tralee_ics_tb;
 
   // Error source
   bit err_enable;
+  int err_pattern;
   int err_lead;
   int err_gap_percent;
   logic [96:0] err_queue[$];
@@ -182,6 +191,7 @@ module tralee_ics_tb;
   int error_bin;
   int err_short_block;
   int err_short_bin;
+  int err_shorts[$];
   int err_long_block;
   int err_long_extra;
   int err_hold_block;
@@ -192,6 +202,8 @@ module tralee_ics_tb;
   int err_last_outcome;
   int err_outcomes[4];
   bit err_burst;
+  longint err_accept_edges[$];
+  int err_accept_outcomes[$];
   longint err_excused_edge;
   int err_pending_slot;
 
@@ -217,6 +229,13 @@ module tralee_ics_tb;
   longint est_present_edge;
   bit est_waiting;
   logic [128:0] est_waiting_word;
+
+  // Strict output check (+strict_output, the extra bench only): what est_data shows while est_valid is low
+  bit strict_output;
+  bit est_switching;
+  logic [127:0] est_data_before;
+  logic [31:0] est_fill_seen[4][$];
+  logic [127:0] est_history[$];
 
   // Deadline placement
   int link_mode;
@@ -364,18 +383,23 @@ module tralee_ics_tb;
     return product >>> ($clog2(product + 1) - 8);
   endfunction
 
-  // Keep every d at which an error of one in q = floor(2^31 / d) would change the step mantissa
+  // Keep every d at which an error of one in q = floor(2^31 / d) would change the step mantissa. Those at which
+  // q - 1 would, a reciprocal one short, come first: a block takes 256 of them, and there are about 270.
   function automatic void collect_reciprocal_points(longint mu);
     longint q;
     longint mantissa;
+    int over[$];
     reciprocal_points.delete();
     reciprocal_next = 0;
     for (longint d = 32768; d < 65536; d++) begin
       q = (longint'(1) <<< 31) / d;
       mantissa = step_mantissa(mu, q);
-      if (step_mantissa(mu, q - 1) != mantissa || step_mantissa(mu, q + 1) != mantissa)
-        reciprocal_points.push_back(int'(d));
+      if (step_mantissa(mu, q - 1) != mantissa) reciprocal_points.push_back(int'(d));
+      else if (step_mantissa(mu, q + 1) != mantissa) over.push_back(int'(d));
     end
+    foreach (over[j]) reciprocal_points.push_back(over[j]);
+    $display("%s: MU 0x%04h with %0d reciprocal points, %0d where a reciprocal one short turns the step", test_name,
+             mu, reciprocal_points.size(), reciprocal_points.size() - over.size());
   endfunction
 
   // Find a sample whose power starts with the 16 bits d, as large as the 12-bit range allows.
@@ -418,10 +442,15 @@ module tralee_ics_tb;
     value_q = 0;
   endfunction
 
-  function automatic logic [95:0] reciprocal_bin();
+  // Drive the points of the block's own MU, which the sweep writes so that it applies from that block
+  function automatic logic [95:0] reciprocal_bin(int block);
     logic [95:0] word;
     longint value_i;
     longint value_q;
+    if (block != reciprocal_block) begin
+      collect_reciprocal_points(SWEEP_MU[(block < SWEEP_BLOCKS) ? block : SWEEP_BLOCKS - 1]);
+      reciprocal_block = block;
+    end
     word = '0;
     for (int t = 0; t < 4; t++) begin
       reciprocal_sample(reciprocal_points[reciprocal_next % reciprocal_points.size()], value_i, value_q);
@@ -437,7 +466,7 @@ module tralee_ics_tb;
     case (pattern)
       PATTERN_FULL: return full_scale_bin();
       PATTERN_CONSTANT: return constant_bin(tx_amplitude);
-      PATTERN_RECIPROCAL: return reciprocal_bin();
+      PATTERN_RECIPROCAL: return reciprocal_bin(block);
       PATTERN_LOW: begin
         case (k % 4)
           0: return random_bin(1);
@@ -532,6 +561,11 @@ module tralee_ics_tb;
       error_block++;
       error_bin = 0;
     end
+    foreach (err_shorts[j])
+      if (err_shorts[j] == error_block * BINS + error_bin && error_bin != 0) begin
+        error_block++;
+        error_bin = 0;
+      end
   endfunction
 
   function automatic bit error_may_offer();
@@ -565,7 +599,7 @@ module tralee_ics_tb;
     if (vector_mode) begin
       item = vector_err[s];
     end else begin
-      word = closed_loop_error(error_block, error_bin);
+      word = (err_pattern == ERRORS_FULL_SCALE) ? random_bin(2047) : closed_loop_error(error_block, error_bin);
       add_error_energy(word);
       item = {error_bin == 0, word};
     end
@@ -680,6 +714,8 @@ module tralee_ics_tb;
     if (trace) $display("TRACE err %0d %0d %h", e, err_item[96], err_item[95:0]);
     err_last_outcome = model.error(err_item[96], err_item[95:0], e);
     err_outcomes[err_last_outcome]++;
+    err_accept_edges.push_back(e);
+    err_accept_outcomes.push_back(err_last_outcome);
     err_busy = 1'b0;
     if (link_mode != LINK_NONE && link_error_edge < 0) begin
       link_error_edge = e;
@@ -809,6 +845,37 @@ module tralee_ics_tb;
     mute = mute_level;
   endfunction
 
+  // While est_valid is low est_data shows the entry being filled. The interface leaves it undefined, but in
+  // this design a field only ever moves to its own antenna's value of the next estimate, or back to that of a
+  // recent one when the output switches entries after a transfer. A field that shows another antenna's sum
+  // on the way is a fault that a later write happens to hide.
+  function automatic void output_fill_sample(bit resetting);
+    if (!strict_output) return;
+    if (!est_valid && !resetting && !est_switching)
+      for (int r = 0; r < 4; r++)
+        if (est_data[32 * r +: 32] !== est_data_before[32 * r +: 32]) est_fill_seen[r].push_back(est_data[32 * r +: 32]);
+    est_data_before = est_data;
+    est_switching = 1'b0;
+  endfunction
+
+  function automatic void output_fill_check(logic [127:0] word);
+    bit known;
+    if (!strict_output) return;
+    for (int r = 0; r < 4; r++) begin
+      foreach (est_fill_seen[r][j]) begin
+        known = est_fill_seen[r][j] === word[32 * r +: 32];
+        foreach (est_history[h])
+          if (est_fill_seen[r][j] === est_history[h][32 * r +: 32]) known = 1'b1;
+        if (!known)
+          report($sformatf("est_data field %0d showed 0x%08h while est_valid was low, a value of no estimate of that antenna; the next estimate has 0x%08h",
+                           r, est_fill_seen[r][j], word[32 * r +: 32]));
+      end
+      est_fill_seen[r].delete();
+    end
+    est_history.push_back(word);
+    if (est_history.size() > 4) void'(est_history.pop_front());
+  endfunction
+
   // Sample what the next edge will see and act on it
   function automatic void core_sample();
     longint e;
@@ -818,7 +885,8 @@ module tralee_ics_tb;
     e = edge_count + 1;
     mute_history = {mute_history[1:0], mute};
 
-    // Check reset and initialization
+    // Check reset and initialization. A pulse that began and ended since the last sample counts too, and ends
+    // at the next one.
     if (!core_rst_n) begin
       if (check_reset_outputs && (tx_ready || err_ready || est_valid))
         report($sformatf("tx_ready %0b err_ready %0b est_valid %0b during core reset", tx_ready, err_ready,
@@ -826,7 +894,10 @@ module tralee_ics_tb;
       if (!core_in_reset) enter_core_reset(e);
     end else if (core_in_reset) begin
       leave_core_reset(e);
+    end else if (core_reset_pulse) begin
+      enter_core_reset(e);
     end
+    core_reset_pulse = 1'b0;
     if (!core_in_reset && release_edge >= 0) begin
       if (e < release_edge + INIT_CYCLES && (tx_ready || err_ready))
         report($sformatf("tx_ready %0b err_ready %0b %0d cycles after core reset release", tx_ready, err_ready,
@@ -846,6 +917,8 @@ module tralee_ics_tb;
     // Check that an estimate is held until it is taken
     if (est_waiting && core_rst_n && (!est_valid || {est_first, est_data} !== est_waiting_word))
       report("est_valid or est_data changed before the estimate was taken");
+    output_fill_sample(!core_rst_n || core_in_reset || release_edge == e);
+    if (est_valid && !est_presenting) output_fill_check(est_data);
     if (est_valid && !est_presenting) begin
       est_presenting = 1'b1;
       est_present_edge = e;
@@ -882,6 +955,7 @@ module tralee_ics_tb;
     if (estimate_transfer) begin
       estimate_accepted(e);
       est_presenting = 1'b0;
+      est_switching = 1'b1;
     end
     est_waiting = est_valid && !est_ready && core_rst_n;
     est_waiting_word = {est_first, est_data};
@@ -895,6 +969,14 @@ module tralee_ics_tb;
       model.fault = "";
     end
   endfunction
+
+  // Note every assertion of the core reset, however short
+  task automatic core_reset_watch();
+    forever begin
+      @(negedge core_rst_n);
+      core_reset_pulse = 1'b1;
+    end
+  endtask
 
   task automatic core_agent();
     forever begin
@@ -1428,6 +1510,10 @@ module tralee_ics_tb;
     longint interval;
     start_block(DEFAULT_SETTINGS);
     measure_latency = 1'b1;
+
+    // A fast receive path: each error bin is offered about one block after its estimate, while the entry of
+    // the same bin still holds the previous error block, so err_ready holds it back until that entry retires
+    err_lead = BINS + 8;
     start_traffic(1);
 
     // Measure over blocks 3 to 6, with updates active
@@ -1470,21 +1556,33 @@ module tralee_ics_tb;
     end
   endtask
 
-  // Place error bin k of block m against the transmit bin of its deadline
-  task automatic place_error(int m, int k, int mode, int offset);
-    int deadline;
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      TAKEN: return "on time";
+      LATE_BIN: return "late";
+      FRAMING_BIN: return "dropped";
+      default: return "discarded";
+    endcase
+  endfunction
+
+  // Place error bin k of block m against transmit slot reference (by default the transmit bin of its deadline).
+  // outcomes gives the model's judgement planned for the placed bin and for the bins that must follow it on
+  // the next cycles, with the generator's next positions. The judgements of the next cycle are made before
+  // the ports move, so these bins test the error stage's registered deadline flags.
+  task automatic place_error_at(int m, int k, int reference, int mode, int offset, int outcomes[$]);
     longint start;
-    deadline = (m + 3) * BINS + k - 1;
+    int first;
     err_hold_block = m;
     err_hold_bin = k;
     err_release = 1'b0;
-    tx_allow = deadline;
+    tx_allow = reference;
     start = edge_count;
-    while (model.opened < deadline || tx_busy || err_busy || error_block != m || error_bin != k) begin
+    while (model.opened < reference || tx_busy || err_busy || error_block != m || error_bin != k) begin
       @(posedge core_clk);
       if (edge_count - start > 20000) bench_fail($sformatf("could not hold error bin %0d of block %0d", k, m));
     end
     core_cycles(30);
+    first = err_accept_edges.size();
     link_error_edge = -1;
     link_transmit_edge = -1;
     link_error_offered = 1'b0;
@@ -1498,30 +1596,90 @@ module tralee_ics_tb;
     end
     link_mode = LINK_NONE;
     tx_allow = 64'h7FFF_FFFF_FFFF_FFFF;
-    $display("deadline: error bin %0d of block %0d accepted at cycle %0d, deadline transmit bin at %0d, outcome %0s",
-             k, m, link_error_edge, link_transmit_edge, link_outcome == TAKEN ? "on time" : "late");
+    core_cycles(outcomes.size() + 2);
+    $display("deadline: error bin %0d of block %0d accepted at cycle %0d, transmit slot %0d (block %0d bin %0d) at %0d, outcome %0s",
+             k, m, link_error_edge, reference, reference / BINS, reference % BINS, link_transmit_edge,
+             outcome_name(link_outcome));
     if (link_error_edge - link_transmit_edge != offset)
-      report($sformatf("error bin %0d of block %0d landed %0d cycles from its deadline instead of %0d", k, m,
-                       link_error_edge - link_transmit_edge, offset));
+      report($sformatf("error bin %0d of block %0d landed %0d cycles from transmit slot %0d instead of %0d", k, m,
+                       link_error_edge - link_transmit_edge, reference, offset));
+    foreach (outcomes[j]) begin
+      if (err_accept_edges.size() <= first + j || err_accept_edges[first + j] != link_error_edge + j) begin
+        report($sformatf("error bin %0d after bin %0d of block %0d was not accepted %0d cycles after it", j, k, m, j));
+        break;
+      end
+      if (j > 0)
+        $display("deadline: next error bin accepted at cycle %0d, outcome %0s", err_accept_edges[first + j],
+                 outcome_name(err_accept_outcomes[first + j]));
+      if (err_accept_outcomes[first + j] != outcomes[j])
+        report($sformatf("error bin %0d from bin %0d of block %0d was judged %0s by the model, the stimulus planned %0s",
+                         j, k, m, outcome_name(err_accept_outcomes[first + j]), outcome_name(outcomes[j])));
+    end
+  endtask
+
+  task automatic place_error(int m, int k, int mode, int offset, int outcome);
+    place_error_at(m, k, (m + 3) * BINS + k - 1, mode, offset, '{outcome});
   endtask
 
   task automatic run_deadline();
     start_block(DEFAULT_SETTINGS);
     measure_latency = 1'b1;
     start_traffic(1);
-    place_error(0, 20, LINK_ERROR_FIRST, -1);
-    place_error(1, 20, LINK_SAME_CYCLE, 0);
-    place_error(2, 20, LINK_TRANSMIT_FIRST, 1);
-    place_error(3, 0, LINK_TRANSMIT_FIRST, 1);
-    place_error(4, 0, LINK_SAME_CYCLE, 0);
+
+    // Around the deadline: one cycle before, at and after the transmit bin of the deadline
+    place_error(0, 20, LINK_ERROR_FIRST, -1, TAKEN);
+    place_error(1, 20, LINK_SAME_CYCLE, 0, TAKEN);
+    place_error(2, 20, LINK_TRANSMIT_FIRST, 1, LATE_BIN);
+    place_error(3, 0, LINK_TRANSMIT_FIRST, 1, LATE_BIN);
+    place_error(4, 0, LINK_SAME_CYCLE, 0, TAKEN);
     check_counter(LATE);
 
+    // Error blocks 4 and 5 end at bin 40, so the error bins come well ahead of their deadlines again
+    err_shorts = '{4 * BINS + 40, 5 * BINS + 40};
+
+    // On time, in the cycle after the transmit bin one slot before the deadline, so that the judgement is made
+    // against the slot that starts in the cycle before: bin 20 of block 5, then bin 0 of block 6
+    place_error_at(5, 20, 8 * BINS + 18, LINK_TRANSMIT_FIRST, 1, '{TAKEN});
+    place_error_at(6, 0, 8 * BINS + 62, LINK_TRANSMIT_FIRST, 1, '{TAKEN});
+
+    // Two bins with err_first on consecutive cycles: bin 0 of block 7, late, then bin 0 of block 8, on time by
+    // one slot. The first comes with transmit slot 62 of block 10, so the second is judged against the slot that
+    // starts with it. Error block 7 is the one bin.
+    err_shorts.push_back(7 * BINS + 1);
+    place_error_at(7, 0, 10 * BINS + 62, LINK_SAME_CYCLE, 0, '{LATE_BIN, TAKEN});
+
+    // The same one cycle after transmit slot 61 of block 13, judged against the slot held, on time by two slots
+    err_shorts.push_back(10 * BINS + 1);
+    place_error_at(10, 0, 13 * BINS + 61, LINK_TRANSMIT_FIRST, 1, '{LATE_BIN, TAKEN});
+
+    // Bin 63 of block 14 late at its deadline, then bin 0 of block 15 on time by one slot
+    place_error_at(14, 63, 17 * BINS + 62, LINK_TRANSMIT_FIRST, 1, '{LATE_BIN, TAKEN});
+
+    // Bin 30 of block 16 with the transmit bin of its deadline, late; bin 31 in the next cycle, late at its
+    // deadline against the slot that started with bin 30; bin 32 after it, on time by one slot
+    place_error_at(16, 30, 19 * BINS + 30, LINK_SAME_CYCLE, 0, '{LATE_BIN, LATE_BIN, TAKEN});
+    check_counter(LATE);
+    check_counter(SKIP);
+
+    // Bin 30 of block 18 late with the transmit bin of its deadline, then bin 0 of block 19 in the next cycle,
+    // on time: error block 18 ends at bin 31. The error source now offers each bin from 100 slots after its
+    // transmit bin on, rather than 160, so that bin 0 of block 19 is ready.
+    err_lead = 100;
+    err_shorts.push_back(18 * BINS + 31);
+    place_error_at(18, 30, 21 * BINS + 30, LINK_SAME_CYCLE, 0, '{LATE_BIN, TAKEN});
+
+    // Error block 20 is its bin 0 alone, and bin 0 of block 21 comes with a transmit bin while the entry of bin 0
+    // still holds block 20: it is dropped, and bin 1 of block 21 follows in the next cycle, on time
+    err_shorts.push_back(20 * BINS + 1);
+    place_error_at(21, 0, 22 * BINS + 44, LINK_SAME_CYCLE, 0, '{FRAMING_BIN, TAKEN});
+
     // On-time blocks follow, and updates resume
-    wait_slots(11 * BINS);
+    wait_slots(26 * BINS);
     finish_run();
-    expect_events(LATE, 2);
-    expect_events(SKIP, 2);
-    if (model.adapted_slots < 7 * BINS) report($sformatf("only %0d updates applied", model.adapted_slots));
+    expect_events(LATE, 8);
+    expect_events(SKIP, 279);
+    expect_events(ERR_FRAMING, 6);
+    if (model.adapted_slots < 17 * BINS) report($sformatf("only %0d updates applied", model.adapted_slots));
   endtask
 
   task automatic run_framing();
@@ -1632,6 +1790,94 @@ module tralee_ics_tb;
     expect_events(TX_FRAMING, 0);
     if (model.adapted_slots < 2 * BINS)
       report($sformatf("only %0d updates applied after the pulse", model.adapted_slots));
+
+    // A short core reset just after the core end has acknowledged a read of a core register
+    status_read_reset_sweep();
+    finish_run();
+  endtask
+
+  // Read a core register while a short core reset falls just after the core end has acknowledged the read.
+  // The ring's request is then still high when the reset ends, and the core end takes its snapshot again a few
+  // core cycles later (integration notes). The answer must be the value before the reset or the cleared one,
+  // never a mixture, the handshake must not hang, and the reads after it must be right.
+  task automatic status_read_reset(int address, logic [15:0] old_value, real delay_ns, real width_ns);
+    int ticket;
+    logic [15:0] got;
+    ticket = ring_push(READ_REQUEST, 0, address, 16'h0000);
+    while (ring_accepted <= ticket) @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(delay_ns);
+    core_rst_n = 1'b0;
+    #(width_ns);
+    core_rst_n = 1'b1;
+    source_block = 0;
+    source_bin = 0;
+
+    // Let the core side of the bench take the reset before anything waits for readiness
+    repeat (2) @(posedge core_clk);
+    ring_wait(ticket);
+    got = ring_result[ticket][15:0];
+    if (got !== old_value && got !== 16'h0000)
+      report($sformatf("%s read with a core reset %.2f ns after the flit was taken answers 0x%04h, neither 0x%04h before nor 0",
+                       address == ADDRESS_STATUS ? "STATUS" : counter_name(address - 'h08), delay_ns, got, old_value));
+    if (trace) $display("TRACE status_read_reset %.2f %.2f %h", delay_ns, width_ns, got);
+    while (!tx_ready_seen) begin
+      @(posedge core_clk);
+      if (edge_count - release_edge > READY_CYCLES + 10) bench_fail("tx_ready never rose after the reset");
+    end
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS after the reset");
+    read_expect(ADDRESS_BLOCK_COUNT, 16'h0000, "BLOCK_COUNT after the reset");
+    read_expect(counter_address(TX_FRAMING), 16'h0000, "TX_FRAMING_COUNT after the reset");
+    read_expect(ADDRESS_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK after the reset");
+  endtask
+
+  // Give TX_FRAMING_COUNT a value: one transmit block, then count bins without tx_first, all dropped and counted
+  task automatic framing_count_set(int count);
+    longint start;
+    tx_queue.push_back({1'b1, random_bin(tx_amplitude)});
+    for (int j = 1; j < BINS + count; j++) tx_queue.push_back({1'b0, random_bin(tx_amplitude)});
+    wait_transmit_idle();
+    start = edge_count;
+    while (observed_count < model.opened) begin
+      @(posedge core_clk);
+      if (edge_count - start > 2000) bench_fail("estimates of the framing block never left");
+    end
+    core_cycles(40);
+    if (model.events[TX_FRAMING] != count)
+      report($sformatf("stimulus gave %0d transmit framing events where %0d were planned", model.events[TX_FRAMING],
+                       count));
+  endtask
+
+  // Sweep a short core reset over the read of a core register: first STATUS, from before the core end takes the
+  // request to well after the ring has its answer, then TX_FRAMING_COUNT with a value of several bits across the
+  // window in which the core end has acknowledged and the ring has not yet taken the snapshot
+  task automatic status_read_reset_sweep();
+    real widths[5] = '{2.0, 7.0, 12.0, 22.0, 42.0};
+    int count;
+    int reads;
+    reads = 0;
+    $display("%s: reads with a short core reset after the core end's acknowledge", test_name);
+    tx_enable = 1'b0;
+    err_enable = 1'b0;
+    tx_spacing = 1;
+    wait_transmit_idle();
+    for (int j = 0; j < 120; j++) begin
+      status_read_reset(ADDRESS_STATUS, 16'h0001, 40.0 + 2.17 * j, widths[j % 5]);
+      reads++;
+    end
+    for (int j = 0; j < 48; j++) begin
+      count = (j % 2 == 0) ? 'h55 : 'h2A;
+      framing_count_set(count);
+      status_read_reset(counter_address(TX_FRAMING), 16'(count), 60.0 + 2.17 * j, widths[j % 5]);
+      reads++;
+    end
+    $display("%s: %0d reads answered across a short core reset", test_name, reads);
+  endtask
+
+  task automatic run_status_reset();
+    start_block(DEFAULT_SETTINGS);
+    status_read_reset_sweep();
+    finish_run();
   endtask
 
   task automatic run_ring_reset();
@@ -1830,20 +2076,22 @@ module tralee_ics_tb;
     if (model.events[EST_SAT] == 0) report("no estimate saturated");
 
     // Restart from zero coefficients. Each block takes its own MU and drives the d at which its step mantissa turns.
+    // Full-scale error bins keep every update large, so a step one mantissa LSB off shows in the estimates.
     for (int b = 0; b < 256; b++) block_pattern[b] = (b < SWEEP_BLOCKS) ? PATTERN_RECIPROCAL : PATTERN_FULL;
+    err_pattern = ERRORS_FULL_SCALE;
     source_block = 0;
     source_bin = 0;
     values = '{adapt: 1'b1, mu: SWEEP_MU[0], beta: 3'd0, delta: 16'h0000};
-    collect_reciprocal_points(values.mu);
+    reciprocal_block = -1;
     start_block(values);
     measure_latency = 1'b1;
     start_traffic(1);
     for (int b = 1; b < SWEEP_BLOCKS; b++) begin
       wait_slots((b - 1) * BINS + 5);
       values.mu = SWEEP_MU[b];
-      collect_reciprocal_points(values.mu);
-      $display("fullscale: MU 0x%04h with %0d reciprocal points", values.mu, reciprocal_points.size());
       write_settings(values, 1'b1);
+      if (SWEEP_MU[b] != SWEEP_MU[b - 1] && model.applied_block != b)
+        report($sformatf("MU 0x%04h applies from block %0d, not from block %0d", values.mu, model.applied_block, b));
     end
 
     // Zero the step through MU and through a large divisor, then take MU and DELTA at full scale
@@ -1954,6 +2202,7 @@ module tralee_ics_tb;
     latency_samples = 0;
     edge_count = 0;
     core_in_reset = 1'b0;
+    core_reset_pulse = 1'b0;
     check_reset_outputs = 1'b0;
     release_edge = -1;
     tx_ready_seen = 1'b0;
@@ -1985,14 +2234,19 @@ module tralee_ics_tb;
     for (int j = 0; j < 8; j++) tx_spacings[j] = 0;
     reciprocal_points.delete();
     reciprocal_next = 0;
+    reciprocal_block = -1;
 
     err_enable = 1'b0;
+    err_pattern = ERRORS_CLOSED_LOOP;
     err_lead = 160;
     err_gap_percent = 0;
     error_block = 0;
     error_bin = 0;
     err_short_block = -1;
     err_short_bin = 0;
+    err_shorts.delete();
+    err_accept_edges.delete();
+    err_accept_outcomes.delete();
     err_long_block = -10;
     err_long_extra = 0;
     err_hold_block = -1;
@@ -2021,6 +2275,10 @@ module tralee_ics_tb;
     est_present_edge = 0;
     est_waiting = 1'b0;
     est_waiting_word = '0;
+    est_switching = 1'b0;
+    est_data_before = '0;
+    for (int r = 0; r < 4; r++) est_fill_seen[r].delete();
+    est_history.delete();
 
     link_mode = LINK_NONE;
     link_done = 1'b0;
@@ -2081,6 +2339,7 @@ module tralee_ics_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
     if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns)) ring_phase_ns = 11.0;
     trace = $test$plusargs("trace");
+    strict_output = $test$plusargs("strict_output");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
     initialize();
     $display("%s: seed %0d, core_clk %.3f ns, ring_clk 50 ns from %.1f ns", test_name, seed, period_ns, ring_phase_ns);
@@ -2091,7 +2350,9 @@ module tralee_ics_tb;
       "vectors": watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 40000;
       "fullscale": watchdog_cycles = 90000;
-      "core_reset": watchdog_cycles = 40000;
+      "core_reset": watchdog_cycles = 300000;
+      "deadline": watchdog_cycles = 60000;
+      "status_reset": watchdog_cycles = 250000;
       default: watchdog_cycles = 25000;
     endcase
     fork
@@ -2099,6 +2360,7 @@ module tralee_ics_tb;
       ring_clock();
       scan_clock();
       core_agent();
+      core_reset_watch();
       ring_agent();
       watchdog();
     join_none
@@ -2115,6 +2377,7 @@ module tralee_ics_tb;
       "ring": run_ring();
       "fullscale": run_fullscale();
       "vectors": run_vectors();
+      "status_reset": run_status_reset();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     conclude();
