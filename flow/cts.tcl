@@ -28,55 +28,173 @@ proc output_net {inst} {
     return NULL
 }
 
-# Separate registers, macros and clock gates on every gated net
-# The tree builder pads every shallow branch to the deepest one, which put the free registers 1 ns behind the
-# gated leaves. Registers and macros on nets of their own get trees of their own that can be delayed alone.
-# The branch buffer is a size that the tree builder does not use, since it skips a net that one of its own drives.
-# The nets are renamed first, because the tree builder finds no listed net whose name has escaped brackets.
-# A gate with eight sinks or fewer gets a branch buffer too, since the tree builder leaves such a net to the gate.
-set roots [list [$block findInst {u_core_clocks.root_mux.mux_cell}] [$block findInst {u_ring_clock.mux_cell}]]
-foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst]} { lappend roots $inst }
+# Sort loads into compact groups of eight
+# Each set is halved across its longer side until it holds eight or fewer, and the cut keeps the first half a
+# multiple of eight, so the count of groups stays at its minimum.
+proc location_groups {iterms} {
+    set placed {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend placed [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [bisect $placed]
 }
-set branches {}
-set trees {}
-set split 0
-set renamed 0
-foreach driver $roots {
-    set net [output_net $driver]
-    $net rename clock_net_$renamed
-    incr renamed
-    set gates {}
-    set kinds {}
+
+proc bisect {placed} {
+    set count [llength $placed]
+    if {$count <= 8} { return [list $placed] }
+    set xs [lmap item $placed {lindex $item 1}]
+    set ys [lmap item $placed {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set placed [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $placed]
+    set cut [expr {8 * int(ceil(ceil($count / 8.0) / 2.0))}]
+    return [concat [bisect [lrange $placed 0 [expr {$cut - 1}]]] [bisect [lrange $placed $cut end]]]
+}
+
+proc group_centre {group} {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    return [list $x $y]
+}
+
+# Find the mute gates
+# Every other gate came from synthesis.
+set core_mux [$block findInst {u_core_clocks.root_mux.mux_cell}]
+set ring_mux [$block findInst {u_ring_clock.mux_cell}]
+set mute_gates {}
+foreach inst [$block getInsts] {
+    if {[string match {u_core_clocks.gate*mute_gate.gate_cell} [$inst getName]]} { lappend mute_gates $inst }
+}
+puts "cts: [llength $mute_gates] mute gates"
+
+# Clone synthesized gates down to the leaves
+# A synthesized gate above a subtree is clocked about 1.3 ns before its registers, and its enable loses that time.
+# Each gate is copied until every copy drives at most eight registers, and each copy is placed among its own
+# registers. The copies then stand at the leaf level of the mute gate's tree, a gate delay ahead of their registers.
+set cloned 0
+set synthesized 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [lsearch -exact $mute_gates $inst] >= 0} continue
+    incr synthesized
+    set gated_net [output_net $inst]
+    set groups [location_groups [input_loads $gated_net]]
+    lassign [group_centre [lindex $groups 0]] x y
+    $inst setLocation $x $y
+    foreach group [lrange $groups 1 end] {
+        set name [$inst getName]_copy_$cloned
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            set pin_net [[$inst findITerm $pin] getNet]
+            if {$pin_net ne "NULL"} { [$copy findITerm $pin] connect $pin_net }
+        }
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [group_centre $group] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr cloned
+    }
+}
+detailed_placement
+puts "cts: $synthesized synthesized clock gates, $cloned copies added"
+
+# Register and macro clock pins below a net, through gates
+proc leaf_pins {net} {
+    set pins {}
     foreach iterm [input_loads $net] {
-        set inst [$iterm getInst]
-        if {[is_clock_gate $inst]} {
-            lappend gates $iterm
+        if {[is_clock_gate [$iterm getInst]]} {
+            lappend pins {*}[leaf_pins [output_net [$iterm getInst]]]
         } else {
-            dict lappend kinds [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}] $iterm
+            lappend pins [pin_of $iterm]
         }
     }
-    if {[llength $gates] == 0 && [dict size $kinds] == 1 && [llength [lindex [dict values $kinds] 0]] > 8} {
-        dict set branches [$net getName] [lmap iterm [lindex [dict values $kinds] 0] {pin_of $iterm}]
-        lappend trees [$net getName]
-        continue
-    }
-    dict for {kind sinks} $kinds {
-        set name "clock_branch_$split"
-        set location [$driver getLocation]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-            -load_pins [lmap iterm $sinks {pin_of $iterm}] \
-            -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]] \
-            -buffer_name $name -net_name ${name}_net]
-        set branch [output_net [sta::sta_to_db_inst $buffer]]
-        $branch rename ${name}_net
-        dict set branches ${name}_net [lmap iterm $sinks {pin_of $iterm}]
-        lappend trees ${name}_net
-        incr split
-    }
-    if {[llength $gates] + [dict size $kinds] > 8} { lappend trees [$net getName] }
+    return $pins
 }
-puts "cts: $split branch buffers, [dict size $branches] branches, [llength $trees] nets to build"
+
+# Centre of a set of clock pins, in database units
+proc pin_centre {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [expr {int($x / [llength $pins])}] [expr {int($y / [llength $pins])}]]
+}
+
+proc in_microns {location} {
+    lmap value $location {expr {$value / double($::micron)}}
+}
+
+# Place the mute gates at the centre of the core_clk sinks
+# The mux stays beside the clock port and drives one trunk buffer beside it, which carries the clock to the
+# gates. The gates stand in a row there, every tree starts at the centre, and the mux drives no long wire.
+set centre [pin_centre [leaf_pins [output_net $core_mux]]]
+set offset 0
+foreach gate $mute_gates {
+    $gate setLocation [expr {[lindex $centre 0] + $offset}] [lindex $centre 1]
+    incr offset [expr {12 * $micron}]
+}
+detailed_placement
+
+set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [pin_of [$core_mux findITerm X]]] \
+    -location [in_microns [$core_mux getLocation]] -buffer_name clock_trunk -net_name clock_trunk_net]
+set trunk_net [output_net [sta::sta_to_db_inst $trunk]]
+set free {}
+foreach iterm [input_loads $trunk_net] {
+    if {[lsearch -exact $mute_gates [$iterm getInst]] < 0} { lappend free $iterm }
+}
+set spoke [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$trunk_net getName]] \
+    -load_pins [lmap iterm $free {pin_of $iterm}] -buffer_name clock_spoke -net_name clock_spoke_net]
+set free_spoke [sta::sta_to_db_inst $spoke]
+$free_spoke setLocation {*}$centre
+detailed_placement
+puts [format "cts: mute gates at %.1f %.1f um, the centre of the core_clk sinks" {*}[in_microns $centre]]
+
+# Give every mute gate and the free registers of each mux a branch buffer
+# A gate's output is weak, so its branch buffer abuts it and drives the way out to the tree. The tree builder
+# moves a net's driver to the centre of the sinks, so gate and buffer are held FIRM while it runs. The branch
+# buffer is a size that the tree builder does not use, since it skips a net that one of its own drives. Clock
+# nets are renamed, because the tree builder finds no listed net whose name has escaped brackets.
+set branches {}
+set trees {}
+set held {}
+set split 0
+foreach driver [concat [list $free_spoke $ring_mux] $mute_gates] {
+    set net [output_net $driver]
+    set loads [input_loads $net]
+    set name "clock_branch_$split"
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [pin_of [lindex $loads 0]]] \
+        -load_pins [lmap iterm $loads {pin_of $iterm}] -buffer_name $name -net_name ${name}_net]
+    set inst [sta::sta_to_db_inst $buffer]
+    if {[lsearch -exact $mute_gates $driver] >= 0} {
+        $inst setLocation [[$driver getBBox] xMax] [[$driver getBBox] yMin]
+        $inst setOrient [$driver getOrient]
+        lappend held $driver $inst
+    } else {
+        $inst setLocation {*}[pin_centre [lmap iterm $loads {pin_of $iterm}]]
+    }
+    set branch [output_net $inst]
+    $branch rename ${name}_net
+    if {$driver ne $ring_mux} {
+        dict set branches ${name}_net [leaf_pins $branch]
+    }
+    lappend trees ${name}_net
+    incr split
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus FIRM
+}
+puts "cts: $split branch buffers, [llength $trees] nets to build"
 
 # Build a tree on each listed net
 # The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
@@ -92,11 +210,14 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 100 \
     -distance_between_buffers 600 \
     -repair_clock_nets
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 
 # Split clock buffers that drive more than eight loads
 # With trunk buffers 600 um apart, a small tree's root drives every leaf buffer of its branch directly.
-# The loads go into strips by x and groups of eight by y, each behind a buffer at its centre.
+# Each group of eight loads goes behind a buffer at its centre.
 set regrouped 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -104,26 +225,13 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [lsearch -exact $trees [$net getName]] < 0 && ![string match clkbuf* [$inst getName]]} continue
     set loads [input_loads $net]
     if {[llength $loads] <= 8} continue
-    set placed {}
-    foreach iterm $loads {
-        set box [[$iterm getInst] getBBox]
-        lappend placed [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set groups [expr {([llength $loads] + 7) / 8}]
-    set strips [expr {int(ceil(sqrt($groups)))}]
-    set per_strip [expr {int(ceil(double([llength $placed]) / $strips))}]
-    set placed [lsort -integer -index 1 $placed]
-    for {set first 0} {$first < [llength $placed]} {incr first $per_strip} {
-        set strip [lsort -integer -index 2 [lrange $placed $first [expr {$first + $per_strip - 1}]]]
-        for {set start 0} {$start < [llength $strip]} {incr start 8} {
-            set group [lrange $strip $start [expr {$start + 7}]]
-            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $micron}]
-            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $micron}]
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-                -load_pins [lmap item $group {pin_of [lindex $item 0]}] -location [list $x $y] \
-                -buffer_name clock_group_$regrouped -net_name clock_group_${regrouped}_net
-            incr regrouped
-        }
+    foreach group [location_groups $loads] {
+        lassign [group_centre $group] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+            -load_pins [lmap item $group {pin_of [lindex $item 0]}] \
+            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+            -buffer_name clock_group_$regrouped -net_name clock_group_${regrouped}_net
+        incr regrouped
     }
 }
 puts "cts: $regrouped buffers added below clock buffers with more than eight loads"
@@ -152,15 +260,30 @@ proc branch_arrivals {branches} {
     return $means
 }
 
-# Delay early branches to the latest
+# Delay early branches to the target
+# The target is the mean arrival of all core_clk sinks, so the deepest branch sets no one's insertion.
 # A delay cell goes between the branch's root driver and its tree, chosen by the gap left, until every
-# branch is within 60 ps of the latest one. Four cells at most go on one branch.
-set delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_4 0.10}
+# branch is within 60 ps of the target. Four cells at most go on one branch.
+proc sink_mean {branches means} {
+    set total 0.0
+    set count 0
+    dict for {net mean} $means {
+        set sinks [llength [dict get $branches $net]]
+        set total [expr {$total + $mean * $sinks}]
+        incr count $sinks
+    }
+    return [expr {$total / $count}]
+}
+
+# Each cell's delay is as measured at the root of a branch at the slow corner.
+set delays {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.50 sg13g2_buf_4 0.14}
 set padded 0
 set counts {}
+set means [branch_arrivals $branches]
+set target [sink_mean $branches $means]
+puts [format "cts: balancing core_clk branches to %.3f ns at the slow corner" $target]
 for {set round 0} {$round < 8} {incr round} {
     set means [branch_arrivals $branches]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
     set changed 0
     dict for {net mean} $means {
         set gap [expr {$target - $mean}]
@@ -188,12 +311,12 @@ for {set round 0} {$round < 8} {incr round} {
     if {$changed == 0} break
 }
 set means [branch_arrivals $branches]
-set target [tcl::mathfunc::max {*}[dict values $means]]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
 set earliest [tcl::mathfunc::min {*}[dict values $means]]
 dict for {net mean} $means {
     puts [format "cts: branch %-24s %4d sinks, mean arrival %.3f ns at the slow corner" $net [llength [dict get $branches $net]] $mean]
 }
-puts [format "cts: %d delay cells, branch means %.3f to %.3f ns at the slow corner" $padded $earliest $target]
+puts [format "cts: %d delay cells, branch means %.3f to %.3f ns at the slow corner" $padded $earliest $latest]
 detailed_placement
 
 report_stage clock_tree
@@ -206,6 +329,7 @@ foreach corner {slow fast} {
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect

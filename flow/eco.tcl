@@ -26,9 +26,25 @@ foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
 }
 
-# Repair slew, capacitance, setup and hold on the extracted wires
+# Repair slew and capacitance on global routes
+# Against the extracted wires repair_design has no estimate for its own fixes (EST-0027), and run 9 kept 67 of
+# its 103 misses. The failing nets detour up to four times their bounding box, which only a global route shows.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
-repair_design
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 25
+
+# Repair setup and hold on the extracted wires
+# The resizer goes back to placement estimates for its own changes, because updating the global routes of
+# its moves stopped with GRT-0228 after the repair above.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/routed_$corner.spef
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 

@@ -34,6 +34,9 @@ proc open_stage {stage {tree_built 0}} {
 proc read_flow_constraints {} {
     read_sdc constraints/tralee_ics_flow.sdc
     source $::platform_dir/setRC.tcl
+    # Metal5 capacitance fitted to run 9's extracted nets (0.174 fF/um over 14,580 nets longer than 50 um).
+    # The platform's value is half of that, so the estimates missed slew and capacitance on long Metal5 runs.
+    set_layer_rc -layer Metal5 -capacitance 1.74E-04
     set_dont_use $::dont_use
 }
 

@@ -14,9 +14,10 @@ foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
     repair_tie_fanout $library/$tie
 }
 
-# Pull the data registers of each bank to its pin edge
+# Pull the data registers of each macro to its pin edge
 # A 512x64 read leaves about 1 ns for wire and skew at the slow corner, so the register that takes A_DOUT,
 # and the one that drives A_DIN, sit just outside the halo at the x of their pin. Detailed placement legalizes them.
+# The other macros get the same, because A_DOUT may drive no more than 64 fF.
 proc pull_to_pin {iterm inst} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set macro [[$iterm getInst] getBBox]
@@ -32,7 +33,7 @@ proc pull_to_pin {iterm inst} {
 }
 set pulled 0
 foreach bank [$block getInsts] {
-    if {![[$bank getMaster] isBlock] || ![string match *bank_* [$bank getName]]} continue
+    if {![[$bank getMaster] isBlock]} continue
     foreach iterm [$bank getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -55,7 +56,7 @@ foreach bank [$block getInsts] {
         }
     }
 }
-puts "place: pulled $pulled bank data registers to the pin edges"
+puts "place: pulled $pulled macro data registers to the pin edges"
 
 # Stitch scan chains by location
 # Bands of 30 um keep the hops short, at about the mean spacing between flops.

@@ -26,9 +26,13 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 # Repair timing on global-route parasitics
 estimate_parasitics -global_routing
 report_stage global_route
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# Repair what hold buffers broke
+# A hold buffer on a macro input can exceed its 0.595 ns transition limit.
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
