@@ -8,7 +8,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan grid place cts route eco final views flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
+.PHONY: synth floorplan grid place cts route eco final views views-check-fault flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -32,7 +32,8 @@ FLOW_INPUTS_cts := $(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/placed.odb
 FLOW_INPUTS_routed := $(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/cts.odb
 FLOW_INPUTS_eco := $(FLOW_COMMON) flow/eco.tcl $(FLOW_BUILD)/routed.odb
 FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/picture.tcl $(FLOW_BUILD)/eco.odb
-FLOW_INPUTS_views := flow/setup.tcl flow/views.tcl constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.gds
+FLOW_INPUTS_views := flow/setup.tcl flow/open.tcl flow/views.tcl scripts/check_views.tcl scripts/check_views.py \
+    constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/%.digest: FORCE
 	@mkdir -p $(FLOW_LOGS)
@@ -103,14 +104,53 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	    -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
 
-# Hand-off views, one session for each corner
-$(FLOW_BUILD)/views/tralee_ics.lef: $(FLOW_BUILD)/views.digest
+# Hand-off views
+# Every corner and mode gets a session of its own, since a session with several corners writes the slow
+# clock-to-output into the fast model. The views are then read back as a chip reads them, and the LEF is
+# removed when a read fails, so that the next make writes them again.
+FLOW_VIEWS := $(FLOW_BUILD)/views
+FLOW_SHOW := grep -E '^(views|views-check):|^\[ERROR|^Error'
+
+# Read a views folder back, $(1), and log to $(2)
+FLOW_VIEWS_CHECK = status=0; rm -f $(2); \
+	for part in abstract netlist func_slow shift_slow func_typ shift_typ func_fast shift_fast; do \
+	    $(FLOW_ENV) VIEWS_DIR=$(1) VIEWS_CHECK=$$part $(OPENROAD) scripts/check_views.tcl 2>&1 | tee -a $(2) | $(FLOW_SHOW) || status=1; \
+	done; \
+	klayout -b -r scripts/check_views.py -rd views=$(1) 2>&1 | tee -a $(2) | $(FLOW_SHOW) || status=1; \
+	test $$status = 0
+
+$(FLOW_VIEWS)/tralee_ics.lef: $(FLOW_BUILD)/views.digest
+	rm -rf $(FLOW_VIEWS)
 	for corner in slow typ fast; do \
-	    $(FLOW_ENV) VIEW=model VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$$corner.log; \
+	    for mode in func shift; do \
+	        $(FLOW_ENV) VIEW=model VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 \
+	            | tee $(FLOW_LOGS)/views_$${mode}_$$corner.log | $(FLOW_SHOW); \
+	    done; \
 	done
-	$(FLOW_ENV) VIEW=shift VIEW_CORNER=typ $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_shift.log
-	$(FLOW_ENV) VIEW=func VIEW_CORNER=typ $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_func.log
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/tralee_ics.gds
+	for mode in func shift; do \
+	    $(FLOW_ENV) VIEW=constraints VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$$mode.log | $(FLOW_SHOW); \
+	done
+	cp $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/tralee_ics.gds
+	$(call FLOW_VIEWS_CHECK,$(FLOW_VIEWS),$(FLOW_LOGS)/views_check.log) || { rm -f $@; exit 1; }
+
+# Empty the abstract in a scratch copy of the views and expect the check to reject it
+FLOW_VIEWS_FAULT := $(FLOW_BUILD)/views_fault
+
+views-check-fault: SHELL := /bin/bash
+views-check-fault: .SHELLFLAGS := -o pipefail -ec
+views-check-fault: $(FLOW_VIEWS)/tralee_ics.lef
+	rm -rf $(FLOW_VIEWS_FAULT)
+	mkdir -p $(FLOW_VIEWS_FAULT)
+	ln -s $(abspath $(FLOW_VIEWS))/* $(FLOW_VIEWS_FAULT)/
+	rm $(FLOW_VIEWS_FAULT)/tralee_ics.lef
+	touch $(FLOW_VIEWS_FAULT)/tralee_ics.lef
+	@if $(call FLOW_VIEWS_CHECK,$(FLOW_VIEWS_FAULT),$(FLOW_LOGS)/views_check_fault.log); then \
+	    echo "views-check-fault: the check passed views with an empty LEF"; exit 1; \
+	elif ! grep -q '^views-check: FAIL, tralee_ics.lef is empty' $(FLOW_LOGS)/views_check_fault.log; then \
+	    echo "views-check-fault: the check failed, but not on the empty LEF"; exit 1; \
+	else \
+	    echo "views-check-fault: the check rejected views with an empty LEF, as it must"; \
+	fi
 
 # CI: the flow through placement with its own checks, then the floorplan and scan check
 flow-ci: $(FLOW_BUILD)/placed.odb
