@@ -185,7 +185,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         if {$group ne ""} break
     }
     set macro [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
-    lappend sinks [dict create name $name group $group macro $macro times $times]
+    lappend sinks [dict create name $name group $group macro $macro times $times pin $pin]
 }
 if {[llength $unclocked] > 0} {
     fail "[llength $unclocked] core_clk clock pins have no propagated arrival at both corners, such as [lrange $unclocked 0 2]"
@@ -204,6 +204,24 @@ foreach entry $groups {
     if {$count == 0} {
         fail "group '[dict get $entry name]' of the skew plan matches no core_clk clock pin"
     }
+}
+
+# Report the slack of the paths that each group serves
+# A planned offset stands on these paths: setup at the slow corner and hold at the fast one, into the group's
+# registers and out of them.
+proc worst_slack {corner delay args} {
+    set paths [find_timing_paths {*}$args -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} { return "none" }
+    return [format "%+.3f" [expr {[[lindex $paths 0] slack] * 1e9}]]
+}
+foreach entry $groups {
+    set cells {}
+    foreach sink $sinks {
+        if {[dict get $sink group] eq [dict get $entry name]} { lappend cells [get_cells -of_objects [dict get $sink pin]] }
+    }
+    puts [format "clock-check: %-38s setup into %s, out of %s ns at slow, hold into %s, out of %s ns at fast" \
+        [dict get $entry name] [worst_slack slow max -to $cells] [worst_slack slow max -from $cells] \
+        [worst_slack fast min -to $cells] [worst_slack fast min -from $cells]]
 }
 
 # Judge each corner
