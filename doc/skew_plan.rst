@@ -2,22 +2,129 @@ Tralee-ICS skew plan
 ====================
 
 The core tree starts at the clock mux that selects ``scan_clk`` in test mode.
-The mux drives the seven mute clock gates (``sg13g2_slgcp_1``) and one branch
-buffer (``sg13g2_buf_8``) that takes the free registers. The fan-out buffer
-that the RTL draws behind the mux is removed with the other synthesis buffers
-at the floorplan, and the branch buffer takes its place, so the mux drives
-eight loads. Below each gate, the clock tree stage moves the registers onto
-a branch buffer of their own, and the macros onto another, and leaves the
-synthesized clock gates on the gate's output. The tree builder then builds each branch and each
-gate output as a tree of its own, and the stage delays every branch that
-arrives early to the latest one with delay cells at its root. The ring tree
-is built the same way from its own mux and has no offsets.
+The mux stays beside the ``core_clk`` port, on the north edge, and drives one
+trunk buffer (``sg13g2_buf_16``) beside it. The trunk carries the clock to
+the centre of all ``core_clk`` sinks, where one spoke buffer for each of the
+seven mute gates, and one for the free registers, drives the way out. Each
+mute gate (``sg13g2_slgcp_1``) stands at the centre of its own sinks and
+drives the root of its own tree, so neither the mux nor a gate drives a long
+wire. The free registers hang on a branch buffer (``sg13g2_buf_8``) at their
+centre, with a tree of their own.
 
-An offset is the mean arrival of a group's clock pins, less the mean arrival
-of all ``core_clk`` flip-flops at the same corner. Each arrival is taken
-midway between its early and late value, with the 5% derates of the
-functional constraints. Tree stages roughly halve their delay from the slow to
-the fast corner, so every offset is planned for each corner.
+Synthesis gives one gate to each enable, and a gate with a few hundred
+registers would otherwise sit above a subtree and be clocked about 1.3 ns
+before its registers, time that its enable loses. The clock tree stage
+therefore copies every synthesized gate until each copy drives at most six
+registers within 60 um, and places each copy among its registers. Eight
+registers on one copy, as in run 13, gave clock-pin slews over the 150 ps
+that sign-off allows at the typical corner. The copies are sinks of
+their mute gate's tree, like the registers, so every synthesized gate is
+clocked one gate delay ahead of its registers.
+
+After the trees are built, a branch whose mean arrival is more than 60 ps
+early is delayed at its root with delay cells, toward the mean arrival of
+all ``core_clk`` sinks. The deepest branch sets no target, and a branch that
+arrives late is left alone. The ring tree is built the same way from its own
+mux and has no offsets.
+
+Latency budget
+--------------
+
+Insertion delay is limited to 2.7 ns at the routed block. In run 9 the mean
+arrival rose 0.3 ns from the clock stage's estimate (2.26 ns) to the routed
+block (2.55 ns), so the structure is planned for 2.4 ns at the clock stage.
+The table gives each stage from the ``core_clk`` port to the latest leaf, a
+register behind a synthesized gate, at the slow corner with the 5% late
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Planned (ns)
+   * - Port wire to the mux
+     - (SDC driving cell)
+     - 0.05
+   * - Clock mux
+     - ``sg13g2_mux2_2``
+     - 0.22
+   * - Trunk to the centre, with its wire
+     - ``sg13g2_buf_16``
+     - 0.40
+   * - Spoke to the mute gate, with its wire
+     - ``sg13g2_buf_16``
+     - 0.30
+   * - Mute gate
+     - ``sg13g2_slgcp_1``
+     - 0.35
+   * - Tree of the mute gate, three levels
+     - ``sg13g2_buf_16``
+     - 0.65
+   * - Synthesized gate copy, at most six registers
+     - ``sg13g2_slgcp_1``
+     - 0.35
+   * - Spread inside and between trees
+     -
+     - 0.08
+   * - Total
+     -
+     - 2.40
+
+Run 9 against the budget
+------------------------
+
+Run 9 had a different structure: the mux drove a tree of its own ahead of
+the mute gates, every gated net was split into a register branch, a macro
+branch and its synthesized gates, and every branch was padded with delay
+cells to the deepest one. Its routed tree was read from the block that
+sign-off ran on, with sign-off's slow-corner parasitics. The latest pin
+(``u_normalization.smoother.retained_1[3]``) arrived at 3.111 ns, and the
+6,228 ``core_clk`` pins had a mean arrival of 2.679 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Latest pin (ns)
+     - Mean over all pins (ns)
+   * - Port wire
+     - 0.141
+     - 0.141
+   * - Clock mux
+     - 0.274
+     - 0.274
+   * - Tree on the mux output
+     - 0.446
+     - 0.482
+   * - Mute gate
+     - 0.309
+     - 0.327
+   * - Tree on the mute gate output
+     - 0.339
+     - 0.386
+   * - Branch buffer
+     - 0.120
+     - 0.050
+   * - Synthesized gate
+     - 0.000
+     - 0.115
+   * - Delay cells
+     - 0.276
+     - 0.382
+   * - Tree below the branch
+     - 1.207
+     - 0.522
+   * - Total
+     - 3.111
+     - 2.679
+
+Of the 3.111 ns, 0.650 ns is wire. The mux drove ten loads, so the tree
+builder put two levels of buffers ahead of every mute gate. The 265 delay
+cells on ``core_clk`` paths added 0.38 ns to the mean pin. The latest pin's
+branch, 798 pins, spread from 2.51 to 3.11 ns inside its own tree, and after
+routing the branch means ranged from 2.35 to 2.90 ns where the clock stage had
+balanced them within 60 ps.
 
 Planned offsets
 ---------------
@@ -41,32 +148,40 @@ planned at 0.
      - ``u_bank_*.macro``
      - 0.00
      - 0.00
-     - The 512x64 read path keeps about 1.0 ns for wire and skew with no
-       offset. An early offset of up to -0.6 ns (slow) and -0.3 ns (fast)
-       is held back until routed timing shows that the read path needs it.
+     - Run 13 gave -0.11 ns (slow) and -0.01 ns (fast). The 512x64 read
+       path out of the banks kept +1.105 ns at slow and the write path
+       into them +6.068 ns, and hold into them kept +0.010 ns at fast, so
+       no offset is planned.
    * - history, power and error macros
      - ``u_history_*.macro`` ``u_power.macro`` ``u_error.macro``
-     - 0.00
-     - 0.00
-     - The 256-word read paths keep about 2.3 ns with no offset.
+     - -0.20
+     - -0.05
+     - The macros are leaf sinks with no gate copy ahead of them, so they
+       are clocked one gate delay before the gated registers (run 13:
+       -0.211 and -0.067 ns). The early clock gives their read paths
+       +2.291 ns at slow, and hold into them kept +0.098 ns at fast.
    * - coefficient and power read registers
      - ``bank_data[*]`` ``u_normalization.read_data[*]``
      - 0.00
      - 0.00
-     - They capture the read paths above, so an offset here would only move
-       the margin between the read and the following lane stage.
+     - They capture the bank read (+1.105 ns at slow in run 13) and hold
+       kept +0.097 ns into them at fast, so an offset would only move margin
+       between the read and the following lane stage.
    * - partition-sum accumulators
      - ``estimate_i[*]`` ``estimate_q[*]``
      - 0.00
      - 0.00
-     - The partition sum is a one-cycle loop, which gains nothing from skew.
+     - The partition sum is a one-cycle loop, which gains nothing from
+       skew. Run 13 kept +1.238 ns of setup into them at slow and +0.049 ns
+       of hold at fast.
    * - gate-enable registers
      - ``datapath_clock_enable`` ``output_clock_enable``
-     - 0.00
-     - 0.00
-     - The enable path into a first-level gate has the period less the
-       latency from the gate to the leaves, at least 5.7 ns with the
-       uncertainty, so a balanced arrival is enough.
+     - -0.25
+     - -0.08
+     - These free registers hang on the branch of the free registers, with
+       no gate copy ahead of them (run 13: -0.246 and -0.079 ns). The
+       enable paths into the mute gates kept +4.889 ns of setup at slow and
+       +0.098 ns of hold at fast.
 
 Limits
 ------
@@ -99,6 +214,48 @@ in the clock tree script, change it in the table above in the same commit.
 Routed arrivals
 ---------------
 
-No routed database of the block has been checked yet. Enter the achieved
-offsets of each group at both corners here from the output of
-``make clock-check`` on the final database.
+``make clock-check`` on run 13's final database, with sign-off's extracted
+parasitics, read the arrivals below. The macros and the gate-enable
+registers came out early, and the plan above now gives them the offsets that
+the structure gives. Against it every group meets its offset at both
+corners, within 0.11 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Mean flip-flop arrival
+     - 1.979 ns
+     - 0.917 ns
+   * - Insertion delay (latest pin, ``slot_parity``)
+     - 3.971 ns
+     - 1.675 ns
+   * - Skew outside offsets
+     - 2.283 ns
+     - 0.877 ns
+   * - Coefficient banks
+     - -0.107 ns
+     - -0.014 ns
+   * - History, power and error macros
+     - -0.211 ns
+     - -0.067 ns
+   * - Coefficient and power read registers
+     - -0.053 ns
+     - -0.006 ns
+   * - Partition-sum accumulators
+     - -0.038 ns
+     - -0.027 ns
+   * - Gate-enable registers
+     - -0.246 ns
+     - -0.079 ns
+
+The mean pin met the budget, but the latest and the skew did not. Both come
+from one register, ``slot_parity``, which the grouping put behind a gate copy
+with seven registers 250 um away. That copy drives the long wire itself and
+arrives about 2 ns after the other copies. The grouping halves a set of
+registers across its longer side with the first half a multiple of eight, so
+a set of nine to sixteen can leave one register far from its group. Cutting
+at the median, with groups of fewer than eight where the set needs them, is
+the next change to the clock stage.

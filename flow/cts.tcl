@@ -28,9 +28,11 @@ proc output_net {inst} {
     return NULL
 }
 
-# Sort loads into compact groups of eight
-# Each set is halved across its longer side until it holds eight or fewer, and the cut keeps the first half a
-# multiple of eight, so the count of groups stays at its minimum.
+# Sort loads into compact groups of six or fewer
+# Each set is halved at its median across its longer side until it holds six or fewer within 60 um. A cut that
+# kept the first half a multiple of eight, with no limit on the spread, left single registers 180 to 250 um
+# from their group in run 13, and a gate copy driving eight registers gave clock-pin slews over 150 ps at the
+# typical corner.
 proc location_groups {iterms} {
     set placed {}
     foreach iterm $iterms {
@@ -42,13 +44,13 @@ proc location_groups {iterms} {
 
 proc bisect {placed} {
     set count [llength $placed]
-    if {$count <= 8} { return [list $placed] }
     set xs [lmap item $placed {lindex $item 1}]
     set ys [lmap item $placed {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= 6 && $width + $height <= 60 * $::micron)} { return [list $placed] }
     set placed [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $placed]
-    set cut [expr {8 * int(ceil(ceil($count / 8.0) / 2.0))}]
+    set cut [expr {($count + 1) / 2}]
     return [concat [bisect [lrange $placed 0 [expr {$cut - 1}]]] [bisect [lrange $placed $cut end]]]
 }
 
@@ -70,7 +72,7 @@ puts "cts: [llength $mute_gates] mute gates"
 
 # Clone synthesized gates down to the leaves
 # A synthesized gate above a subtree is clocked about 1.3 ns before its registers, and its enable loses that time.
-# Each gate is copied until every copy drives at most eight registers, and each copy is placed among its own
+# Each gate is copied until every copy drives at most six registers, and each copy is placed among its own
 # registers. The copies then stand at the leaf level of the mute gate's tree, a gate delay ahead of their registers.
 set cloned 0
 set synthesized 0

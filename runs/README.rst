@@ -139,3 +139,53 @@ cause and the change that followed.
      - 0
      - 0.9641
      - 59.2%
+   * - 12, centre trunk, Metal5 capacitance fitted
+     - Runs 11 to 13: clock tree from the centre
+     - clock tree
+     - 0.120
+     - 0.00
+     - 0.067
+     - not routed
+     - not routed
+     - 0.9407
+     - 58.5%
+   * - 13, mute gates held at the centre
+     - Runs 11 to 13: clock tree from the centre
+     - clock tree
+     - 0.167
+     - 0.00
+     - 0.077
+     - not routed
+     - not routed
+     - 0.9397
+     - 58.4%
+   * - 13, routed
+     - Runs 11 to 13: clock tree from the centre
+     - routed
+     - -1.413
+     - -23.26
+     - -0.681
+     - 0
+     - 0
+     - 0.9515
+     - 58.8%
+   * - 13, repair after routing
+     - Runs 11 to 13: clock tree from the centre
+     - repaired, GDS, signed off whole
+     - -0.094
+     - -0.18
+     - -0.306
+     - 0
+     - 0
+     - 0.9549
+     - 58.9%
+   * - 14, gate copies of six within 60 um
+     - Runs 11 to 13: clock tree from the centre
+     - clock tree
+     - 0.128
+     - 0.00
+     - 0.062
+     - not routed
+     - not routed
+     - 0.9894
+     - 60.1%
