@@ -47,7 +47,7 @@ early: build/tralee_ics/placed.odb
 signoff: final views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out build/signoff/tralee_ics || status=1; \
-	$(MAKE) checks-place checks-final views-check-fault || status=1; \
+	$(MAKE) -k checks-place checks-final views-check-fault || status=1; \
 	exit $$status
 
 signoff-scripts: checks-place checks-final

@@ -382,10 +382,13 @@ The eight macros take 0.841 mm2: 512x64 is 784.48 x 191.34 um, 256x48 is
 rectangle of 1.4:1, wide side east-west, sized from the synthesized netlist
 for a starting utilization of 53%, and fixed at RTL freeze.
 
-The netlist of the current RTL (three lanes) gives the outline proposed for
-RTL freeze. The figures are those that the floorplan stage prints, after the
-synthesis buffers are removed and before scan cells, ties and repair buffers
-are added.
+The outline was frozen from the netlist of the RTL at freeze (three lanes),
+and the flow now takes it from ``frozen_die``. The figures are those that the
+floorplan stage printed for that netlist, after the synthesis buffers are
+removed and before scan cells, ties and repair buffers are added. The error
+stage's change after freeze (deadlines judged a cycle ahead) raised the
+standard-cell area entering placement to 0.7869 mm2 and the starting
+utilization to 53.4% (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -405,24 +408,98 @@ are added.
    * - Starting utilization
      - 53.0%
 
+The block has three lanes. Every lane is wired to all four coefficient
+banks, because a lane's operand select takes the bank from its pipeline, and
+every bank port takes write-backs from every lane. In a slot, though, each
+lane reads mainly one bank, and bank 3 is the one bank that all three lanes
+share.
+
+.. list-table:: Read groups per slot, from the schedule for three lanes
+   :header-rows: 1
+
+   * - Lane
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+   * - 0
+     - 4 (both estimates, both updates)
+     - 0
+     - 0
+     - 1 (update, partition 1)
+   * - 1
+     - 0
+     - 4
+     - 0
+     - 2 (both estimates)
+   * - 2
+     - 0
+     - 0
+     - 4
+     - 1 (update, partition 0)
+
+Each update group writes its results back to the bank that it read. The
+lanes are placed by the timing-driven placer, which puts them in the east
+half of the block, between the banks. Lane 1 lies east of the middle macro
+row, between banks 1 and 3, which it reads for six of its groups, and next to
+the output stage. Lane 0 lies above banks 0 and 1, and lane 2 east of the
+power macro, below bank 3, the bank that every lane shares.
+
 ::
 
               north: mute, ring_*, clocks, resets, test
-      +-------------------------------------------------+
-      | [ bank 2, pins south ]   [ bank 3, pins south ] |
-      |   lane 2                   lane 3               |
-      | [ hist 1 ] [ pwr ]                              |
-      | input   error   sequencer   normalization output|  east: est_*
-      | [ hist 0 ] [ err ]                              |
-      |   lane 0                   lane 1               |
-      | [ bank 0, pins north ]   [ bank 1, pins north ] |
-      +-------------------------------------------------+
+      +----------------------------------------------------------+
+      | [ bank 2, pins south ]      [ bank 3, pins south ]       |
+      |   normalization                                          |
+      | [ hist 1 ] [ pwr ]                   lane 2              |
+      | input  error                         lane 1       output |  east: est_*
+      | [ hist 0 ] [ err ]                                       |
+      |                 lane 0         bank ports                |
+      | [ bank 0, pins north ]      [ bank 1, pins north ]       |
+      +----------------------------------------------------------+
       west: tx_*, err_*
 
 Every macro keeps its pin edge horizontal (R0 or MX), facing the logic that
 reads it, and the coefficient banks are flush with the north and south core
-edges. The read and write-data registers of each bank sit along its pin edge.
-Soft blockages keep the channels at macro corners clear of logic.
+edges. The read and write-data registers of each bank are placed along its
+pin edge, at the x of their pin, because the 512x64 read leaves only 1.0 ns
+for wire and skew. Soft blockages keep the channels at macro corners clear of
+logic.
+
+Fencing each lane beside the bank that feeds it most was tried at global
+placement and is not used. Lanes 0 and 2 were fenced in the west bands
+between their bank and the middle macro row, and lane 1 at the east end of
+the middle band, as exclusive regions that held each lane's registers and
+the gates that reach only them. Both placement trials started from run
+10's grid database. Setup WNS and TNS are the slow-corner figures that the placement
+stage prints. The lane paths and the wirelength come from the placed
+databases, with placement parasitics at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Setup WNS
+     - Setup TNS
+     - Worst path inside a lane (lanes 0, 1, 2)
+     - Signal wirelength (HPWL)
+   * - placer alone
+     - +0.243 ns
+     - 0.00 ns
+     - +0.688, +0.243, +0.523 ns
+     - 2.88 m
+   * - lanes fenced
+     - -2.253 ns
+     - -122.54 ns
+     - -0.877, -2.253, -1.215 ns
+     - 3.59 m
+
+The fenced run's global placement diverged and fell back to an overflow of
+0.169. Cells that belong to no region, such as the buffers that
+timing-driven placement adds and the ties, may not be placed inside an
+exclusive fence, so those on lane nets were kept outside it, away from the
+multipliers that they serve. Only the placement stage was run, so neither
+layout was taken through the clock tree or routing.
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal
 straps that cross the SRAM Metal4 supply pins, and TopMetal1 vertical straps
