@@ -137,6 +137,13 @@ proc in_microns {location} {
 }
 
 # Place the mute gates at the centre of the core_clk sinks
+# Buffer the scan clock at its port
+# The port drives both clock muxes, and a port that switches needs a buffer of its own. buffer_ports leaves
+# clock ports alone, and sign-off found scan_clk unbuffered in run 13.
+set scan_clk_net [[$block findBTerm scan_clk] getNet]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$scan_clk_net getName]] \
+    -location [in_microns [$core_mux getLocation]] -buffer_name scan_clk_buffer -net_name scan_clk_buffered
+
 # The mux stays beside the clock port and drives one trunk buffer beside it, which carries the clock to the
 # gates. The gates stand in a row there, every tree starts at the centre, and the mux drives no long wire.
 set centre [pin_centre [leaf_pins [output_net $core_mux]]]

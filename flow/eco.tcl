@@ -1,14 +1,20 @@
 # Timing repair on the routed block
+# The stage runs in rounds, each a session of its own: ECO_FROM names the database that a round reads and
+# ECO_TO the one that it writes. A round repairs on placement estimates for its own changes, and run 13's single
+# round lost 0.24 ns of setup and 0.1 ns of fast-corner hold once those wires were routed, so a second round
+# repairs on the first round's extracted wires.
 source flow/open.tcl
-open_stage routed 1
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+open_stage $eco_from 1
 unset_dont_use sg13g2_antennanp
 set block [ord::get_db_block]
 
 # Time the routed wires
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/routed_$corner.spef
+    read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
 }
-report_stage eco_start
+report_stage ${eco_to}_start
 
 # Record the cells and connections before repair
 proc net_signature {net} {
@@ -43,7 +49,7 @@ repair_design -slew_margin 25 -cap_margin 25
 # its moves stopped with GRT-0228 after the repair above.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/routed_$corner.spef
+    read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
 }
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
@@ -88,24 +94,24 @@ dict for {name net} $touched {
         incr rerouted
     }
 }
-puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets touched, $rerouted wires removed"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+puts "$eco_to: [llength [$block getInsts]] cells, [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $build_dir/${eco_to}_congestion.rpt
 global_connect
 
 # Route the touched nets
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/${eco_to}_drc.rpt -verbose 1
 
 # Repair the antennas of the new wires
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
     repair_antennas sg13g2_antennanp
     global_connect
-    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/${eco_to}_drc.rpt -verbose 1
     incr rounds
 }
-check_antennas -report_file $build_dir/eco_antennas.rpt
+check_antennas -report_file $build_dir/${eco_to}_antennas.rpt
 
 # Save before extraction, which drops the router's patches from the database
-save_stage eco
-read_extracted eco
-report_stage eco
+save_stage $eco_to
+read_extracted $eco_to
+report_stage $eco_to

@@ -79,8 +79,10 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.digest
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.digest
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
 
+# Two repair rounds, each a session of its own; the second repairs on the first one's extracted wires.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.digest
-	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+	$(FLOW_ENV) ECO_FROM=routed ECO_TO=eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_1.log
+	$(FLOW_ENV) ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/final.log

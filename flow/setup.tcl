@@ -2,7 +2,8 @@
 
 set design tralee_ics
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
-set threads 8
+# Eight threads unless FLOW_THREADS says otherwise; a run repeats exactly only at the same count.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -169,8 +169,11 @@ stay open:
   the outlying gate copy, and hold by 0.059 ns at fast from the ``err_first``
   port.
 - No pin misses the slew limit (run 9: 89). The two capacitance misses are
-  the outlying gate copies, and the fanout misses are nets where antenna
-  repair added diodes (18 on one net).
+  the outlying gate copies. The fanout items pass (worst 8 loads on
+  ``_156040_/GCLK``): sign-off sets antenna diodes aside, and an earlier
+  reading of this run that counted them (18 on ``wire24960``) as fanout
+  misses was wrong. ``scan_clk`` meets both clock muxes with no buffer
+  between (``port_buffers``).
 - 3,659 of 6,351 clock pins exceed 150 ps of slew at the typical corner,
   because a gate copy drives up to eight registers itself.
 
@@ -251,5 +254,5 @@ Not run
 -------
 
 Run 14 has not been routed, so its routed insertion, skew and slack are
-unknown. Antenna repair still adds diodes that count as fanout, and the
-``scan_clk`` port still meets the clock mux without a buffer.
+unknown. The ``scan_clk`` port still meets the clock muxes without a
+buffer.

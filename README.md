@@ -52,7 +52,7 @@ the same run's `bench` check.
 | Hold buffers | under 8% of cell area | 2.56% (1,495 hold cells, 24,413 um2) | `make hold-buffer-check` on run 13 |
 | Muted power | 15% of full load or less | 1.1% (0.516 mW against 44.833 mW, gate-level activity, sign-off parasitics) | `make mute-power-check` on run 13 |
 | Static IR drop | 2% per rail | 0.13% on VDD (1.55 mV), 0.11% on VSS; total power 69.9 mW | sign-off `ir` and `power` on run 13 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no slew miss (run 9: 89), 2 capacitance and 3 fanout misses, clock-pin slew over 150 ps at typ on 3,659 pins | run 13; **missed** |
+| Slew, capacitance, fanout | Liberty and SDC limits | no slew or fanout miss (run 9: 89 slew), 2 capacitance misses, `scan_clk` unbuffered, clock-pin slew over 150 ps at typ on 3,659 pins | run 13; **missed** |
 | Routing | clean | no global-route overflow, 0 detailed-routing violations, sign-off routing, antenna and LVS pass | run 13 |
 | DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 13 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical fail, each listed in `signoff/pending` | run 13 |
