@@ -44,9 +44,11 @@ early: build/tralee_ics/placed.odb
 
 # Run the whole sign-off and the project's own checks
 # The own checks run even when sign-off fails, and read the parasitics that it extracted.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_RECORD ?=
 signoff: final views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out build/signoff/tralee_ics || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out build/signoff/tralee_ics $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks-place checks-final views-check-fault || status=1; \
 	exit $$status
 
