@@ -40,8 +40,18 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+# A later round repairs on the extracted wires instead: the global routes that it reads back miss pins of
+# cells that the previous round changed, and run 14's second round stopped there (RSZ-0074), also after
+# routing every net globally again.
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {$eco_from eq "routed"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
+    }
+}
 repair_design -slew_margin 25 -cap_margin 25
 
 # Repair setup and hold on the extracted wires
