@@ -54,6 +54,29 @@ proc bisect {placed} {
     return [concat [bisect [lrange $placed 0 [expr {$cut - 1}]]] [bisect [lrange $placed $cut end]]]
 }
 
+# Sort loads into groups of at most SIZE by halving at the median, with no limit on the spread
+proc count_groups {iterms size} {
+    set placed {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend placed [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [bisect_count $placed $size]
+}
+
+proc bisect_count {placed size} {
+    set count [llength $placed]
+    if {$count <= $size} { return [list $placed] }
+    set xs [lmap item $placed {lindex $item 1}]
+    set ys [lmap item $placed {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set placed [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $placed]
+    set cut [expr {($count + 1) / 2}]
+    return [concat [bisect_count [lrange $placed 0 [expr {$cut - 1}]] $size] \
+        [bisect_count [lrange $placed $cut end] $size]]
+}
+
 proc group_centre {group} {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
@@ -226,7 +249,9 @@ detailed_placement
 
 # Split clock buffers that drive more than eight loads
 # With trunk buffers 600 um apart, a small tree's root drives every leaf buffer of its branch directly.
-# Each group of eight loads goes behind a buffer at its centre.
+# Each compact group of loads goes behind a buffer at its centre. Where that leaves the buffer more than eight
+# groups (15 in run 14, which sign-off's fanout item failed), the group buffers are halved again by count and
+# location behind buffers of their own, until the buffer drives eight or fewer.
 set regrouped 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -234,13 +259,22 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [lsearch -exact $trees [$net getName]] < 0 && ![string match clkbuf* [$inst getName]]} continue
     set loads [input_loads $net]
     if {[llength $loads] <= 8} continue
-    foreach group [location_groups $loads] {
-        lassign [group_centre $group] x y
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-            -load_pins [lmap item $group {pin_of [lindex $item 0]}] \
-            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-            -buffer_name clock_group_$regrouped -net_name clock_group_${regrouped}_net
-        incr regrouped
+    set groups [location_groups $loads]
+    set cell sg13g2_buf_8
+    while {[llength $groups] > 1} {
+        foreach group $groups {
+            if {[llength $group] == 1 && $cell ne "sg13g2_buf_8"} continue
+            lassign [group_centre $group] x y
+            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+                -load_pins [lmap item $group {pin_of [lindex $item 0]}] \
+                -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+                -buffer_name clock_group_$regrouped -net_name clock_group_${regrouped}_net
+            incr regrouped
+        }
+        set loads [input_loads $net]
+        if {[llength $loads] <= 8} break
+        set groups [count_groups $loads 8]
+        set cell sg13g2_buf_16
     }
 }
 puts "cts: $regrouped buffers added below clock buffers with more than eight loads"
