@@ -6,6 +6,9 @@
 source flow/open.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+# The last round (ECO_FINISH=1) also routes antenna failures again, repairs the clock's fanout and leaf slew,
+# and repairs hold with a wider margin.
+set eco_finish [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)}]
 open_stage $eco_from 1
 unset_dont_use sg13g2_antennanp
 set block [ord::get_db_block]
@@ -15,6 +18,20 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
 }
 report_stage ${eco_to}_start
+
+# Nets that still break an antenna rule are routed again from scratch
+# Run 14's second round ended its antenna rounds with one net failing (ratio 466.51 against 200); routed
+# again from scratch in a third round, it passed.
+set antenna_nets {}
+if {$eco_finish} {
+    check_antennas -report_file $build_dir/${eco_to}_antennas_start.rpt
+    set report [open $build_dir/${eco_to}_antennas_start.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> name]} { lappend antenna_nets $name }
+    }
+    close $report
+    puts "$eco_to: antenna nets to route again: $antenna_nets"
+}
 
 # Record the cells and connections before repair
 proc net_signature {net} {
@@ -61,8 +78,14 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
 }
+# Clock fixes on the extracted wires, in the last round
+if {$eco_finish} {
+    source flow/eco_clock.tcl
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# Each round lost about 0.08 ns of hold on an SRAM address pin once its own buffers were routed (run 14), so
+# the last round repairs hold to 0.12 ns.
+repair_timing -hold -hold_margin [expr {$eco_finish ? 0.12 : 0.05}] -max_buffer_percent 5
 
 # Legalize only new and resized cells
 # Every other cell is locked, so the routed wires of its neighbours stay valid.
@@ -96,6 +119,10 @@ foreach net [$block getNets] {
     if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
         dict set touched $name $net
     }
+}
+foreach name $antenna_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 set rerouted 0
 dict for {name net} $touched {

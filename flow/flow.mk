@@ -30,7 +30,7 @@ FLOW_INPUTS_grid := $(FLOW_COMMON) flow/grid.tcl $(FLOW_BUILD)/floorplan.odb
 FLOW_INPUTS_placed := $(FLOW_COMMON) flow/scan.tcl flow/place.tcl flow/picture.tcl $(FLOW_BUILD)/grid.odb
 FLOW_INPUTS_cts := $(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/placed.odb
 FLOW_INPUTS_routed := $(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/cts.odb
-FLOW_INPUTS_eco := $(FLOW_COMMON) flow/eco.tcl $(FLOW_BUILD)/routed.odb
+FLOW_INPUTS_eco := $(FLOW_COMMON) flow/eco.tcl flow/eco_clock.tcl $(FLOW_BUILD)/routed.odb
 FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/picture.tcl $(FLOW_BUILD)/eco.odb
 FLOW_INPUTS_views := flow/setup.tcl flow/open.tcl flow/views.tcl scripts/check_views.tcl scripts/check_views.py \
     constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
@@ -79,10 +79,12 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.digest
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.digest
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
 
-# Two repair rounds, each a session of its own; the second repairs on the first one's extracted wires.
+# Three repair rounds, each a session of its own and each on the previous one's extracted wires; the last
+# also mends the clock, antenna failures and hold with a wider margin.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.digest
 	$(FLOW_ENV) ECO_FROM=routed ECO_TO=eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_1.log
-	$(FLOW_ENV) ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+	$(FLOW_ENV) ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_2.log
+	$(FLOW_ENV) ECO_FROM=eco_2 ECO_TO=eco ECO_FINISH=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/final.log
