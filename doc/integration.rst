@@ -13,10 +13,12 @@ specification (Tralee-ICS block specification).
 
 .. note::
 
-   The block is not signed off. Run 13 misses setup by 0.094 ns at the slow
-   corner and hold by up to 0.126 ns inside the block, two capacitance and
-   three fanout limits, the clock-pin slew limit and the clock tree targets,
-   as its pending list (``signoff/pending``) records. The timing models
+   The block is not signed off. Run 14, the latest run judged whole, misses
+   hold by 0.035 ns at the fast corner on one bank address pin, the fanout
+   limit on three clock tree buffers, the clock-pin slew limit on ten pins,
+   one antenna rule and the slow-corner skew target, as the pending list
+   (``signoff/pending``) and the README record. The figures below that are
+   marked "run 13" were not measured again on run 14. The timing models
    describe the ports only, so a chip timing run with them does not show
    these misses.
 

@@ -148,40 +148,42 @@ planned at 0.
      - ``u_bank_*.macro``
      - 0.00
      - 0.00
-     - Run 13 gave -0.11 ns (slow) and -0.01 ns (fast). The 512x64 read
-       path out of the banks kept +1.105 ns at slow and the write path
-       into them +6.068 ns, and hold into them kept +0.010 ns at fast, so
-       no offset is planned.
+     - Run 14 gave +0.03 ns (slow) and +0.05 ns (fast). The 512x64 read
+       path out of the banks kept +1.024 ns at slow and the write path
+       into them +6.018 ns, so no offset is planned. Hold into them missed
+       by 0.035 ns at fast on one address pin (run 13: +0.010 ns), which
+       the repair stage has to take, not the clock: an earlier bank clock
+       would cost the read path.
    * - history, power and error macros
      - ``u_history_*.macro`` ``u_power.macro`` ``u_error.macro``
      - -0.20
      - -0.05
      - The macros are leaf sinks with no gate copy ahead of them, so they
-       are clocked one gate delay before the gated registers (run 13:
-       -0.211 and -0.067 ns). The early clock gives their read paths
-       +2.291 ns at slow, and hold into them kept +0.098 ns at fast.
+       are clocked one gate delay before the gated registers (run 14:
+       -0.212 and -0.101 ns). The early clock gives their read paths
+       +2.543 ns at slow, and hold into them kept +0.062 ns at fast.
    * - coefficient and power read registers
      - ``bank_data[*]`` ``u_normalization.read_data[*]``
      - 0.00
      - 0.00
-     - They capture the bank read (+1.105 ns at slow in run 13) and hold
-       kept +0.097 ns into them at fast, so an offset would only move margin
+     - They capture the bank read (+1.024 ns at slow in run 14) and hold
+       kept +0.093 ns into them at fast, so an offset would only move margin
        between the read and the following lane stage.
    * - partition-sum accumulators
      - ``estimate_i[*]`` ``estimate_q[*]``
      - 0.00
      - 0.00
      - The partition sum is a one-cycle loop, which gains nothing from
-       skew. Run 13 kept +1.238 ns of setup into them at slow and +0.049 ns
+       skew. Run 14 kept +1.257 ns of setup into them at slow and +0.071 ns
        of hold at fast.
    * - gate-enable registers
      - ``datapath_clock_enable`` ``output_clock_enable``
      - -0.25
      - -0.08
      - These free registers hang on the branch of the free registers, with
-       no gate copy ahead of them (run 13: -0.246 and -0.079 ns). The
-       enable paths into the mute gates kept +4.889 ns of setup at slow and
-       +0.098 ns of hold at fast.
+       no gate copy ahead of them (run 14: -0.260 and -0.111 ns). The
+       enable paths into the mute gates kept +4.673 ns of setup at slow and
+       +0.144 ns of hold at fast.
 
 Limits
 ------
@@ -214,11 +216,11 @@ in the clock tree script, change it in the table above in the same commit.
 Routed arrivals
 ---------------
 
-``make clock-check`` on run 13's final database, with sign-off's extracted
-parasitics, read the arrivals below. The macros and the gate-enable
-registers came out early, and the plan above now gives them the offsets that
-the structure gives. Against it every group meets its offset at both
-corners, within 0.11 ns.
+``make clock-check`` on run 14's final database (commit 147f10f's flow),
+with sign-off's extracted parasitics, read the arrivals below. Every group
+meets its planned offset at both corners, within 0.06 ns, and insertion
+delay meets its limit at both corners. Skew outside offsets meets at the fast
+corner and misses at the slow one.
 
 .. list-table::
    :header-rows: 1
@@ -227,35 +229,47 @@ corners, within 0.11 ns.
      - Slow
      - Fast
    * - Mean flip-flop arrival
-     - 1.979 ns
-     - 0.917 ns
-   * - Insertion delay (latest pin, ``slot_parity``)
-     - 3.971 ns
-     - 1.675 ns
+     - 1.900 ns
+     - 0.889 ns
+   * - Insertion delay (latest pin, ``init_address[4]``)
+     - 2.600 ns
+     - 1.294 ns
    * - Skew outside offsets
-     - 2.283 ns
-     - 0.877 ns
+     - 0.999 ns
+     - 0.535 ns
    * - Coefficient banks
-     - -0.107 ns
-     - -0.014 ns
+     - +0.031 ns
+     - +0.050 ns
    * - History, power and error macros
-     - -0.211 ns
-     - -0.067 ns
+     - -0.212 ns
+     - -0.101 ns
    * - Coefficient and power read registers
-     - -0.053 ns
-     - -0.006 ns
+     - +0.052 ns
+     - +0.046 ns
    * - Partition-sum accumulators
-     - -0.038 ns
-     - -0.027 ns
+     - -0.034 ns
+     - -0.033 ns
    * - Gate-enable registers
-     - -0.246 ns
-     - -0.079 ns
+     - -0.260 ns
+     - -0.111 ns
 
-The mean pin met the budget, but the latest and the skew did not. Both come
-from one register, ``slot_parity``, which the grouping put behind a gate copy
-with seven registers 250 um away. That copy drives the long wire itself and
-arrives about 2 ns after the other copies. The grouping halves a set of
-registers across its longer side with the first half a multiple of eight, so
-a set of nine to sixteen can leave one register far from its group. Cutting
-at the median, with groups of fewer than eight where the set needs them, is
-the next change to the clock stage.
+Run 13 (3.971 ns latest, 2.283 ns skew at slow) had both figures set by one
+register that the grouping had put 250 um from its gate copy; run 14's
+grouping (at most six registers within 60 um) removed it. The skew that is
+left has two tails, read on the routed database before repair with the
+flow's extraction (see the record of run 14):
+
+- Late, up to 2.45 ns against a mean of 1.89 ns (slow corner, no derate):
+  gate copies of mute gates 3 and 5 behind tree nets that routing made longer
+  than the clock stage estimated; the worst reached its leaf buffers with a
+  0.73 ns slew.
+- Early, 236 pins from 1.47 to 1.69 ns: the registers that hang directly on
+  the small branches (the free registers and mute gates 0, 1, 2 and 6), whose
+  subtrees are shallow and have no gate copy ahead of them.
+
+A repair of both tails on the routed wires (repeaters on slow tree nets and
+delay at the roots of early subtrees) was tried on run 14. It cut the skew
+only from 0.982 to 0.888 ns (flow extraction), while the trunk repeater
+pushed insertion delay to 2.810 ns, so it is not used. Balancing the register subtrees against the gated registers
+at the clock stage, and a clock wire estimate that matches the routed detours,
+are the causes still to be taken.

@@ -189,3 +189,43 @@ cause and the change that followed.
      - not routed
      - 0.9894
      - 60.1%
+   * - 14, routed
+     - Run 14: gate copies of six, repair in two rounds
+     - routed
+     - -2.372
+     - -49.50
+     - -0.270
+     - 0
+     - 0
+     - 0.9994
+     - 60.4%
+   * - 14, first repair round
+     - Run 14: gate copies of six, repair in two rounds
+     - repaired once
+     - 0.049
+     - 0.00
+     - 0.072
+     - 0
+     - 0
+     - 1.0023
+     - 60.5%
+   * - 14, second repair round
+     - Run 14: gate copies of six, repair in two rounds
+     - repaired twice, GDS, signed off whole
+     - 0.050
+     - 0.00
+     - 0.072
+     - 0
+     - 0
+     - 1.0032
+     - 60.5%
+   * - 14, clock repair trial
+     - Run 14: gate copies of six, repair in two rounds
+     - repaired once, not adopted
+     - 0.043
+     - 0.00
+     - 0.151
+     - 0
+     - 0
+     - 1.0067
+     - 60.6%

@@ -250,9 +250,7 @@ built only to the clock tree::
     cts: mean core_clk insertion 1.803 ns at the slow corner
     cts: slow corner, setup WNS 0.128 ns, TNS 0.00 ns, hold WNS 0.062 ns, TNS 0.00 ns
 
-Not run
--------
+Run 14
+------
 
-Run 14 has not been routed, so its routed insertion, skew and slack are
-unknown. The ``scan_clk`` port still meets the clock muxes without a
-buffer.
+Run 14 routed this clock stage; see its own record.

@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 45,000 logic cells and eight single-port SRAM macros.
 
-![Routed block, run 13](doc/images/final.png)
+![Routed block, run 14](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,57 +17,69 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-The block is not signed off. A whole `signoff` run on run 13's final
-database (after the repair stage, with fill and GDS) ended SIGNOFF OPEN: 25
-checks pass, and slack, clocks and electrical fail with every miss listed in
-`signoff/pending`. The passing checks are design, bench, coverage, mutants,
-gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-routing, antenna, power, ir, drc (the kit's deck with its extra rules, 81
-minutes), lvs, corners, parasitics, sdc, constrained, exceptions and goals.
-Lock was not applicable because the run was made from a second work tree
-outside the project's folder (the lock passes in every CI run), and frozen,
-rebuilt, levels and faults have nothing to judge. Its figures are recorded in
-`runs/signoff.csv`. The project's own checks on the same database pass
-except `make clock-check` (reset-x, utilization, scan shift on the placed and
-final netlists, hold buffers, muted power).
+The block is not signed off. A whole `signoff` run on run 14's final
+database (commit 147f10f's flow, after both repair rounds, with fill and GDS)
+ended SIGNOFF FAIL: 25 checks pass, slack, clocks and electrical are open
+with each miss in `signoff/pending`, and two checks fail. Antenna failed on
+one net that the repair stage's antenna rounds left (ratio 466.51 against 200
+on Metal3), which the stage reported and did not stop on. Record failed
+because the run was made without `--record` and its main figures moved from
+run 13's, which `runs/signoff.csv` still holds (cell area +5%, power 81.3
+against 69.9 mW, wire length +3%). The passing checks are lock, design, size,
+structure, placement, grid, equiv, bench, parasitics, crossings, corners,
+coverage, constrained, exceptions, sdc, routing, macros, power, gatesim, ir,
+mutants, lvs, rtl, drc (93 minutes) and goals. Frozen, rebuilt, levels and
+faults have nothing to judge.
+The project's own checks on the same database pass except `make clock-check`,
+whose slow-corner skew misses (reset-x, utilization, scan shift on the placed
+and final netlists, hold buffers, muted power pass).
 
-The table gives each target against its latest measurement, with the run
-and commit that made it. Run 13 is the flow of commit 72e7870 (the RTL with
-the error stage's deadlines judged a cycle ahead, the clock tree from the
-centre of the sinks, and repair on the real detours of the routed wires),
-recorded in `runs/runs11_13_clock_from_centre.rst`. Bench figures come from
-the same run's `bench` check.
+Run 14 is recorded in `runs/run14_two_round_repair.rst`. It was started as
+the release run, a clean-checkout `make signoff` of 9232ae7, which stopped in
+the repair stage's second round (RSZ-0074); the committed fix (147f10f) was
+then run on the same databases, stage by stage. Bench figures come from the
+same sign-off run's `bench` check. Commit c9a6026 also splits clock buffers
+with more than eight group buffers, which fixes run 14's fanout misses at the
+clock stage and has not been routed. The repair stage now ends with a third
+round that routes antenna failures again, mends the clock's fanout and leaf
+slew and repairs hold to 0.12 ns. Tried on run 14's repaired database (trial
+14c in the record), a sign-off run of the timing, antenna, routing and LVS
+checks alone found no slack, fanout or antenna miss and 3 clock pins over the
+slew limit at typ; its whole sign-off has not been run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS -0.094 ns at slow (3 endpoints, TNS -0.18 ns), write-data registers of the bank and power macros; run 9 was -1.045 ns | run 13, 72e7870; **missed** |
-| Hold, slow and fast corner | no negative slack | removal -0.126 ns at slow on `slot_block[13:15]`, hold -0.059 ns at fast from the `err_first` port | run 13, 72e7870; **missed** |
-| Bin interval | 24 cycles or fewer | 24 at 3, 4 and 5 lanes | run 13 `bench`, 72e7870; `make variants` |
-| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 13 `bench`, 72e7870 |
-| Starting utilization | 53% | 53.42% | `make utilization-check` on run 13 |
-| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 13 `goals` |
-| Core insertion delay | 2.7 ns or less | 3.971 ns latest at slow (one outlying register, `slot_parity`), mean flip-flop arrival 1.979 ns; 2.235 ns latest at the clock stage of run 14 | `make clock-check` on run 13; run 14 not routed; **missed** |
-| Skew outside scheduled offsets | 0.6 ns or less | 2.283 ns slow, 0.877 ns fast, both to `slot_parity` | `make clock-check` on run 13; **missed** |
-| Scheduled offsets | within 150 ps of plan | every group within 0.11 ns at both corners, against offsets planned from what the structure gives (macros -0.20 ns, gate-enable registers -0.25 ns at slow) | `make clock-check` on run 13 |
-| Hold buffers | under 8% of cell area | 2.56% (1,495 hold cells, 24,413 um2) | `make hold-buffer-check` on run 13 |
-| Muted power | 15% of full load or less | 1.1% (0.516 mW against 44.833 mW, gate-level activity, sign-off parasitics) | `make mute-power-check` on run 13 |
-| Static IR drop | 2% per rail | 0.13% on VDD (1.55 mV), 0.11% on VSS; total power 69.9 mW | sign-off `ir` and `power` on run 13 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no slew or fanout miss (run 9: 89 slew), 2 capacitance misses, `scan_clk` unbuffered, clock-pin slew over 150 ps at typ on 3,659 pins | run 13; **missed** |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations, sign-off routing, antenna and LVS pass | run 13 |
-| DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical fail, each listed in `signoff/pending` | run 13 |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.050 ns at slow, every corner and mode passes (run 13: -0.094 ns, run 9: -1.045 ns) | run 14, 147f10f |
+| Hold, slow and fast corner | no negative slack | hold -0.035 ns at fast on one pin, `bank_address[34]` to `u_bank_3.macro/A_ADDR[7]`, in both modes; removal and recovery pass | run 14, 147f10f; **missed** |
+| Bin interval | 24 cycles or fewer | 24 at 3, 4 and 5 lanes | run 14 `bench`; `make variants` |
+| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 14 `bench` |
+| Starting utilization | 53% | 53.42% | `make utilization-check` on run 14 |
+| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 14 `goals` |
+| Core insertion delay | 2.7 ns or less | 2.600 ns latest at slow (`init_address[4]`), 1.294 ns at fast; mean flip-flop arrival 1.900 ns | `make clock-check` on run 14 |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.999 ns slow, 0.535 ns fast (`u_output.write_index` to `init_address[4]`) | `make clock-check` on run 14; **missed** at slow |
+| Scheduled offsets | within 150 ps of plan | every group within 0.06 ns at both corners | `make clock-check` on run 14 |
+| Hold buffers | under 8% of cell area | 2.34% (1,437 hold cells, 23,466 um2) | `make hold-buffer-check` on run 14 |
+| Muted power | 15% of full load or less | 1.1% (0.646 mW against 56.243 mW, gate-level activity, sign-off parasitics) | `make mute-power-check` on run 14 |
+| Static IR drop | 2% per rail | 0.13% on VDD (1.54 mV), 0.12% on VSS (1.48 mV); total power 81.3 mW (clock network 29.9 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 14 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no slew or capacitance miss; fanout 12 to 15 on three clock tree buffers; clock-pin slew over 150 ps at typ on 10 of 6,351 pins (worst 233 ps) | run 14; **missed** |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations, sign-off routing and LVS pass; antenna fails on one net | run 14; **missed** |
+| DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna and record fail; slack, clocks and electrical open, each listed in `signoff/pending` | run 14 |
 
 ## Release
 
 Release 1.0 has not been made. It is to be tagged `v1.0` on the commit whose
-clean checkout gives the recorded `make signoff` run, and the block has not
-yet had such a run: a clean `make signoff` rebuilds every stage, about four
-hours on eight threads, and run 13 was built stage by stage from the
-committed scripts of 72e7870. What a release would contain is already built
-by `make`: the GDS and the hand-off views of `make views` (LEF abstract,
-Liberty of both modes at three corners, netlists with and without supplies,
-SPEF and SDC), the integration notes, and the items that stay open in
-`signoff/pending` with their figures.
+clean checkout, with an empty build folder, gives the recorded `make signoff`
+run. The one such attempt, of 9232ae7 (run 14), stopped after about two hours
+in the repair stage's second round (RSZ-0074, fixed in 147f10f), so no
+release run exists yet. A clean `make signoff` takes about three and a half
+hours on eight threads (routing 72 minutes, the two repair rounds about 50,
+sign-off about 85). What a release would contain is built by `make`: the GDS
+and the hand-off views of `make views` (LEF abstract, Liberty of both modes
+at three corners, netlists with and without supplies, SPEF and SDC), the
+integration notes, and the items that stay open in `signoff/pending` with
+their figures. The views and the integration notes' figures were last built
+from run 13; run 14 was not taken through `make views`.
 
 ## Use
 
