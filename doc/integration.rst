@@ -17,7 +17,7 @@ specification (Tralee-ICS block specification).
    hold by 0.035 ns at the fast corner on one bank address pin, the fanout
    limit on three clock tree buffers, the clock-pin slew limit on ten pins,
    one antenna rule and the slow-corner skew target, as the pending list
-   (``signoff/pending``) and the README record. The figures below that are
+   (``signoff/pending``) records. The figures below that are
    marked "run 13" were not measured again on run 14. The timing models
    describe the ports only, so a chip timing run with them does not show
    these misses.

@@ -240,4 +240,13 @@ slow-corner skew (insertion 2.595 ns, skew 0.992 ns at slow, 1.290 and
 
 The committed repair stage runs this as its third round (``ECO_FINISH=1``).
 Run by make's script on the second round's database, it made the same
-changes (63,415 cells, 903 nets touched, 450 wires removed); its routed figures are given below when read.
+changes (63,415 cells, 903 nets touched, 450 wires removed) and the same
+routed figures, so the trial is repeatable from the committed files::
+
+    eco_3b: slow corner, setup WNS 0.002 ns, TNS 0.00 ns, hold WNS 0.285 ns, TNS 0.00 ns
+    eco_3b: fast corner, setup WNS 2.948 ns, TNS 0.00 ns, hold WNS 0.055 ns, TNS 0.00 ns
+
+Setup at slow is left at +0.002 ns by the flow's extraction (sign-off read
++0.050 ns where the flow read +0.050 ns on run 14), so the third round's hold
+margin has used up the setup margin of a few paths; the next whole run shows
+whether sign-off agrees.

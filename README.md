@@ -34,7 +34,8 @@ The project's own checks on the same database pass except `make clock-check`,
 whose slow-corner skew misses (reset-x, utilization, scan shift on the placed
 and final netlists, hold buffers, muted power pass).
 
-Run 14 is recorded in `runs/run14_two_round_repair.rst`. It was started as
+Run 14 is recorded in the run record "Run 14: gate copies of six, repair in
+two rounds" (in `runs/`). It was started as
 the release run, a clean-checkout `make signoff` of 9232ae7, which stopped in
 the repair stage's second round (RSZ-0074); the committed fix (147f10f) was
 then run on the same databases, stage by stage. Bench figures come from the
@@ -102,7 +103,7 @@ and scan checks, and `signoff run --early` on the placed database.
 |---|---|
 | `make bench` | the testbench on the RTL |
 | `make synth`, `make place` | synthesized netlist and placed database in `build/tralee_ics/` |
-| `make route`, `make eco` | routed database, and the same after timing repair on its extracted wires |
+| `make route`, `make eco` | routed database, and the same after three repair rounds, each on the previous one's extracted wires |
 | `make final` | filled database, GDS and a picture of the routed block |
 | `make views` | hand-off views in `build/tralee_ics/views/`: GDS, LEF, Liberty of func and shift at slow, typ and fast, netlists with and without supplies, SPEF at three corners and the SDC of both modes, each read back by OpenROAD or KLayout |
 | `make views-check-fault` | shows that the view check rejects an empty LEF |
