@@ -229,3 +229,23 @@ cause and the change that followed.
      - 0
      - 1.0067
      - 60.6%
+   * - 15a, subtree balancing and far loads moved
+     - Trials 15a and 15b: balancing the clock tree below the branches
+     - routed, not adopted
+     - -2.311
+     - -114.35
+     - -0.036
+     - 0
+     - 0
+     - 1.0005
+     - 60.4%
+   * - 15b, regional trees
+     - Trials 15a and 15b: balancing the clock tree below the branches
+     - clock tree, not adopted
+     - 0.019
+     - 0.00
+     - 0.100
+     - not routed
+     - not routed
+     - 0.9983
+     - 60.4%
