@@ -4,23 +4,21 @@ Integration notes
 Tralee-ICS is delivered as one flat hard block for the repeater chip. You
 place it between the overlap-save FFT and IFFT blocks, feed it from the
 repeater clock generator and the configuration ring, and drop the chip's
-TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 13"
-were measured on the final database of flow run 13 and change with the
-layout. Figures marked "run 9" were measured on run 9, whose floorplan, pins
-and grid run 13 shares.
+TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 15"
+were measured on the final database of flow run 15, the clean-checkout
+build of release 1.0, and change with the layout. Figures marked "run 9"
+were measured on run 9, whose floorplan, pins and grid run 15 shares.
 All others come from the constraints, the flow scripts and the block
 specification (Tralee-ICS block specification).
 
 .. note::
 
-   The block is not signed off. Run 14, the latest run judged whole, misses
-   hold by 0.035 ns at the fast corner on one bank address pin, the fanout
-   limit on three clock tree buffers, the clock-pin slew limit on ten pins,
-   one antenna rule and the slow-corner skew target, as the pending list
-   (``signoff/pending``) records. The figures below that are
-   marked "run 13" were not measured again on run 14. The timing models
-   describe the ports only, so a chip timing run with them does not show
-   these misses.
+   The block is not signed off. Run 15 misses hold at the fast corner by
+   up to 0.059 ns on six endpoints, the port-register skew limit at slow and
+   typ, the clock-pin slew limit at typ on three pins, the slew limit at slow
+   on four data pins and the skew target at both corners, as the pending list
+   (``signoff/pending``) records. The timing models describe the ports only,
+   so a chip timing run with them does not show these misses.
 
 Outline and pins
 ----------------
@@ -101,8 +99,8 @@ fill, and the view check fails on any shape on either layer in the GDS. The
 TopMetal2 grid and fill over the block are the chip's.
 
 The static IR drop of the block, measured from its supply pins, is 0.13%
-(1.55 mV) on ``VDD`` and 0.11% on ``VSS`` at a total power of 69.9 mW
-(sign-off ``ir`` and ``power`` on run 13), against the 2% per rail that the
+(1.59 mV) on ``VDD`` and 0.12% (1.46 mV) on ``VSS`` at a total power of
+81.7 mW (sign-off ``ir`` and ``power`` on run 15), against the 2% per rail that the
 specification allows the block.
 The drop of your grid down to the straps adds to the block's own, so budget
 the two together when you share out the chip's IR-drop limit.
@@ -148,33 +146,33 @@ driver that the block's constraints assume.
      - With sg13g2_buf_4 at the pin
    * - ``core_clk``
      - slow
-     - 1.93 ns (run 13)
-     - 1.98 ns (run 13)
+     - 1.909 ns (run 15)
+     - 1.962 ns (run 15)
    * - ``core_clk``
      - fast
-     - 0.90 ns (run 13)
-     - 0.92 ns (run 13)
+     - 0.900 ns (run 15)
+     - 0.918 ns (run 15)
    * - ``ring_clk``
      - slow
-     - 1.01 ns (run 13)
-     - 1.05 ns (run 13)
+     - 0.928 ns (run 15)
+     - 0.972 ns (run 15)
    * - ``ring_clk``
      - fast
-     - 0.42 ns (run 13)
-     - 0.44 ns (run 13)
+     - 0.388 ns (run 15)
+     - 0.404 ns (run 15)
    * - ``scan_clk``
      - slow
-     - 1.91 ns (run 13)
-     - 1.96 ns (run 13)
+     - 2.020 ns (run 15)
+     - 2.077 ns (run 15)
    * - ``scan_clk``
      - fast
-     - 0.89 ns (run 13)
-     - 0.91 ns (run 13)
+     - 0.945 ns (run 15)
+     - 0.964 ns (run 15)
 
 The timing models carry the earliest and latest register arrival of each
-clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.44 and
-3.73 ns for ``core_clk`` at the slow corner, run 13, the latest being one
-outlying register that the skew plan describes), and their port arcs
+clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.43 and
+2.60 ns for ``core_clk`` at the slow corner, run 15, the latest being the
+registers behind the long tree nets that the skew plan describes), and their port arcs
 include the block's clock tree. Balance your tree against the mean arrival
 in the table, since that is the point the budgets count from. ``ring_clk`` must
 run, and ``ring_rst_n`` must be released, whenever the block is to accept
@@ -353,7 +351,7 @@ domains then run on ``scan_clk`` and every clock gate is open.
      - Input
      - Output
      - Domain
-     - Length (run 13)
+     - Length (run 15)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``

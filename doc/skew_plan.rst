@@ -148,42 +148,41 @@ planned at 0.
      - ``u_bank_*.macro``
      - 0.00
      - 0.00
-     - Run 14 gave +0.03 ns (slow) and +0.05 ns (fast). The 512x64 read
-       path out of the banks kept +1.024 ns at slow and the write path
-       into them +6.018 ns, so no offset is planned. Hold into them missed
-       by 0.035 ns at fast on one address pin (run 13: +0.010 ns), which
-       the repair stage has to take, not the clock: an earlier bank clock
-       would cost the read path.
+     - Run 15 gave -0.01 ns (slow) and +0.02 ns (fast). The 512x64 read
+       path out of the banks kept +1.107 ns at slow and the write path
+       into them +5.374 ns, so no offset is planned. Hold into them kept
+       +0.117 ns at fast (run 14 missed by 0.035 ns on one address pin),
+       and an earlier bank clock would cost the read path.
    * - history, power and error macros
      - ``u_history_*.macro`` ``u_power.macro`` ``u_error.macro``
      - -0.20
      - -0.05
      - The macros are leaf sinks with no gate copy ahead of them, so they
-       are clocked one gate delay before the gated registers (run 14:
-       -0.212 and -0.101 ns). The early clock gives their read paths
-       +2.543 ns at slow, and hold into them kept +0.062 ns at fast.
+       are clocked one gate delay before the gated registers (run 15:
+       -0.235 and -0.108 ns). The early clock gives their read paths
+       +2.648 ns at slow, and hold into them kept +0.131 ns at fast.
    * - coefficient and power read registers
      - ``bank_data[*]`` ``u_normalization.read_data[*]``
      - 0.00
      - 0.00
-     - They capture the bank read (+1.024 ns at slow in run 14) and hold
-       kept +0.093 ns into them at fast, so an offset would only move margin
+     - They capture the bank read (+1.107 ns at slow in run 15) and hold
+       kept +0.127 ns into them at fast, so an offset would only move margin
        between the read and the following lane stage.
    * - partition-sum accumulators
      - ``estimate_i[*]`` ``estimate_q[*]``
      - 0.00
      - 0.00
      - The partition sum is a one-cycle loop, which gains nothing from
-       skew. Run 14 kept +1.257 ns of setup into them at slow and +0.071 ns
+       skew. Run 15 kept +1.243 ns of setup into them at slow and +0.091 ns
        of hold at fast.
    * - gate-enable registers
      - ``datapath_clock_enable`` ``output_clock_enable``
      - -0.25
      - -0.08
      - These free registers hang on the branch of the free registers, with
-       no gate copy ahead of them (run 14: -0.260 and -0.111 ns). The
-       enable paths into the mute gates kept +4.673 ns of setup at slow and
-       +0.144 ns of hold at fast.
+       no gate copy ahead of them (run 15: -0.261 and -0.102 ns). The
+       enable paths into the mute gates kept +4.858 ns of setup at slow and
+       +0.123 ns of hold at fast.
 
 Limits
 ------
@@ -216,11 +215,11 @@ in the clock tree script, change it in the table above in the same commit.
 Routed arrivals
 ---------------
 
-``make clock-check`` on run 14's final database (commit 147f10f's flow),
-with sign-off's extracted parasitics, read the arrivals below. Every group
-meets its planned offset at both corners, within 0.06 ns, and insertion
-delay meets its limit at both corners. Skew outside offsets meets at the fast
-corner and misses at the slow one.
+``make clock-check`` on run 15's final database (the release build, commit
+b702fdd's flow), with sign-off's extracted parasitics, read the arrivals
+below. Every group meets its planned offset at both corners, within
+0.085 ns. Insertion delay meets its limit at the fast corner and misses it at
+the slow one by 0.081 ns, and skew outside offsets misses at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -229,47 +228,68 @@ corner and misses at the slow one.
      - Slow
      - Fast
    * - Mean flip-flop arrival
-     - 1.900 ns
-     - 0.889 ns
-   * - Insertion delay (latest pin, ``init_address[4]``)
-     - 2.600 ns
-     - 1.294 ns
+     - 1.962 ns
+     - 0.918 ns
+   * - Insertion delay (latest pin, ``bank_address[1]``)
+     - 2.781 ns
+     - 1.467 ns
    * - Skew outside offsets
-     - 0.999 ns
-     - 0.535 ns
+     - 1.162 ns
+     - 0.694 ns
    * - Coefficient banks
-     - +0.031 ns
-     - +0.050 ns
+     - -0.014 ns
+     - +0.023 ns
    * - History, power and error macros
-     - -0.212 ns
-     - -0.101 ns
+     - -0.235 ns
+     - -0.108 ns
    * - Coefficient and power read registers
-     - +0.052 ns
-     - +0.046 ns
+     - +0.085 ns
+     - +0.073 ns
    * - Partition-sum accumulators
-     - -0.034 ns
-     - -0.033 ns
+     - -0.037 ns
+     - -0.030 ns
    * - Gate-enable registers
-     - -0.260 ns
-     - -0.111 ns
+     - -0.261 ns
+     - -0.102 ns
 
-Run 13 (3.971 ns latest, 2.283 ns skew at slow) had both figures set by one
-register that the grouping had put 250 um from its gate copy; run 14's
-grouping (at most six registers within 60 um) removed it. The skew that is
-left has two tails, read on the routed database before repair with the
-flow's extraction (see the record of run 14):
+The skew has two tails. The late one sits in the last tree levels of the
+branches that span the die, mute gate 5's above all. The tree builder left
+some of their level-4 buffers driving leaf buffers and gate copies 500 to
+1,100 um away, where another buffer of the same level stood within 13 to
+290 um. The longest such net (1,122 um) clocks the transmit-data input
+registers and the sequencer's registers, and the latest pin
+(``bank_address[1]``) hangs on another of them. The early tail is the
+register subtrees of the small branches (the free registers and mute gates
+0, 1, 2 and 6), which the tree builder builds beside each branch's gate-copy
+subtree and which came 0.10 to 0.20 ns before it already at the clock stage,
+while the stage balances only whole branches.
 
-- Late, up to 2.45 ns against a mean of 1.89 ns (slow corner, no derate):
-  gate copies of mute gates 3 and 5 behind tree nets that routing made longer
-  than the clock stage estimated; the worst reached its leaf buffers with a
-  0.73 ns slew.
-- Early, 236 pins from 1.47 to 1.69 ns: the registers that hang directly on
-  the small branches (the free registers and mute gates 0, 1, 2 and 6), whose
-  subtrees are shallow and have no gate copy ahead of them.
+Three attempts on the skew have missed, so it stands as a listed miss:
 
-A repair of both tails on the routed wires (repeaters on slow tree nets and
-delay at the roots of early subtrees) was tried on run 14. It cut the skew
-only from 0.982 to 0.888 ns (flow extraction), while the trunk repeater
-pushed insertion delay to 2.810 ns, so it is not used. Balancing the register subtrees against the gated registers
-at the clock stage, and a clock wire estimate that matches the routed detours,
-are the causes still to be taken.
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Skew at slow
+     - Why it missed
+   * - Run 14: tree from the latency budget (mux and trunk at the centre,
+       gate copies at the leaves, branches balanced to the mean)
+     - 0.999 ns (sign-off extraction)
+     - both tails above
+   * - Repair of run 14's routed tree (repeaters on slow tree nets, delay at
+       early subtree roots)
+     - 0.888 ns (flow extraction)
+     - the repeaters raised insertion delay to 2.810 ns
+   * - Trial 15a: each subtree below a branch balanced on its own, far loads
+       moved to the nearest buffer of their tree level
+     - 0.996 ns (routed, before repair)
+     - no buffer of that level stands near the sequencer's registers, and the
+       registers moved there came 0.80 ns after the mean
+
+Trial 15b gave large branches trees of their own by region, which removed
+the long last-level nets at the clock stage but put the regions 0.14 to
+0.39 ns late, behind one more buffer level, so it was not routed. The runs
+are recorded in "Trials 15a and 15b: balancing the clock tree below the
+branches". What is left to try is a tree of the branches' last levels
+drawn by this project (taps placed at the register clusters and wired on
+Metal4 and Metal5), in place of the tree builder's.

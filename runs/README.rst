@@ -229,6 +229,26 @@ cause and the change that followed.
      - 0
      - 1.0067
      - 60.6%
+   * - 15, clean-checkout release build, routed
+     - Run 15: clean-checkout release build
+     - routed
+     - -1.178
+     - -19.95
+     - -0.344
+     - 0
+     - 0
+     - 1.0024
+     - 60.5%
+   * - 15, three repair rounds
+     - Run 15: clean-checkout release build
+     - repaired three times, GDS, views, signed off whole
+     - 0.032
+     - 0.00
+     - 0.203
+     - 0
+     - 0
+     - 1.0136
+     - 60.9%
    * - 15a, subtree balancing and far loads moved
      - Trials 15a and 15b: balancing the clock tree below the branches
      - routed, not adopted

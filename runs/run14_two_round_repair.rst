@@ -250,3 +250,6 @@ Setup at slow is left at +0.002 ns by the flow's extraction (sign-off read
 +0.050 ns where the flow read +0.050 ns on run 14), so the third round's hold
 margin has used up the setup margin of a few paths; the next whole run shows
 whether sign-off agrees.
+
+Run 15, the clean-checkout release build, ran this repair stage and the
+clock stage of c9a6026 whole; see its own record.

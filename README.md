@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 45,000 logic cells and eight single-port SRAM macros.
 
-![Routed block, run 14](doc/images/final.png)
+![Routed block, run 15](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,70 +17,77 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-The block is not signed off. A whole `signoff` run on run 14's final
-database (commit 147f10f's flow, after both repair rounds, with fill and GDS)
-ended SIGNOFF FAIL: 25 checks pass, slack, clocks and electrical are open
-with each miss in `signoff/pending`, and two checks fail. Antenna failed on
-one net that the repair stage's antenna rounds left (ratio 466.51 against 200
-on Metal3), which the stage reported and did not stop on. Record failed
-because the run was made without `--record` and its main figures moved from
-run 13's, which `runs/signoff.csv` still holds (cell area +5%, power 81.3
-against 69.9 mW, wire length +3%). The passing checks are lock, design, size,
-structure, placement, grid, equiv, bench, parasitics, crossings, corners,
-coverage, constrained, exceptions, sdc, routing, macros, power, gatesim, ir,
-mutants, lvs, rtl, drc (93 minutes) and goals. Frozen, rebuilt, levels and
-faults have nothing to judge.
-The project's own checks on the same database pass except `make clock-check`,
-whose slow-corner skew misses (reset-x, utilization, scan shift on the placed
-and final netlists, hold buffers, muted power pass).
+The block is not signed off. Run 15 is a clean-checkout `make signoff
+SIGNOFF_RECORD=--record` of release 1.0: every stage from synthesis to GDS
+and the hand-off views, built from an empty folder at commit b702fdd, then
+the whole sign-off and the own checks at commit bcc4010, which changes no
+build input. Sign-off ended SIGNOFF OPEN: 26 checks pass, and slack, clocks
+and electrical are open with each miss in `signoff/pending`. Antenna, which
+run 14 failed, passes. The own checks pass except `make clock-check`: skew
+outside offsets misses at both corners, and insertion delay misses at slow
+by 0.081 ns (reset-x, utilization, scan shift on the placed and final
+netlists, hold buffers and muted power pass).
 
-Run 14 is recorded in the run record "Run 14: gate copies of six, repair in
-two rounds" (in `runs/`). It was started as
-the release run, a clean-checkout `make signoff` of 9232ae7, which stopped in
-the repair stage's second round (RSZ-0074); the committed fix (147f10f) was
-then run on the same databases, stage by stage. Bench figures come from the
-same sign-off run's `bench` check. Commit c9a6026 also splits clock buffers
-with more than eight group buffers, which fixes run 14's fanout misses at the
-clock stage and has not been routed. The repair stage now ends with a third
-round that routes antenna failures again, mends the clock's fanout and leaf
-slew and repairs hold to 0.12 ns. Tried on run 14's repaired database (trial
-14c in the record), a sign-off run of the timing, antenna, routing and LVS
-checks alone found no slack, fanout or antenna miss and 3 clock pins over the
-slew limit at typ; its whole sign-off has not been run.
+What stays open comes from two causes in the clock tree. The tree builder
+leaves last-level buffers of the die-wide branches driving loads 500 to
+1,100 um away, so their registers come late once routed. The register
+subtrees of the small branches come early. The skew outside offsets, the
+port-register skew, the insertion delay at slow, the typical-corner
+clock-pin slew and the fast-corner hold misses on five transmit-data inputs
+all trace back to them. Three different attempts on the skew (run 14's tree
+from the latency budget, a repair of the routed tree, and trial 15a's
+subtree balancing with far loads moved) missed, so it stands as a listed
+miss with its best figure. The run is recorded in the run record "Run 15:
+clean-checkout release build" and the trials in "Trials 15a and 15b:
+balancing the clock tree below the branches" (in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.050 ns at slow, every corner and mode passes (run 13: -0.094 ns, run 9: -1.045 ns) | run 14, 147f10f |
-| Hold, slow and fast corner | no negative slack | hold -0.035 ns at fast on one pin, `bank_address[34]` to `u_bank_3.macro/A_ADDR[7]`, in both modes; removal and recovery pass | run 14, 147f10f; **missed** |
-| Bin interval | 24 cycles or fewer | 24 at 3, 4 and 5 lanes | run 14 `bench`; `make variants` |
-| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 14 `bench` |
-| Starting utilization | 53% | 53.42% | `make utilization-check` on run 14 |
-| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 14 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.600 ns latest at slow (`init_address[4]`), 1.294 ns at fast; mean flip-flop arrival 1.900 ns | `make clock-check` on run 14 |
-| Skew outside scheduled offsets | 0.6 ns or less | 0.999 ns slow, 0.535 ns fast (`u_output.write_index` to `init_address[4]`) | `make clock-check` on run 14; **missed** at slow |
-| Scheduled offsets | within 150 ps of plan | every group within 0.06 ns at both corners | `make clock-check` on run 14 |
-| Hold buffers | under 8% of cell area | 2.34% (1,437 hold cells, 23,466 um2) | `make hold-buffer-check` on run 14 |
-| Muted power | 15% of full load or less | 1.1% (0.646 mW against 56.243 mW, gate-level activity, sign-off parasitics) | `make mute-power-check` on run 14 |
-| Static IR drop | 2% per rail | 0.13% on VDD (1.54 mV), 0.12% on VSS (1.48 mV); total power 81.3 mW (clock network 29.9 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 14 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no slew or capacitance miss; fanout 12 to 15 on three clock tree buffers; clock-pin slew over 150 ps at typ on 10 of 6,351 pins (worst 233 ps) | run 14; **missed** |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations, sign-off routing and LVS pass; antenna fails on one net | run 14; **missed** |
-| DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna and record fail; slack, clocks and electrical open, each listed in `signoff/pending` | run 14 |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.032 ns at slow, every corner and mode passes | run 15, b702fdd |
+| Hold, slow and fast corner | no negative slack | hold -0.019 ns at fast in func on five transmit-data inputs (`tx_data[27]` to `u_input.samples[27]`), -0.059 ns in shift (`scan_in[1]` to `bank_data[128]`); slow passes; removal and recovery pass | run 15, b702fdd; **missed** |
+| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 15 `bench`; `make variants` |
+| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 15 `bench` |
+| Starting utilization | 53% | 53.42% | `make utilization-check` on run 15 |
+| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 15 `goals` |
+| Core insertion delay | 2.7 ns or less | 2.781 ns latest at slow (`bank_address[1]`), 1.467 ns at fast; mean flip-flop arrival 1.962 ns (run 14: 2.600 ns, met) | `make clock-check` on run 15; **missed** at slow |
+| Skew outside scheduled offsets | 0.6 ns or less | 1.162 ns slow, 0.694 ns fast (`u_output.write_index` to `bank_address[1]`); best attempt 0.888 ns at slow (repair of run 14's routed tree, flow extraction) | `make clock-check` on run 15; **missed**, standing after three attempts |
+| Scheduled offsets | within 150 ps of plan | every group within 0.085 ns at both corners | `make clock-check` on run 15 |
+| Hold buffers | under 8% of cell area | 3.27% (2,025 hold cells, 33,067 um2 of 1,012,065 um2) | `make hold-buffer-check` on run 15 |
+| Muted power | 15% of full load or less | 1.1% (0.648 mW against 56.625 mW, zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics) | `make mute-power-check` on run 15 |
+| Static IR drop | 2% per rail | 0.13% on VDD (1.59 mV), 0.12% on VSS (1.46 mV); total power 81.7 mW (clock network 30.2 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 15 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew over the limit at slow on 4 data pins (worst 2.566 ns against 2.507 ns at `u_lane[0].unit.coefficient_4[12]`); no capacitance or fanout miss; clock-pin slew over 150 ps at typ on 3 of 6,351 pins (worst 222.87 ps); port-register skew 0.685 ns at slow against 0.5 ns | run 15; **missed** |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations, sign-off routing, antenna and LVS pass | run 15 |
+| DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical open, each listed in `signoff/pending` | run 15 |
 
 ## Release
 
-Release 1.0 has not been made. It is to be tagged `v1.0` on the commit whose
-clean checkout, with an empty build folder, gives the recorded `make signoff`
-run. The one such attempt, of 9232ae7 (run 14), stopped after about two hours
-in the repair stage's second round (RSZ-0074, fixed in 147f10f), so no
-release run exists yet. A clean `make signoff` takes about three and a half
-hours on eight threads (routing 72 minutes, the two repair rounds about 50,
-sign-off about 85). What a release would contain is built by `make`: the GDS
-and the hand-off views of `make views` (LEF abstract, Liberty of both modes
-at three corners, netlists with and without supplies, SPEF and SDC), the
-integration notes, and the items that stay open in `signoff/pending` with
-their figures. The views and the integration notes' figures were last built
-from run 13; run 14 was not taken through `make views`.
+Release 1.0 is tagged `v1.0`. It contains the RTL, testbench, constraints,
+flow and sign-off configuration from which `make signoff` rebuilds the
+routed block, its GDS and the hand-off views of `make views` (LEF abstract,
+Liberty of both modes at three corners, netlists with and without supplies,
+SPEF at three corners and the SDC of both modes), together with the skew
+plan's routed arrivals and the integration notes, both from run 15. None of
+the built files is committed.
+
+The release build is run 15: a clean checkout of b702fdd with an empty build
+folder built every stage (synthesis 2 minutes, floorplan and placement 7,
+clock tree 5, routing 77, three repair rounds 97, fill and GDS 4, views 14,
+on eight threads with trials running beside it), and `make signoff
+SIGNOFF_RECORD=--record` then ran the sign-off and the own checks at
+bcc4010, whose changes from b702fdd are the pending list and run records
+only. The tag is on the commit that records the run; from b702fdd it changes
+documents, run records, `signoff/pending` and `runs/signoff.csv` and no
+build input. The sign-off verdict is SIGNOFF OPEN, so the block is released
+not signed off, with these items open in `signoff/pending`:
+
+| Item | Figure |
+|---|---|
+| `tralee_ics:slack` | hold -0.019 ns at fast in func (five `tx_data` inputs), -0.059 ns in shift (`scan_in[1]`) |
+| `tralee_ics:clocks` | port-register skew 0.685 ns at slow and 0.568 ns at typ against 0.5 ns; clock-pin slew 222.87 ps at typ on 3 pins against 150 ps |
+| `tralee_ics:electrical` | slew 2.566 ns against 2.507 ns at slow on 4 data pins |
+| `clock_insertion` (own check) | insertion delay 2.781 ns at slow against 2.7 ns |
+| `clock_skew` (own check) | skew outside offsets 1.162 ns at slow and 0.694 ns at fast against 0.6 ns; standing after three attempts |
 
 ## Use
 
