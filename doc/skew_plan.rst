@@ -215,11 +215,12 @@ in the clock tree script, change it in the table above in the same commit.
 Routed arrivals
 ---------------
 
-``make clock-check`` on run 15's final database (the release build, commit
-b702fdd's flow), with sign-off's extracted parasitics, read the arrivals
-below. Every group meets its planned offset at both corners, within
-0.085 ns. Insertion delay meets its limit at the fast corner and misses it at
-the slow one by 0.081 ns, and skew outside offsets misses at both corners.
+``make clock-check`` on run 16's final database (run 15's stages and a
+fourth repair round timed on sign-off's extraction), with sign-off's
+extracted parasitics, read the arrivals below. Every group meets its planned
+offset at both corners, within 0.072 ns. Insertion delay meets its limit at
+both corners (run 15: 2.781 ns at slow), and skew outside offsets meets at
+the fast corner and misses at the slow one.
 
 .. list-table::
    :header-rows: 1
@@ -228,37 +229,49 @@ the slow one by 0.081 ns, and skew outside offsets misses at both corners.
      - Slow
      - Fast
    * - Mean flip-flop arrival
-     - 1.962 ns
-     - 0.918 ns
-   * - Insertion delay (latest pin, ``bank_address[1]``)
-     - 2.781 ns
-     - 1.467 ns
+     - 1.954 ns
+     - 0.912 ns
+   * - Insertion delay (latest pin, ``slot_parity``)
+     - 2.613 ns
+     - 1.300 ns
    * - Skew outside offsets
-     - 1.162 ns
-     - 0.694 ns
+     - 1.001 ns
+     - 0.536 ns
    * - Coefficient banks
-     - -0.014 ns
-     - +0.023 ns
+     - -0.072 ns
+     - -0.016 ns
    * - History, power and error macros
-     - -0.235 ns
-     - -0.108 ns
-   * - Coefficient and power read registers
-     - +0.085 ns
-     - +0.073 ns
-   * - Partition-sum accumulators
-     - -0.037 ns
-     - -0.030 ns
-   * - Gate-enable registers
-     - -0.261 ns
+     - -0.225 ns
      - -0.102 ns
+   * - Coefficient and power read registers
+     - +0.038 ns
+     - +0.042 ns
+   * - Partition-sum accumulators
+     - -0.028 ns
+     - -0.024 ns
+   * - Gate-enable registers
+     - -0.252 ns
+     - -0.097 ns
+
+The fourth repair round moved ten port registers of mute gate 5's branch
+(``slot_active``, ``slot_cycle[*]`` and ``expected_bin[*]``), which sign-off
+read 0.43 to 0.69 ns after the mean, onto three new buffers fed from higher
+up their own clock paths; none of them is in a group above. The paths that
+the groups serve kept these slacks on run 16 (setup at slow, hold at fast):
+into the coefficient banks +5.683 and +0.131 ns, out of them +1.107 and
++2.050 ns; into the read registers +1.107 and +0.128 ns, out of them +2.236
+and -0.029 ns (the hold miss listed in ``signoff/pending``); into the
+partition-sum accumulators +1.243 and +0.121 ns; into the gate-enable
+registers +4.861 and +0.123 ns.
 
 The skew has two tails. The late one sits in the last tree levels of the
 branches that span the die, mute gate 5's above all. The tree builder left
 some of their level-4 buffers driving leaf buffers and gate copies 500 to
 1,100 um away, where another buffer of the same level stood within 13 to
 290 um. The longest such net (1,122 um) clocks the transmit-data input
-registers and the sequencer's registers, and the latest pin
-(``bank_address[1]``) hangs on another of them. The early tail is the
+registers and the sequencer's registers, and run 15's latest pin
+(``bank_address[1]``) hung on another of them; run 16's (``slot_parity``)
+hangs on the same branch. The early tail is the
 register subtrees of the small branches (the free registers and mute gates
 0, 1, 2 and 6), which the tree builder builds beside each branch's gate-copy
 subtree and which came 0.10 to 0.20 ns before it already at the clock stage,

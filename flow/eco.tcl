@@ -9,14 +9,30 @@ set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 # The last round (ECO_FINISH=1) also routes antenna failures again, repairs the clock's fanout and leaf slew,
 # and repairs hold with a wider margin.
 set eco_finish [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)}]
+# ECO_SPEF_DIR names a folder of sign-off's extraction (*slow*.spef, *fast*.spef) for a round to time in place of
+# the previous round's own; ECO_HOLD_MARGIN and ECO_SLEW_MARGIN override the margins, and ECO_EXTRA and
+# ECO_EXTRA_AFTER name scripts that a round sources ahead of timing repair and after it.
+set eco_spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : ($eco_finish ? 0.12 : 0.05)}]
+set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 25}]
+proc eco_read_parasitics {} {
+    foreach corner {slow fast} {
+        if {$::eco_spef_dir eq ""} {
+            set spef $::build_dir/${::eco_from}_$corner.spef
+        } else {
+            set spef [glob -directory $::eco_spef_dir *${corner}*.spef]
+            if {[llength $spef] != 1} { error "eco: $::eco_spef_dir holds [llength $spef] SPEF files for the $corner corner" }
+            set spef [lindex $spef 0]
+        }
+        read_spef -corner $corner $spef
+    }
+}
 open_stage $eco_from 1
 unset_dont_use sg13g2_antennanp
 set block [ord::get_db_block]
 
 # Time the routed wires
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
-}
+eco_read_parasitics
 report_stage ${eco_to}_start
 
 # Nets that still break an antenna rule are routed again from scratch
@@ -65,27 +81,29 @@ if {$eco_from eq "routed"} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
-    }
+    eco_read_parasitics
 }
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # Repair setup and hold on the extracted wires
 # The resizer goes back to placement estimates for its own changes, because updating the global routes of
 # its moves stopped with GRT-0228 after the repair above.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/${eco_from}_$corner.spef
-}
+eco_read_parasitics
 # Clock fixes on the extracted wires, in the last round
 if {$eco_finish} {
     source flow/eco_clock.tcl
 }
+if {[info exists ::env(ECO_EXTRA)]} {
+    source $::env(ECO_EXTRA)
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 # Each round lost about 0.08 ns of hold on an SRAM address pin once its own buffers were routed (run 14), so
 # the last round repairs hold to 0.12 ns.
-repair_timing -hold -hold_margin [expr {$eco_finish ? 0.12 : 0.05}] -max_buffer_percent 5
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+if {[info exists ::env(ECO_EXTRA_AFTER)]} {
+    source $::env(ECO_EXTRA_AFTER)
+}
 
 # Legalize only new and resized cells
 # Every other cell is locked, so the routed wires of its neighbours stay valid.

@@ -1,6 +1,6 @@
 # Final database
 source flow/open.tcl
-open_stage eco 1
+open_stage eco_signoff 1
 
 # Fill rows
 # Decap cells break Metal1 spacing next to routed wires, so only plain fillers go in.

@@ -8,7 +8,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan grid place cts route eco final views views-check-fault flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
+.PHONY: synth floorplan grid place cts route eco eco-signoff final views views-check-fault flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -17,6 +17,7 @@ place: $(FLOW_BUILD)/placed.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/routed.odb
 eco: $(FLOW_BUILD)/eco.odb
+eco-signoff: $(FLOW_BUILD)/eco_signoff.odb
 final: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/tralee_ics.lef
 
@@ -31,7 +32,8 @@ FLOW_INPUTS_placed := $(FLOW_COMMON) flow/scan.tcl flow/place.tcl flow/picture.t
 FLOW_INPUTS_cts := $(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/placed.odb
 FLOW_INPUTS_routed := $(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/cts.odb
 FLOW_INPUTS_eco := $(FLOW_COMMON) flow/eco.tcl flow/eco_clock.tcl $(FLOW_BUILD)/routed.odb
-FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/picture.tcl $(FLOW_BUILD)/eco.odb
+FLOW_INPUTS_eco_signoff := $(FLOW_COMMON) flow/eco.tcl flow/eco_clock.tcl flow/eco_signoff.tcl $(CONFIG) $(FLOW_BUILD)/eco.odb
+FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/picture.tcl $(FLOW_BUILD)/eco_signoff.odb
 FLOW_INPUTS_views := flow/setup.tcl flow/open.tcl flow/views.tcl scripts/check_views.tcl scripts/check_views.py \
     constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
@@ -48,7 +50,8 @@ $(FLOW_BUILD)/placed.digest: $(FLOW_BUILD)/grid.odb
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/placed.odb
 $(FLOW_BUILD)/routed.digest: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/routed.odb
-$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/eco_signoff.digest: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco_signoff.odb
 $(FLOW_BUILD)/views.digest: $(FLOW_BUILD)/final.gds
 
 # Stages
@@ -85,6 +88,20 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.digest
 	$(FLOW_ENV) ECO_FROM=routed ECO_TO=eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_1.log
 	$(FLOW_ENV) ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_2.log
 	$(FLOW_ENV) ECO_FROM=eco_2 ECO_TO=eco ECO_FINISH=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+
+# A fourth round times sign-off's own extraction of the third round's database, which the flow's extraction
+# underestimates on long nets: run 15's third round read +0.090 ns of hold at fast where sign-off read -0.019 ns,
+# and sign-off found four slew misses that the round's 25% margin had not seen. The extraction is read from a
+# folder that offers the third round's database as the final one.
+FLOW_ECO_EXTRACT := $(FLOW_BUILD)/eco_extract
+$(FLOW_BUILD)/eco_signoff.odb: $(FLOW_BUILD)/eco_signoff.digest
+	rm -rf $(FLOW_ECO_EXTRACT) build/signoff/eco_extract
+	mkdir -p $(FLOW_ECO_EXTRACT)
+	ln -s $(abspath $(FLOW_BUILD))/eco.odb $(FLOW_ECO_EXTRACT)/final.odb
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_ECO_EXTRACT) --only parasitics --out build/signoff/eco_extract \
+	    2>&1 | tee $(FLOW_LOGS)/eco_extract.log
+	$(FLOW_ENV) ECO_FROM=eco ECO_TO=eco_signoff ECO_FINISH=1 ECO_SPEF_DIR=build/signoff/eco_extract/parasitics \
+	    ECO_EXTRA=flow/eco_signoff.tcl $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_signoff.log
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/final.log

@@ -269,3 +269,13 @@ cause and the change that followed.
      - not routed
      - 0.9983
      - 60.4%
+   * - 16, fourth repair round on sign-off's extraction
+     - Run 16: a fourth repair round on sign-off's extraction
+     - repaired four times, GDS, views
+     - 0.064
+     - 0.00
+     - 0.202
+     - 0
+     - 0
+     - 1.0164
+     - 60.9%
