@@ -13,12 +13,15 @@ specification (Tralee-ICS block specification).
 
 .. note::
 
-   The block is not signed off. Run 15 misses hold at the fast corner by
+   Release 1.0 is not signed off. Run 15 misses hold at the fast corner by
    up to 0.059 ns on six endpoints, the port-register skew limit at slow and
    typ, the clock-pin slew limit at typ on three pins, the slew limit at slow
    on four data pins and the skew target at both corners, as the pending list
    (``signoff/pending``) records. The timing models describe the ports only,
-   so a chip timing run with them does not show these misses.
+   so a chip timing run with them does not show these misses. The flow has
+   since gained two repair rounds on sign-off's extraction (runs 16 and 17
+   in ``runs/``), whose results the README gives; the figures here stay
+   those of release 1.0.
 
 Outline and pins
 ----------------

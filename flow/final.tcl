@@ -1,6 +1,10 @@
 # Final database
+# FINAL_FROM and FINAL_TO name the stage that is filled and the database written; the fifth repair round fills a
+# copy of the fourth round's database this way for sign-off's extraction.
 source flow/open.tcl
-open_stage eco_signoff 1
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco_close"}]
+set final_to [expr {[info exists ::env(FINAL_TO)] ? $::env(FINAL_TO) : "final"}]
+open_stage $final_from 1
 
 # Fill rows
 # Decap cells break Metal1 spacing next to routed wires, so only plain fillers go in.
@@ -23,8 +27,8 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 # Save before extraction, which drops the router's patches from the database
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-puts "final: wrote $build_dir/final.odb and final.def"
-read_extracted final
-report_stage final
+write_db $build_dir/$final_to.odb
+write_def $build_dir/$final_to.def
+puts "final: wrote $build_dir/$final_to.odb and $final_to.def"
+read_extracted $final_to
+report_stage $final_to

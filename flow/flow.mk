@@ -8,7 +8,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan grid place cts route eco eco-signoff final views views-check-fault flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
+.PHONY: synth floorplan grid place cts route eco eco-signoff eco-close final views views-check-fault flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -18,6 +18,7 @@ cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/routed.odb
 eco: $(FLOW_BUILD)/eco.odb
 eco-signoff: $(FLOW_BUILD)/eco_signoff.odb
+eco-close: $(FLOW_BUILD)/eco_close.odb
 final: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/tralee_ics.lef
 
@@ -33,7 +34,8 @@ FLOW_INPUTS_cts := $(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/placed.odb
 FLOW_INPUTS_routed := $(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/cts.odb
 FLOW_INPUTS_eco := $(FLOW_COMMON) flow/eco.tcl flow/eco_clock.tcl $(FLOW_BUILD)/routed.odb
 FLOW_INPUTS_eco_signoff := $(FLOW_COMMON) flow/eco.tcl flow/eco_clock.tcl flow/eco_signoff.tcl $(CONFIG) $(FLOW_BUILD)/eco.odb
-FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/picture.tcl $(FLOW_BUILD)/eco_signoff.odb
+FLOW_INPUTS_eco_close := $(FLOW_COMMON) flow/eco.tcl flow/eco_close.tcl flow/final.tcl $(CONFIG) $(FLOW_BUILD)/eco_signoff.odb
+FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/picture.tcl $(FLOW_BUILD)/eco_close.odb
 FLOW_INPUTS_views := flow/setup.tcl flow/open.tcl flow/views.tcl scripts/check_views.tcl scripts/check_views.py \
     constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
@@ -51,7 +53,8 @@ $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/placed.odb
 $(FLOW_BUILD)/routed.digest: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/routed.odb
 $(FLOW_BUILD)/eco_signoff.digest: $(FLOW_BUILD)/eco.odb
-$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco_signoff.odb
+$(FLOW_BUILD)/eco_close.digest: $(FLOW_BUILD)/eco_signoff.odb
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco_close.odb
 $(FLOW_BUILD)/views.digest: $(FLOW_BUILD)/final.gds
 
 # Stages
@@ -102,6 +105,20 @@ $(FLOW_BUILD)/eco_signoff.odb: $(FLOW_BUILD)/eco_signoff.digest
 	    2>&1 | tee $(FLOW_LOGS)/eco_extract.log
 	$(FLOW_ENV) ECO_FROM=eco ECO_TO=eco_signoff ECO_FINISH=1 ECO_SPEF_DIR=build/signoff/eco_extract/parasitics \
 	    ECO_EXTRA=flow/eco_signoff.tcl $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_signoff.log
+
+# A fifth round times sign-off's extraction of the fourth round's database, filled as the final one will be, and
+# buffers the data and clock nets whose slew it finds over the limit or near it, with hold repaired to 0.15 ns
+# (run 16's fourth round lost up to 0.15 ns of its 0.12 ns margin to its own routing). It runs on four threads,
+# the count at which run 17 measured it.
+FLOW_ECO_FILLED := $(FLOW_BUILD)/eco_filled
+$(FLOW_BUILD)/eco_close.odb: $(FLOW_BUILD)/eco_close.digest
+	rm -rf $(FLOW_ECO_FILLED) build/signoff/eco_filled
+	mkdir -p $(FLOW_ECO_FILLED)
+	$(FLOW_ENV) FINAL_FROM=eco_signoff FINAL_TO=eco_filled/final $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/eco_filled.log
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_ECO_FILLED) --only parasitics --out build/signoff/eco_filled \
+	    2>&1 | tee $(FLOW_LOGS)/eco_filled_extract.log
+	$(FLOW_ENV) FLOW_THREADS=4 ECO_FROM=eco_signoff ECO_TO=eco_close ECO_HOLD_MARGIN=0.15 ECO_SPEF_DIR=build/signoff/eco_filled/parasitics \
+	    ECO_EXTRA=flow/eco_close.tcl $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_close.log
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/final.log

@@ -279,3 +279,13 @@ cause and the change that followed.
      - 0
      - 1.0164
      - 60.9%
+   * - 17, fifth repair round for slew and hold (scratch folder)
+     - Run 17: a fifth repair round for slew and hold
+     - repaired five times, filled
+     - 0.027
+     - 0.00
+     - 0.226
+     - 0
+     - 0
+     - 1.0245
+     - 61.2%

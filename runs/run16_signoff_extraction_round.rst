@@ -181,6 +181,17 @@ What is left, and why
   runs (nets with extracted parasitics are left as they are). A driver
   upsize by hand on the routed database is the fix still to make.
 
-Not checked here: the whole sign-off and the own checks other than
-``make clock-check`` were not run on this database before this record was
-written; the README names the run that gives them.
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=10`` then ran the whole
+sign-off on the same final database and views, with the pending rows above,
+and renewed ``runs/signoff.csv``::
+
+    SIGNOFF OPEN tralee_ics (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack, clocks and electrical gave the items listed above. Routing, antenna,
+LVS and the kit's DRC deck (4,459 s) pass. Power is 81.66 mW on the workload
+at typical (run 15: 81.7 mW) and the static drop 0.133% on VDD (1.59 mV) and
+0.122% on VSS (1.46 mV). The own checks that ``make signoff`` runs after it
+are given in the README with the run that made each figure.

@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 45,000 logic cells and eight single-port SRAM macros.
 
-![Routed block, run 16](doc/images/final.png)
+![Routed block, run 17](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -18,48 +18,59 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 ## Status
 
 The block is not signed off. Release 1.0 (run 15) ended SIGNOFF OPEN with
-misses in slack, clocks and electrical. Run 16 adds a fourth repair round
-that times sign-off's own extraction of the third round's database (`make
-eco-signoff`): it corrects the flow's input hold for the reference register
-that sign-off counts inputs from, and feeds the late port registers from
-higher up their own clock paths. On run 16's final database a sign-off run
-of the parasitics, slack, clocks, electrical and antenna checks alone (SIGNOFF
-PARTIAL) cleared the input hold misses and the port-register skew; left
-open are one hold miss at fast (-0.029 ns, a register-to-register path that
-the round's own routing moved), clock-pin slew at typical on three pins and
-data slew at slow on four pins, each in `signoff/pending`. `make
-clock-check` on it meets insertion delay (2.613 ns at slow) and misses skew
-at slow only (1.001 ns). The whole sign-off and the other own checks had not
-been run on run 16 when this status was written, so the figures below name
-the run each comes from.
+misses in slack, clocks and electrical. Two repair rounds timed on
+sign-off's own extraction follow the three of run 15:
 
-The skew outside offsets stands as a listed miss after three different
-attempts (run 14's tree from the latency budget, a repair of the routed
-tree, and trial 15a's subtree balancing with far loads moved); its cause is
-the tree builder's last levels on the die-wide branches, which leave loads
-500 to 1,100 um from their buffers. The runs are recorded in "Run 16: a
+- The fourth (`make eco-signoff`, run 16) counts input hold from the fast
+  corner's mean, as sign-off does, and feeds the late port registers from
+  higher up their own clock paths. Run 16's whole sign-off (`make signoff
+  SIGNOFF_RECORD=--record`, whose flow ended at this round) is recorded in
+  "Run 16: a fourth repair round on sign-off's extraction": SIGNOFF OPEN,
+  26 checks passing, with one hold miss at fast (-0.029 ns), clock-pin slew
+  at typical on three pins and data slew at slow on four pins open; the
+  input hold and port-register skew misses of run 15 pass.
+- The fifth (`make eco-close`, run 17) buffers the data and clock nets whose
+  slew is over the limit or near it, and repairs hold to 0.15 ns. On run 17's
+  final database a sign-off run of the parasitics, slack, clocks,
+  electrical and antenna checks alone (SIGNOFF PARTIAL) found no miss: setup
+  +0.027 ns, hold +0.091 ns, port-register skew and clock-pin slew within
+  their limits, no slew miss. Run 17 was a trial of the round in a scratch
+  folder; the committed stage has not yet been run end to end, and the
+  whole sign-off has not been run on run 17, so SIGNOFF PASS is not shown.
+
+On run 16 the own checks that `make signoff` runs after sign-off pass
+(reset-x, utilization, scan shift on the placed and final netlists, hold
+buffers 3.52%, muted power 1.1%, the views' fault check) except `make
+clock-check`, which misses skew at slow. `make clock-check` on run 17 meets insertion delay (2.617 ns at slow) and
+every scheduled offset, and misses skew outside offsets at slow (1.002 ns;
+0.536 ns at fast meets). The skew stands as a listed miss after three
+different attempts (run 14's tree from the latency budget, a repair of the
+routed tree, and trial 15a's subtree balancing with far loads moved); its
+cause is the tree builder's last levels on the die-wide branches, which
+leave loads 500 to 1,100 um from their buffers. The runs are recorded in
+`runs/`: "Run 17: a fifth repair round for slew and hold", "Run 16: a
 fourth repair round on sign-off's extraction", "Run 15: clean-checkout
 release build" and "Trials 15a and 15b: balancing the clock tree below the
-branches" (in `runs/`).
+branches".
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.079 ns at slow, every corner and mode passes | run 16 (`--only` sign-off) |
-| Hold, slow and fast corner | no negative slack | hold -0.029 ns at fast in func and shift on one endpoint (`u_normalization.read_data[11]` to `power_hold[11]`); the input misses of run 15 pass; slow passes; removal and recovery pass | run 16 (`--only` sign-off); **missed** |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.027 ns at slow, every corner and mode passes | run 17 (`--only` sign-off) |
+| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.091 ns, every corner and mode passes (run 16: -0.029 ns at fast on one endpoint); removal and recovery pass | run 17 (`--only` sign-off) |
 | Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 15 `bench`; `make variants` |
 | Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 15 `bench` |
 | Starting utilization | 53% | 53.42% | `make utilization-check` on run 15 |
 | Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 15 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.613 ns latest at slow (`slot_parity`), 1.300 ns at fast; mean flip-flop arrival 1.954 ns (run 15: 2.781 ns, missed) | `make clock-check` on run 16 |
-| Skew outside scheduled offsets | 0.6 ns or less | 1.001 ns slow, 0.536 ns fast (`u_output.write_index` to `slot_parity`); best attempt 0.888 ns at slow (repair of run 14's routed tree, flow extraction) | `make clock-check` on run 16; **missed** at slow, standing after three attempts |
-| Scheduled offsets | within 150 ps of plan | every group within 0.072 ns at both corners | `make clock-check` on run 16 |
-| Hold buffers | under 8% of cell area | 3.27% (2,025 hold cells, 33,067 um2 of 1,012,065 um2) | `make hold-buffer-check` on run 15 |
-| Muted power | 15% of full load or less | 1.1% (0.648 mW against 56.625 mW, zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics) | `make mute-power-check` on run 15 |
-| Static IR drop | 2% per rail | 0.13% on VDD (1.59 mV), 0.12% on VSS (1.46 mV); total power 81.7 mW (clock network 30.2 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew over the limit at slow on 4 data pins (worst 2.566 ns against 2.507 ns at `u_lane[0].unit.coefficient_4[12]`); no capacitance or fanout miss; clock-pin slew over 150 ps at typ on 3 of 6,351 pins (worst 234.13 ps); port-register skew passes (run 15: 0.685 ns) | run 16 (`--only` sign-off); **missed** |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the four repair rounds; antenna passes | run 16 (`--only` sign-off); sign-off routing and LVS on run 15 |
-| DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 15 |
-| Sign-off | SIGNOFF PASS | run 15 (whole): SIGNOFF OPEN; run 16 (`--only`): slack, clocks and electrical open, each listed in `signoff/pending` | run 15, run 16 |
+| Core insertion delay | 2.7 ns or less | 2.617 ns latest at slow (`slot_parity`), 1.302 ns at fast; mean flip-flop arrival 1.957 ns (run 15: 2.781 ns, missed) | `make clock-check` on run 17 |
+| Skew outside scheduled offsets | 0.6 ns or less | 1.002 ns slow, 0.536 ns fast (`u_output.write_index` to `slot_parity`); best attempt 0.888 ns at slow (repair of run 14's routed tree, flow extraction) | `make clock-check` on run 17; **missed** at slow, standing after three attempts |
+| Scheduled offsets | within 150 ps of plan | every group within 0.073 ns at both corners | `make clock-check` on run 17 |
+| Hold buffers | under 8% of cell area | 4.26% (2,669 hold cells, 43,584 um2 of 1,022,888 um2) | `make hold-buffer-check` on run 17 |
+| Muted power | 15% of full load or less | 1.1% (0.648 mW against 56.601 mW, zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics) | `make mute-power-check` on run 16 |
+| Static IR drop | 2% per rail | 0.133% on VDD (1.59 mV), 0.122% on VSS (1.46 mV); total power 81.66 mW (run 15: 81.7 mW, clock network 30.2 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ within 150 ps; port-register skew within 0.5 ns (run 15: 0.685 ns; run 16: 2.566 ns data slew on 4 pins, 234.13 ps clock-pin slew on 3) | run 17 (`--only` sign-off) |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; antenna passes | run 17 (`--only` sign-off); sign-off routing, LVS on run 16 |
+| DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 16 |
+| Sign-off | SIGNOFF PASS | run 16 (whole): SIGNOFF OPEN, slack, clocks and electrical open; run 17 (`--only`): no miss; whole sign-off not run | run 16, run 17 |
 
 ## Release
 
@@ -113,6 +124,7 @@ and scan checks, and `signoff run --early` on the placed database.
 | `make synth`, `make place` | synthesized netlist and placed database in `build/tralee_ics/` |
 | `make route`, `make eco` | routed database, and the same after three repair rounds, each on the previous one's extracted wires |
 | `make eco-signoff` | a fourth repair round timed on sign-off's extraction of the third round's database (`signoff run --only parasitics`) |
+| `make eco-close` | a fifth round timed on sign-off's extraction of the fourth round's database, filled, for slew and hold |
 | `make final` | filled database, GDS and a picture of the routed block |
 | `make views` | hand-off views in `build/tralee_ics/views/`: GDS, LEF, Liberty of func and shift at slow, typ and fast, netlists with and without supplies, SPEF at three corners and the SDC of both modes, each read back by OpenROAD or KLayout |
 | `make views-check-fault` | shows that the view check rejects an empty LEF |
