@@ -19,8 +19,18 @@ filled by ``flow/final.tcl``), ran on four threads with a hold margin of
 new cells are named ``eco_signoff_*`` where the committed stage names them
 ``eco_close_*``. ``flow/final.tcl`` then filled it. The committed stage
 fills the fourth-round database, has sign-off extract it and runs the same
-round with the same settings; it has not yet been run end to end from the
-flow, so its database is not known to equal run 17's.
+round with the same settings. Run afterwards with ``make final`` in the
+main build folder, the committed stage made the same decisions (the same six
+slew buffers and five leaf split buffers, 388 hold buffers, 64234 cells,
+971 nets touched, 478 wires removed) and printed run 17's figures to the
+last digit::
+
+    eco_close: cell area 1.0245 mm2, macro area 0.8411 mm2, core 3.0477 mm2, utilization 61.2%
+    eco_close: slow corner, setup WNS 0.027 ns, TNS 0.00 ns, hold WNS 0.226 ns, TNS 0.00 ns
+    eco_close: fast corner, setup WNS 2.975 ns, TNS 0.00 ns, hold WNS 0.126 ns, TNS 0.00 ns
+
+The sign-off checks below were run on the scratch folder's database, not on
+the committed stage's.
 
 Causes
 ------
@@ -97,5 +107,5 @@ in the same run (errors up to 0.073 ns). Cell area rose from 1.0164 to 1.0245 mm
 61.2%), most of it the 388 hold buffers.
 
 Not run on run 17: the whole sign-off (drc, lvs, routing, power, ir and the
-other groups), the GDS and the views, the scan-shift and muted-power own
-checks, and the committed ``make eco-close`` stage itself.
+other groups), the GDS and the views, and the scan-shift and muted-power own
+checks.

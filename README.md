@@ -35,8 +35,9 @@ sign-off's own extraction follow the three of run 15:
   electrical and antenna checks alone (SIGNOFF PARTIAL) found no miss: setup
   +0.027 ns, hold +0.091 ns, port-register skew and clock-pin slew within
   their limits, no slew miss. Run 17 was a trial of the round in a scratch
-  folder; the committed stage has not yet been run end to end, and the
-  whole sign-off has not been run on run 17, so SIGNOFF PASS is not shown.
+  folder; the committed stage, run afterwards, made the same repairs and
+  printed the same area and slack figures. The whole sign-off has not been run on run 17, so
+  SIGNOFF PASS is not shown.
 
 On run 16 the own checks that `make signoff` runs after sign-off pass
 (reset-x, utilization, scan shift on the placed and final netlists, hold
