@@ -289,3 +289,13 @@ cause and the change that followed.
      - 0
      - 1.0245
      - 61.2%
+   * - 18, whole sign-off on the fifth-round database
+     - Run 18: the whole sign-off on the fifth-round database
+     - run 17's final database and views, SIGNOFF PASS
+     - 0.027
+     - 0.00
+     - 0.091 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0245
+     - 61.2%

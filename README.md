@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 45,000 logic cells and eight single-port SRAM macros.
 
-![Routed block, run 17](doc/images/final.png)
+![Routed block, run 17, signed off in run 18](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,61 +17,68 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-The block is not signed off. Release 1.0 (run 15) ended SIGNOFF OPEN with
-misses in slack, clocks and electrical. Two repair rounds timed on
-sign-off's own extraction follow the three of run 15:
+`make signoff` gives `SIGNOFF PASS tralee_ics: 29 passed` on the block
+(run 18, at fb98cef): every sign-off check passes, drc, lvs, power and ir
+included. Of the project's own checks that it runs afterwards, all pass but
+`make clock-check`, which misses skew outside scheduled offsets at the slow
+corner (1.002 ns against 0.6 ns; 0.536 ns at fast meets). That skew is the
+one row of `signoff/pending`, a listed miss standing after three different
+attempts (run 14's tree from the latency budget, a repair of the routed
+tree, and trial 15a's subtree balancing with far loads moved); its cause is
+the tree builder's last levels on the die-wide branches, which leave loads
+500 to 1,100 um from their buffers.
 
-- The fourth (`make eco-signoff`, run 16) counts input hold from the fast
-  corner's mean, as sign-off does, and feeds the late port registers from
-  higher up their own clock paths. Run 16's whole sign-off (`make signoff
-  SIGNOFF_RECORD=--record`, whose flow ended at this round) is recorded in
-  "Run 16: a fourth repair round on sign-off's extraction": SIGNOFF OPEN,
-  26 checks passing, with one hold miss at fast (-0.029 ns), clock-pin slew
-  at typical on three pins and data slew at slow on four pins open; the
-  input hold and port-register skew misses of run 15 pass.
+Run 18 ran in the main build folder, whose stages make found equal by
+content to the committed files: run 16's clean rebuild through the third
+repair round, then the committed fourth (`make eco-signoff`) and fifth
+(`make eco-close`) rounds and the fill. It redid only the views. A build
+from an empty folder of the same commit has not been run with sign-off
+(about five hours of flow and one and a half of sign-off on eight threads).
+
+The repair rounds after release 1.0 (run 15, SIGNOFF OPEN):
+
+- The fourth (`make eco-signoff`, run 16) is timed on sign-off's own
+  extraction: it counts input hold from the fast corner's mean, as sign-off
+  does, and feeds the late port registers from higher up their own clock
+  paths. Run 16's whole sign-off left one hold miss at fast (-0.029 ns),
+  clock-pin slew at typical on three pins and data slew at slow on four.
 - The fifth (`make eco-close`, run 17) buffers the data and clock nets whose
-  slew is over the limit or near it, and repairs hold to 0.15 ns. On run 17's
-  final database a sign-off run of the parasitics, slack, clocks,
-  electrical and antenna checks alone (SIGNOFF PARTIAL) found no miss: setup
-  +0.027 ns, hold +0.091 ns, port-register skew and clock-pin slew within
-  their limits, no slew miss. Run 17 was a trial of the round in a scratch
-  folder; the committed stage, run afterwards, made the same repairs and
-  printed the same area and slack figures. The whole sign-off has not been run on run 17, so
-  SIGNOFF PASS is not shown.
+  slew is over the limit or near it, and repairs hold to 0.15 ns. Run 18 is
+  the whole sign-off on its database.
 
-On run 16 the own checks that `make signoff` runs after sign-off pass
-(reset-x, utilization, scan shift on the placed and final netlists, hold
-buffers 3.52%, muted power 1.1%, the views' fault check) except `make
-clock-check`, which misses skew at slow. `make clock-check` on run 17 meets insertion delay (2.617 ns at slow) and
-every scheduled offset, and misses skew outside offsets at slow (1.002 ns;
-0.536 ns at fast meets). The skew stands as a listed miss after three
-different attempts (run 14's tree from the latency budget, a repair of the
-routed tree, and trial 15a's subtree balancing with far loads moved); its
-cause is the tree builder's last levels on the die-wide branches, which
-leave loads 500 to 1,100 um from their buffers. The runs are recorded in
-`runs/`: "Run 17: a fifth repair round for slew and hold", "Run 16: a
+The records are in `runs/`: "Run 18: the whole sign-off on the fifth-round
+database", "Run 17: a fifth repair round for slew and hold", "Run 16: a
 fourth repair round on sign-off's extraction", "Run 15: clean-checkout
 release build" and "Trials 15a and 15b: balancing the clock tree below the
 branches".
 
+Listed weaknesses:
+
+- Sign-off's mutants check passes with one survivor of 30 in its set
+  `all`: the output stage's compare of a lane's receive index
+  (`rtl/output_stage.sv`, in the logic of `u_output.filling`), inverted.
+  The extra bench's output-stage check does not catch it, and no stimulus
+  that exposes it at three lanes has been found (run 18).
+- Sign-off's DRC notes that density was not checked (run 18).
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.027 ns at slow, every corner and mode passes | run 17 (`--only` sign-off) |
-| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.091 ns, every corner and mode passes (run 16: -0.029 ns at fast on one endpoint); removal and recovery pass | run 17 (`--only` sign-off) |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.027 ns at slow, every corner and mode passes | run 18 sign-off |
+| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.091 ns, every corner and mode passes (run 16: -0.029 ns at fast on one endpoint); removal and recovery pass | run 18 sign-off |
 | Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 15 `bench`; `make variants` |
 | Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 15 `bench` |
 | Starting utilization | 53% | 53.42% | `make utilization-check` on run 15 |
 | Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 15 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.617 ns latest at slow (`slot_parity`), 1.302 ns at fast; mean flip-flop arrival 1.957 ns (run 15: 2.781 ns, missed) | `make clock-check` on run 17 |
-| Skew outside scheduled offsets | 0.6 ns or less | 1.002 ns slow, 0.536 ns fast (`u_output.write_index` to `slot_parity`); best attempt 0.888 ns at slow (repair of run 14's routed tree, flow extraction) | `make clock-check` on run 17; **missed** at slow, standing after three attempts |
-| Scheduled offsets | within 150 ps of plan | every group within 0.073 ns at both corners | `make clock-check` on run 17 |
-| Hold buffers | under 8% of cell area | 4.26% (2,669 hold cells, 43,584 um2 of 1,022,888 um2) | `make hold-buffer-check` on run 17 |
-| Muted power | 15% of full load or less | 1.1% (0.648 mW against 56.601 mW, zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics) | `make mute-power-check` on run 16 |
-| Static IR drop | 2% per rail | 0.133% on VDD (1.59 mV), 0.122% on VSS (1.46 mV); total power 81.66 mW (run 15: 81.7 mW, clock network 30.2 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ within 150 ps; port-register skew within 0.5 ns (run 15: 0.685 ns; run 16: 2.566 ns data slew on 4 pins, 234.13 ps clock-pin slew on 3) | run 17 (`--only` sign-off) |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; antenna passes | run 17 (`--only` sign-off); sign-off routing, LVS on run 16 |
-| DRC | clean | the kit's deck with its extra rules passes | sign-off `drc` on run 16 |
-| Sign-off | SIGNOFF PASS | run 16 (whole): SIGNOFF OPEN, slack, clocks and electrical open; run 17 (`--only`): no miss; whole sign-off not run | run 16, run 17 |
+| Core insertion delay | 2.7 ns or less | 2.617 ns latest at slow (`slot_parity`), 1.302 ns at fast; mean flip-flop arrival 1.957 ns (run 15: 2.781 ns, missed) | `make clock-check` on run 18 |
+| Skew outside scheduled offsets | 0.6 ns or less | 1.002 ns slow, 0.536 ns fast (`u_output.write_index` to `slot_parity`); best attempt 0.888 ns at slow (repair of run 14's routed tree, flow extraction) | `make clock-check` on run 18; **missed** at slow, standing after three attempts |
+| Scheduled offsets | within 150 ps of plan | every group within 0.073 ns at both corners | `make clock-check` on run 18 |
+| Hold buffers | under 8% of cell area | 4.26% (2,669 hold cells, 43,584 um2 of 1,022,888 um2) | `make hold-buffer-check` on run 18 |
+| Muted power | 15% of full load or less | 1.1% (0.649 mW against 56.705 mW, zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics) | `make mute-power-check` on run 18 |
+| Static IR drop | 2% per rail | 0.13% on VDD (1.59 mV), 0.12% on VSS (1.46 mV); total power 81.77 mW (run 15: 81.7 mW, of it clock network 30.2 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 18 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ within 150 ps; port-register skew within 0.5 ns (run 15: 0.685 ns; run 16: 2.566 ns data slew on 4 pins, 234.13 ps clock-pin slew on 3) | run 18 sign-off |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 18 sign-off |
+| DRC | clean | the kit's deck with its extra rules passes; sign-off notes that density was not checked | sign-off `drc` on run 18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing (run 16: SIGNOFF OPEN with slack, clocks and electrical open) | run 18 `make signoff` at fb98cef |
 
 ## Release
 
