@@ -4,24 +4,21 @@ Integration notes
 Tralee-ICS is delivered as one flat hard block for the repeater chip. You
 place it between the overlap-save FFT and IFFT blocks, feed it from the
 repeater clock generator and the configuration ring, and drop the chip's
-TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 15"
-were measured on the final database of flow run 15, the clean-checkout
-build of release 1.0, and change with the layout. Figures marked "run 9"
-were measured on run 9, whose floorplan, pins and grid run 15 shares.
-All others come from the constraints, the flow scripts and the block
-specification (Tralee-ICS block specification).
+TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 18"
+were measured on the final database that sign-off passed in flow run 18,
+and change with the layout. Figures marked "run 9" were measured on run 9,
+whose floorplan, pins and grid run 18 shares. All others come from the
+constraints, the flow scripts and the block specification (Tralee-ICS block
+specification).
 
 .. note::
 
-   Release 1.0 is not signed off. Run 15 misses hold at the fast corner by
-   up to 0.059 ns on six endpoints, the port-register skew limit at slow and
-   typ, the clock-pin slew limit at typ on three pins, the slew limit at slow
-   on four data pins and the skew target at both corners, as the pending list
-   (``signoff/pending``) records. The timing models describe the ports only,
-   so a chip timing run with them does not show these misses. The flow has
-   since gained two repair rounds on sign-off's extraction (runs 16 and 17
-   in ``runs/``), whose results the README gives; the figures here stay
-   those of release 1.0.
+   Sign-off passes on run 18 (``SIGNOFF PASS``). The block still misses one
+   target of its own, the skew outside scheduled offsets at the slow corner
+   (1.002 ns against 0.6 ns), which ``signoff/pending`` lists. The timing
+   models describe the ports only, so a chip timing run with them does not
+   show it. Run 18 was run in a build folder whose stages matched the
+   committed files, not from an empty one.
 
 Outline and pins
 ----------------
@@ -103,7 +100,7 @@ TopMetal2 grid and fill over the block are the chip's.
 
 The static IR drop of the block, measured from its supply pins, is 0.13%
 (1.59 mV) on ``VDD`` and 0.12% (1.46 mV) on ``VSS`` at a total power of
-81.7 mW (sign-off ``ir`` and ``power`` on run 15), against the 2% per rail that the
+81.8 mW (sign-off ``ir`` and ``power`` on run 18), against the 2% per rail that the
 specification allows the block.
 The drop of your grid down to the straps adds to the block's own, so budget
 the two together when you share out the chip's IR-drop limit.
@@ -149,32 +146,32 @@ driver that the block's constraints assume.
      - With sg13g2_buf_4 at the pin
    * - ``core_clk``
      - slow
-     - 1.909 ns (run 15)
-     - 1.962 ns (run 15)
+     - 1.903 ns (run 18)
+     - 1.957 ns (run 18)
    * - ``core_clk``
      - fast
-     - 0.900 ns (run 15)
-     - 0.918 ns (run 15)
+     - 0.895 ns (run 18)
+     - 0.914 ns (run 18)
    * - ``ring_clk``
      - slow
-     - 0.928 ns (run 15)
-     - 0.972 ns (run 15)
+     - 0.928 ns (run 18)
+     - 0.973 ns (run 18)
    * - ``ring_clk``
      - fast
-     - 0.388 ns (run 15)
-     - 0.404 ns (run 15)
+     - 0.388 ns (run 18)
+     - 0.404 ns (run 18)
    * - ``scan_clk``
      - slow
-     - 2.020 ns (run 15)
-     - 2.077 ns (run 15)
+     - 2.015 ns (run 18)
+     - 2.071 ns (run 18)
    * - ``scan_clk``
      - fast
-     - 0.945 ns (run 15)
-     - 0.964 ns (run 15)
+     - 0.940 ns (run 18)
+     - 0.960 ns (run 18)
 
 The timing models carry the earliest and latest register arrival of each
 clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.43 and
-2.60 ns for ``core_clk`` at the slow corner, run 15, the latest being the
+2.44 ns for ``core_clk`` at the slow corner, run 18, the latest being the
 registers behind the long tree nets that the skew plan describes), and their port arcs
 include the block's clock tree. Balance your tree against the mean arrival
 in the table, since that is the point the budgets count from. ``ring_clk`` must
@@ -354,7 +351,7 @@ domains then run on ``scan_clk`` and every clock gate is open.
      - Input
      - Output
      - Domain
-     - Length (run 15)
+     - Length (run 18)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``

@@ -215,10 +215,10 @@ in the clock tree script, change it in the table above in the same commit.
 Routed arrivals
 ---------------
 
-``make clock-check`` on run 16's final database (run 15's stages and a
-fourth repair round timed on sign-off's extraction), with sign-off's
+``make clock-check`` on run 18, the block that sign-off passed (run 16's
+stages and a fifth repair round for slew and hold), with sign-off's
 extracted parasitics, read the arrivals below. Every group meets its planned
-offset at both corners, within 0.072 ns. Insertion delay meets its limit at
+offset at both corners, within 0.073 ns. Insertion delay meets its limit at
 both corners (run 15: 2.781 ns at slow), and skew outside offsets meets at
 the fast corner and misses at the slow one.
 
@@ -229,19 +229,19 @@ the fast corner and misses at the slow one.
      - Slow
      - Fast
    * - Mean flip-flop arrival
-     - 1.954 ns
-     - 0.912 ns
+     - 1.957 ns
+     - 0.914 ns
    * - Insertion delay (latest pin, ``slot_parity``)
-     - 2.613 ns
-     - 1.300 ns
+     - 2.617 ns
+     - 1.302 ns
    * - Skew outside offsets
-     - 1.001 ns
+     - 1.002 ns
      - 0.536 ns
    * - Coefficient banks
-     - -0.072 ns
+     - -0.073 ns
      - -0.016 ns
    * - History, power and error macros
-     - -0.225 ns
+     - -0.226 ns
      - -0.102 ns
    * - Coefficient and power read registers
      - +0.038 ns
@@ -250,19 +250,49 @@ the fast corner and misses at the slow one.
      - -0.028 ns
      - -0.024 ns
    * - Gate-enable registers
-     - -0.252 ns
+     - -0.253 ns
      - -0.097 ns
 
 The fourth repair round moved ten port registers of mute gate 5's branch
 (``slot_active``, ``slot_cycle[*]`` and ``expected_bin[*]``), which sign-off
 read 0.43 to 0.69 ns after the mean, onto three new buffers fed from higher
-up their own clock paths; none of them is in a group above. The paths that
-the groups serve kept these slacks on run 16 (setup at slow, hold at fast):
-into the coefficient banks +5.683 and +0.131 ns, out of them +1.107 and
-+2.050 ns; into the read registers +1.107 and +0.128 ns, out of them +2.236
-and -0.029 ns (the hold miss listed in ``signoff/pending``); into the
-partition-sum accumulators +1.243 and +0.121 ns; into the gate-enable
-registers +4.861 and +0.123 ns.
+up their own clock paths. None of them is in a group above. The paths that
+the groups serve have these slacks on run 18, setup at slow and hold at
+fast, read by the same check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup into
+     - Setup out of
+     - Hold into
+     - Hold out of
+   * - Coefficient banks
+     - +5.676 ns
+     - +1.107 ns
+     - +0.147 ns
+     - +2.048 ns
+   * - History, power and error macros
+     - +6.025 ns
+     - +2.645 ns
+     - +0.153 ns
+     - +1.421 ns
+   * - Coefficient and power read registers
+     - +1.107 ns
+     - +2.235 ns
+     - +0.153 ns
+     - +0.151 ns
+   * - Partition-sum accumulators
+     - +1.242 ns
+     - +1.599 ns
+     - +0.151 ns
+     - +0.151 ns
+   * - Gate-enable registers
+     - +4.856 ns
+     - +5.170 ns
+     - +0.238 ns
+     - +0.219 ns
 
 The skew has two tails. The late one sits in the last tree levels of the
 branches that span the die, mute gate 5's above all. The tree builder left
@@ -270,7 +300,7 @@ some of their level-4 buffers driving leaf buffers and gate copies 500 to
 1,100 um away, where another buffer of the same level stood within 13 to
 290 um. The longest such net (1,122 um) clocks the transmit-data input
 registers and the sequencer's registers, and run 15's latest pin
-(``bank_address[1]``) hung on another of them; run 16's (``slot_parity``)
+(``bank_address[1]``) hung on another of them. Run 18's (``slot_parity``)
 hangs on the same branch. The early tail is the
 register subtrees of the small branches (the free registers and mute gates
 0, 1, 2 and 6), which the tree builder builds beside each branch's gate-copy

@@ -17,13 +17,13 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-`make signoff` gives `SIGNOFF PASS tralee_ics: 29 passed` on the block
-(run 18, at fb98cef): every sign-off check passes, drc, lvs, power and ir
-included. Of the project's own checks that it runs afterwards, all pass but
-`make clock-check`, which misses skew outside scheduled offsets at the slow
-corner (1.002 ns against 0.6 ns; 0.536 ns at fast meets). That skew is the
-one row of `signoff/pending`, a listed miss standing after three different
-attempts (run 14's tree from the latency budget, a repair of the routed
+The block is not signed off. `make signoff` gives `SIGNOFF PASS
+tralee_ics: 29 passed` (run 18, at fb98cef), with every sign-off check
+passing, drc, lvs, power and ir included. Of the project's own checks that
+it runs afterwards, all pass but `make clock-check`, which misses skew
+outside scheduled offsets at the slow corner (1.002 ns against 0.6 ns;
+0.536 ns at fast meets). That skew is the one row of `signoff/pending`, a
+listed miss standing after three different attempts (run 14's tree from the latency budget, a repair of the routed
 tree, and trial 15a's subtree balancing with far loads moved); its cause is
 the tree builder's last levels on the die-wide branches, which leave loads
 500 to 1,100 um from their buffers.
@@ -82,13 +82,15 @@ Listed weaknesses:
 
 ## Release
 
-Release 1.0 is tagged `v1.0`. It contains the RTL, testbench, constraints,
+Release 1.0 is commit 6e7b6c6. It contains the RTL, testbench, constraints,
 flow and sign-off configuration from which `make signoff` rebuilds the
 routed block, its GDS and the hand-off views of `make views` (LEF abstract,
 Liberty of both modes at three corners, netlists with and without supplies,
 SPEF at three corners and the SDC of both modes), together with the skew
-plan's routed arrivals and the integration notes, both from run 15. None of
-the built files is committed.
+plan's routed arrivals and the integration notes, both from run 15 at the
+release. None of the built files is committed. Since the release, the two
+further repair rounds have been added to the flow, and the skew plan's
+routed arrivals and the integration notes give run 18's figures.
 
 The release build is run 15: a clean checkout of b702fdd with an empty build
 folder built every stage (synthesis 2 minutes, floorplan and placement 7,
@@ -96,7 +98,7 @@ clock tree 5, routing 77, three repair rounds 97, fill and GDS 4, views 14,
 on eight threads with trials running beside it), and `make signoff
 SIGNOFF_RECORD=--record` then ran the sign-off and the own checks at
 bcc4010, whose changes from b702fdd are the pending list and run records
-only. The tag is on the commit that records the run; from b702fdd it changes
+only. The release commit is the one that records the run; from b702fdd it changes
 documents, run records, `signoff/pending` and `runs/signoff.csv` and no
 build input. The sign-off verdict is SIGNOFF OPEN, so the block is released
 not signed off, with these items open in `signoff/pending`:
