@@ -104,8 +104,9 @@ model::
 
     Output 0 of miter "model/design_aiger" was asserted in frame 1049.  Time =   308.14 sec
 
-That run is not part of ``mutant-proof-fault``, because it takes over five
-minutes.
+SymbiYosys then replays such a trace with its SMT solver to write a VCD,
+and that replay had not ended when the run reached its 15-minute limit. The
+run is not part of ``mutant-proof-fault``, because of that length.
 
 Not run
 -------
