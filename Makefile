@@ -7,11 +7,13 @@ CONFIG := signoff/tralee_ics.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/clock_routes.mk
+include tests/mutant_proof.mk
 
 .PHONY: ci check model-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-scripts
 
 # Run what CI runs
-ci: model-test schedule-check reset-x bench variants coverage mutants flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed
+ci: model-test schedule-check reset-x bench variants coverage mutants mutant-proof mutant-proof-fault flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed
 
 # Check the reference model
 model-test:

@@ -188,3 +188,105 @@ Second review
        sends all settings again. ``tx_ready`` stays low until they are
        loaded. A ring reset applies the defaults at the next block boundary.
      - ``test=core_reset``; ``test=ring_reset``
+
+Review of the regional clock distribution
+-----------------------------------------
+
+The revised skew plan, with the regional distribution, was reviewed on the
+requirements, the plan and the clock stage script by a reviewer who had no
+part in writing them. The reviewer worked these cases through it: a region
+with both enables and free registers, ``mute`` asserted and released in
+mid-traffic, shift mode, the gate-enable and macro groups, hold at the fast
+corner on the return paths, and muted power. Figures quoted below come from
+the clock stage of trial 19d, an earlier form of the structure with the same
+six inverting stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 32 24
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - S
+     - The clock check judged each planned group by its mean, while the
+       requirement asks for each routed arrival within 150 ps of plan. A
+       group planned at 0 could pass with members spread by 0.3 ns either
+       way. In trial 19d ``bank_data[98]`` was already +0.132 ns off.
+     - The check judges every clock pin of a planned group, and the group's
+       mean, and prints the worst pin.
+     - ``make clock-check-cts``; ``make clock-check`` on the final block
+   * - C2
+     - M
+     - The plan put the gates 0.6 ns ahead of the registers, where the
+       stage's own figures put them 1.2 ns ahead. The gate-enable registers,
+       early in the first plan, were delayed 0.98 ns to the target, and the
+       worst enable setup was +3.94 ns, not more than 4 ns.
+     - Text corrected. The enable paths keep nearly 4 ns, so the registers
+       stay balanced at 0.
+     - sign-off's setup in ``func`` mode; ``make clock-check``
+   * - C3
+     - M
+     - The reason given for banks at 0 had the sign reversed. An early bank
+       clock gains setup on the read path (+1.107 ns in run 18) and gains
+       hold on the bank inputs, which binds at slow.
+     - Banks planned at -0.30 ns (slow) and the other macros at -0.20 ns,
+       each built on a branch of its own.
+     - ``make clock-check``; ``make hold-buffer-check``
+   * - C4
+     - M
+     - The latest pin at the clock stage was 2.410 ns against 2.30 ns in
+       the budget, and run 18's mean rose 0.14 ns after the clock stage,
+       which leaves little of the 2.7 ns limit.
+     - Budget redone from the clock stage of the spine, and the routed
+       block read before the repair rounds.
+     - ``make clock-check-cts``; ``make clock-check`` on the final block
+   * - C5
+     - M
+     - The middle macros were those whose centre lay inside the sinks'
+       bounding box. One register placed beside the clock ports, north of
+       the banks, would have made the banks middle macros and moved the
+       spine to x = 1,920 um.
+     - Middle macros are those whose centre lies in the middle three fifths
+       of the core, and the stage stops unless it finds a macro row on each
+       side of the middle.
+     - the clock stage's log (``cts: clock spine at ...``)
+   * - C6
+     - M
+     - The repair rounds add clock buffers after balancing (fanout splits,
+       leaf buffers, port-register taps) and the plan did not say so.
+     - The plan states the three edits and their size.
+     - ``make clock-check`` on the final block
+   * - C7
+     - M
+     - ``make clock-routes`` classed the spine, tap and region nets with the
+       tree builder's nets, so its ranking could not show the spine.
+     - Classes added for the spine, the taps, the gate copies' branches and
+       the region branches.
+     - ``make clock-routes``
+   * - C8
+     - M
+     - The spine nets run at minimum width, since routing takes non-default
+       rules off clock nets, and carry about 3.7 mA peak. Nothing checks
+       current density on signal wires.
+     - Stated in the plan as not checked.
+     - none
+   * - C9
+     - M
+     - The ring tree is outside ``make clock-check``.
+     - Stated in the plan, with the reason (its crossings are bounded by
+       maximum delays that ignore clock latency).
+     - sign-off's timing of the crossings
+
+These cases held: each enable in a region gets its own gate at the tap and
+every kind is balanced; all gates on one enable latch one register, with
+their clock pins within 9 ps of each other, and the gate is a latch-based
+cell whose output changes only while the clock is low; ``scan_clk`` uses the
+same mux and spine, and ``test_mode`` or ``scan_en`` opens every gate copy;
+hold at fast on the return paths kept +0.038 to +0.066 ns after the clock
+stage's repair; the spine adds about 1.3% of full load to muted power; the
+six inverting stages keep the clock's sense, and the high phase stays 4.27
+to 4.38 ns of the 4.34 ns half period.

@@ -1,41 +1,166 @@
 Tralee-ICS skew plan
 ====================
 
-The core tree starts at the clock mux that selects ``scan_clk`` in test mode.
-The mux stays beside the ``core_clk`` port, on the north edge, and drives one
-trunk buffer (``sg13g2_buf_16``) beside it. The trunk carries the clock to
-the centre of all ``core_clk`` sinks, where one spoke buffer for each of the
-seven mute gates, and one for the free registers, drives the way out. Each
-mute gate (``sg13g2_slgcp_1``) stands at the centre of its own sinks and
-drives the root of its own tree, so neither the mux nor a gate drives a long
-wire. The free registers hang on a branch buffer (``sg13g2_buf_8``) at their
-centre, with a tree of their own.
+The core tree is distributed by region. The clock mux that selects
+``scan_clk`` in test mode stays beside the ``core_clk`` port on the north
+edge. A trunk inverter beside it drives a clock spine that runs down the
+block just east of the middle macros, and the spine's branches carry the
+ungated clock to one tap in each of 16 regions. Each tap drives a copy of the
+mute gate for every enable found in its region, and the registers of the
+free class directly. Below each gate, branch buffers start small local trees,
+which the tree builder makes and which stay inside their region. Every local
+tree is then delayed at its root to a common target arrival. Only the
+macros are planned early.
 
-Synthesis gives one gate to each enable, and a gate with a few hundred
-registers would otherwise sit above a subtree and be clocked about 1.3 ns
-before its registers, time that its enable loses. The clock tree stage
-therefore copies every synthesized gate until each copy drives at most six
-registers within 60 um, and places each copy among its registers. Eight
-registers on one copy, as in run 13, gave clock-pin slews over the 150 ps
-that sign-off allows at the typical corner. The copies are sinks of
-their mute gate's tree, like the registers, so every synthesized gate is
-clocked one gate delay ahead of its registers.
+The same structure carries ``scan_clk`` in shift mode, because the mux sits
+above the trunk. The ring tree is built apart, from its own mux, and has no
+offsets.
 
-After the trees are built, a branch whose mean arrival is more than 60 ps
-early is delayed at its root with delay cells, toward the mean arrival of
-all ``core_clk`` sinks. The deepest branch sets no target, and a branch that
-arrives late is left alone. The ring tree is built the same way from its own
-mux and has no offsets.
+Regions
+-------
+
+The clock tree stage finds the regions from the placed sinks, which are the
+register and macro clock pins and the synthesized gate copies below the mux.
+It cuts their bounding box into four equal columns and four rows. The rows
+end at the two rows of middle macros (history, power and error), which block
+Metal1 to Metal4 so that no vertical wire crosses them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - From (um)
+     - To (um)
+     - Contents
+   * - 0
+     - bottom of the sinks
+     - bottom of the lower macro row
+     - lanes 0 and 1, banks 0 and 1
+   * - 1
+     - bottom of the lower macro row
+     - midway between the macro rows
+     - lower macro row and the cells above it
+   * - 2
+     - midway between the macro rows
+     - top of the upper macro row
+     - cells below the upper macro row, and that row
+   * - 3
+     - top of the upper macro row
+     - top of the sinks
+     - lanes 2 and 3, banks 2 and 3
+
+On this floorplan the columns are 513 um wide and the rows are 260 to 290 um
+tall, so a region's local trees never need to cross a macro row. A sink
+belongs to the region that holds its clock pin.
+
+Spine and taps
+--------------
+
+The root and both vertical levels stand on a spine 25 um east of the middle
+macros, where no macro blocks a vertical wire. The two horizontal levels run
+from the spine to the centres of the left and right halves, and then to the
+column centres, on Metal5, which crosses the macros. Every stage is an
+``sg13g2_inv_16``, which takes about half the delay of an ``sg13g2_buf_16``,
+and the six stages from the trunk to a tap keep the clock's sense. The
+spine's branches to the left half are longer than those to the right half,
+and the balancing below takes up the difference.
+
+In run 18 the tree builder's branch nets that spanned the middle macros were
+routed 1.5 to 4.8 times their length around them, and those detours made
+most of the growth in skew from the clock stage to the routed block (see
+"Clock routes against the estimate" below). With the spine, only the
+horizontal levels pass over macros, on the layer that is free there.
+
+Mute gates and local trees
+--------------------------
+
+Six of the seven mute gates share ``datapath_clock_enable`` and the seventh
+takes ``output_clock_enable``. A region gets one gate for each enable that
+its sinks are under. The original gates are used first, then copies
+(``clock_mute_gate_*``) on the same enable and test-enable nets. Each gate
+stands at its tap.
+
+Each gate, and the tap itself for the free class, drives branch buffers
+(``sg13g2_buf_8``) beside it, one for each kind of sink:
+
+* synthesized gate copies, which sit a gate delay ahead of their registers
+  (kind A),
+* registers with no gate copy ahead of them (kind B),
+* each macro on its own (kind M), because the tree builder hangs a macro
+  near the root of a shared tree, which put the banks 0.38 ns early in
+  trial 19a.
+
+The synthesized gates are copied first, as before, until each copy drives at
+most six registers within 60 um. The tree builder then builds a tree on each
+branch buffer's net, with clusters of at most eight sinks within 100 um, and
+a buffer that is left driving more than eight loads has them halved by
+location behind buffers of its own.
+
+Balancing
+---------
+
+After the trees are built, the stage measures the mean slow-corner arrival
+at the register and macro clock pins below each branch buffer, through the
+gate copies. The target of a register branch is the arrival that 90% of the
+sinks reach, weighted by the branches' sink counts. A macro's branch goes to
+the median register arrival plus the macro's planned offset. A branch more
+than 50 ps ahead of its goal gets delay cells between its branch buffer and
+its tree, chosen by the gap left, at most six on one branch. The largest
+local trees set the target, and the few sinks above it are left alone rather
+than delaying every other branch.
+
+The repair rounds after routing change the tree in three ways, and none of
+them is balanced again: a clock buffer left with more than eight loads has
+them split behind new buffers, a leaf net with more than 0.18 ns of slew at
+slow gets a buffer at its far loads, and a port register clocked more than
+0.5 ns after the mean is fed from higher up its own clock path. Each moves
+the pins it touches by 0.1 to 0.2 ns, which ``make clock-check`` on the
+final block measures.
+
+Clock wires are estimated at 0.44 ohm/um and 0.189 fF/um, which run 18's
+extraction gave every routed clock layer at the slow corner. The platform's
+clock value (2.5 ohm/um) is nearly six times that.
+
+Enables and hold
+----------------
+
+The gates are clocked at the taps, about 1.2 ns at slow (0.5 ns at fast)
+ahead of the registers, so the enable paths from ``datapath_clock_enable``
+and ``output_clock_enable`` lose that time against a full period and gain
+it on hold. They kept +3.94 ns of setup at slow at the clock stage of a trial
+of this structure, so the gate-enable registers need no early offset, and
+they are balanced like the free registers around them. The enable nets reach every gate across the die and are buffered
+by timing repair. Every gate copy latches its enable on the same clock edge
+as the others, so all gates of one enable open and close in the same cycle,
+exactly as the single gate did, when ``mute`` is asserted or released in
+mid-traffic.
+
+The spine is ungated, so it runs while the repeater is muted. Its wire
+(about 10 mm, 1.75 pF), its 31 inverters and the gates' clock pins come to
+about 4 pF, or about 0.7 mW at 115.2 MHz, which would add about 1.3% of full
+load to run 18's muted power (1.1%). ``make mute-power-check`` measures it
+on the final netlist against the 15% limit.
+
+The spine's nets carry the largest clock currents, about 3.7 mA peak on a
+level-2 net that drives about 1 mm of wire. They are routed at minimum width,
+because the routing stage takes the tree builder's non-default rules off
+every clock net (antenna repair stops on a clock net that keeps its rule).
+No check in the flow or in sign-off judges current density on signal wires,
+so this is not checked.
+
+The ring tree is not judged by ``make clock-check``. Its paths to and from
+``core_clk`` are bounded by maximum delays that ignore clock latency, so its
+skew and insertion delay do not enter them.
 
 Latency budget
 --------------
 
-Insertion delay is limited to 2.7 ns at the routed block. In run 9 the mean
-arrival rose 0.3 ns from the clock stage's estimate (2.26 ns) to the routed
-block (2.55 ns), so the structure is planned for 2.4 ns at the clock stage.
-The table gives each stage from the ``core_clk`` port to the latest leaf, a
-register behind a synthesized gate, at the slow corner with the 5% late
-derate.
+Insertion delay is limited to 2.7 ns at the routed block. Run 18 rose
+0.14 ns in mean arrival from the clock stage to sign-off's extraction, and
+its latest pin 0.8 ns, most of it on detoured branch nets. The plan gives the
+clock stage 2.3 ns to the latest pin. The table gives each stage from the
+``core_clk`` port to a register behind a gate copy, at the slow corner with
+the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -43,88 +168,36 @@ derate.
    * - Stage
      - Cell
      - Planned (ns)
-   * - Port wire to the mux
-     - (SDC driving cell)
-     - 0.05
-   * - Clock mux
+   * - Port wire and clock mux
      - ``sg13g2_mux2_2``
-     - 0.22
-   * - Trunk to the centre, with its wire
-     - ``sg13g2_buf_16``
-     - 0.40
-   * - Spoke to the mute gate, with its wire
-     - ``sg13g2_buf_16``
+     - 0.25
+   * - Trunk to the spine root, with its wire
+     - ``sg13g2_inv_16``
+     - 0.20
+   * - Spine root and two vertical levels
+     - ``sg13g2_inv_16``
+     - 0.25
+   * - Two horizontal levels to the tap
+     - ``sg13g2_inv_16``
      - 0.30
    * - Mute gate
      - ``sg13g2_slgcp_1``
-     - 0.35
-   * - Tree of the mute gate, three levels
-     - ``sg13g2_buf_16``
-     - 0.65
+     - 0.20
+   * - Branch buffer
+     - ``sg13g2_buf_8``
+     - 0.15
+   * - Local tree, two levels and a group buffer
+     - ``sg13g2_buf_16``, ``sg13g2_buf_8``
+     - 0.50
    * - Synthesized gate copy, at most six registers
      - ``sg13g2_slgcp_1``
-     - 0.35
-   * - Spread inside and between trees
+     - 0.25
+   * - Spread inside and between local trees
      -
-     - 0.08
-   * - Total
+     - 0.20
+   * - Total to the latest pin
      -
-     - 2.40
-
-Run 9 against the budget
-------------------------
-
-Run 9 had a different structure: the mux drove a tree of its own ahead of
-the mute gates, every gated net was split into a register branch, a macro
-branch and its synthesized gates, and every branch was padded with delay
-cells to the deepest one. Its routed tree was read from the block that
-sign-off ran on, with sign-off's slow-corner parasitics. The latest pin
-(``u_normalization.smoother.retained_1[3]``) arrived at 3.111 ns, and the
-6,228 ``core_clk`` pins had a mean arrival of 2.679 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Latest pin (ns)
-     - Mean over all pins (ns)
-   * - Port wire
-     - 0.141
-     - 0.141
-   * - Clock mux
-     - 0.274
-     - 0.274
-   * - Tree on the mux output
-     - 0.446
-     - 0.482
-   * - Mute gate
-     - 0.309
-     - 0.327
-   * - Tree on the mute gate output
-     - 0.339
-     - 0.386
-   * - Branch buffer
-     - 0.120
-     - 0.050
-   * - Synthesized gate
-     - 0.000
-     - 0.115
-   * - Delay cells
-     - 0.276
-     - 0.382
-   * - Tree below the branch
-     - 1.207
-     - 0.522
-   * - Total
-     - 3.111
-     - 2.679
-
-Of the 3.111 ns, 0.650 ns is wire. The mux drove ten loads, so the tree
-builder put two levels of buffers ahead of every mute gate. The 265 delay
-cells on ``core_clk`` paths added 0.38 ns to the mean pin. The latest pin's
-branch, 798 pins, spread from 2.51 to 3.11 ns inside its own tree, and after
-routing the branch means ranged from 2.35 to 2.90 ns where the clock stage had
-balanced them within 60 ps.
+     - 2.30
 
 Planned offsets
 ---------------
@@ -146,43 +219,43 @@ planned at 0.
      - Justified by
    * - coefficient banks
      - ``u_bank_*.macro``
-     - 0.00
-     - 0.00
-     - Run 15 gave -0.01 ns (slow) and +0.02 ns (fast). The 512x64 read
-       path out of the banks kept +1.107 ns at slow and the write path
-       into them +5.374 ns, so no offset is planned. Hold into them kept
-       +0.117 ns at fast (run 14 missed by 0.035 ns on one address pin),
-       and an earlier bank clock would cost the read path.
+     - -0.30
+     - -0.15
+     - An early bank clock launches the 512x64 read earlier, and that path
+       kept only +1.107 ns at slow in run 18. It also eases hold into the
+       banks, which binds at slow (0.85 to 1.06 ns of Liberty hold on
+       ``A_DIN`` and ``A_ADDR``). It costs setup on the write paths into
+       the banks (+5.676 ns in run 18) and hold on the read data at fast,
+       which has the 1.9 ns access time.
    * - history, power and error macros
      - ``u_history_*.macro`` ``u_power.macro`` ``u_error.macro``
      - -0.20
-     - -0.05
-     - The macros are leaf sinks with no gate copy ahead of them, so they
-       are clocked one gate delay before the gated registers (run 15:
-       -0.235 and -0.108 ns). The early clock gives their read paths
-       +2.648 ns at slow, and hold into them kept +0.131 ns at fast.
+     - -0.10
+     - The same as for the banks, on 256-word read paths that kept
+       +2.645 ns at slow in run 18 with the macros 0.23 ns early. Each macro
+       has a branch of its own, which the balancing delays to its offset.
    * - coefficient and power read registers
      - ``bank_data[*]`` ``u_normalization.read_data[*]``
      - 0.00
      - 0.00
-     - They capture the bank read (+1.107 ns at slow in run 15) and hold
-       kept +0.127 ns into them at fast, so an offset would only move margin
-       between the read and the following lane stage.
+     - They capture the bank read (+1.107 ns at slow in run 18), and an
+       offset would only move margin between the read and the following
+       lane stage.
    * - partition-sum accumulators
      - ``estimate_i[*]`` ``estimate_q[*]``
      - 0.00
      - 0.00
      - The partition sum is a one-cycle loop, which gains nothing from
-       skew. Run 15 kept +1.243 ns of setup into them at slow and +0.091 ns
+       skew. Run 18 kept +1.242 ns of setup into them at slow and +0.151 ns
        of hold at fast.
    * - gate-enable registers
      - ``datapath_clock_enable`` ``output_clock_enable``
-     - -0.25
-     - -0.08
-     - These free registers hang on the branch of the free registers, with
-       no gate copy ahead of them (run 15: -0.261 and -0.102 ns). The
-       enable paths into the mute gates kept +4.858 ns of setup at slow and
-       +0.123 ns of hold at fast.
+     - 0.00
+     - 0.00
+     - They sit on free branches that are balanced like the rest. The gates
+       they feed are clocked at the taps, about 1.2 ns ahead, which still
+       leaves the enable paths nearly 4 ns of setup at slow and adds to
+       their hold.
 
 Limits
 ------
@@ -198,116 +271,61 @@ Every limit holds at the slow and the fast corner on the routed block.
    * - Insertion delay
      - 2.7 ns
      - Latest late arrival at any ``core_clk`` register or macro clock pin,
-       counting mux, fan-out stage and gates
+       counting mux, spine, gates and local trees
    * - Skew outside scheduled offsets
      - 0.6 ns
      - Spread of the midway arrivals of all ``core_clk`` clock pins, each less
        its group's planned offset
    * - Offset error
      - 0.15 ns
-     - Achieved offset of each group less its planned offset
+     - Midway arrival of each clock pin in a planned group, less the mean
+       flip-flop arrival and the group's planned offset, and the same for
+       the group's mean
 
 ``make clock-check`` reads the final database, with the parasitics that
-sign-off extracted when they are newer than the database. It prints each
-group's planned and achieved offset at both corners. When you change an offset
+sign-off extracted when they are newer than the database.
+``make clock-check-cts`` reads the clock stage's database on the stage's own
+estimate. Both print each group's planned and achieved offset at both
+corners and the spread of the adjusted arrivals. When you change an offset
 in the clock tree script, change it in the table above in the same commit.
 
-Routed arrivals
----------------
+Clock routes against the estimate
+---------------------------------
 
-``make clock-check`` on run 18, the block that sign-off passed (run 16's
-stages and a fifth repair round for slew and hold), with sign-off's
-extracted parasitics, read the arrivals below. Every group meets its planned
-offset at both corners, within 0.073 ns. Insertion delay meets its limit at
-both corners (run 15: 2.781 ns at slow), and skew outside offsets meets at
-the fast corner and misses at the slow one.
+``make clock-routes`` compares the clock stage's estimate of every
+``core_clk`` net with its routed wires and the flow's extraction. On run 18
+the spread grew 0.468 ns from the clock stage to the routed block. Putting
+one class of nets back to its estimated delays ranks the causes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Slow
-     - Fast
-   * - Mean flip-flop arrival
-     - 1.957 ns
-     - 0.914 ns
-   * - Insertion delay (latest pin, ``slot_parity``)
-     - 2.617 ns
-     - 1.302 ns
-   * - Skew outside offsets
-     - 1.002 ns
-     - 0.536 ns
-   * - Coefficient banks
-     - -0.073 ns
-     - -0.016 ns
-   * - History, power and error macros
-     - -0.226 ns
-     - -0.102 ns
-   * - Coefficient and power read registers
-     - +0.038 ns
-     - +0.042 ns
-   * - Partition-sum accumulators
-     - -0.028 ns
-     - -0.024 ns
-   * - Gate-enable registers
-     - -0.253 ns
-     - -0.097 ns
+   * - Cause
+     - Share of the growth
+   * - Tree nets with pins on both sides of a middle macro, routed 1.5 to
+       4.8 times their length around it (28 nets over 300 um)
+     - about 0.43 ns
+   * - Clock stage's wire values (Metal5 resistance read as zero, vias left
+       out, no slow-corner scale)
+     - about 0.04 ns
+   * - Branch nets
+     - about -0.03 ns
+   * - Coupling and layer choice on leaf and gate-copy nets
+     - under 0.025 ns
 
-The fourth repair round moved ten port registers of mute gate 5's branch
-(``slot_active``, ``slot_cycle[*]`` and ``expected_bin[*]``), which sign-off
-read 0.43 to 0.69 ns after the mean, onto three new buffers fed from higher
-up their own clock paths. None of them is in a group above. The paths that
-the groups serve have these slacks on run 18, setup at slow and hold at
-fast, read by the same check:
+Extraction gave 0.436 to 0.441 ohm/um on every routed clock layer from
+Metal2 to Metal5, so layer choice barely matters for resistance, and length
+does. The spine above is the answer to the first cause, and the clock stage's
+wire values to the second.
 
-.. list-table::
-   :header-rows: 1
+Earlier structures
+------------------
 
-   * - Group
-     - Setup into
-     - Setup out of
-     - Hold into
-     - Hold out of
-   * - Coefficient banks
-     - +5.676 ns
-     - +1.107 ns
-     - +0.147 ns
-     - +2.048 ns
-   * - History, power and error macros
-     - +6.025 ns
-     - +2.645 ns
-     - +0.153 ns
-     - +1.421 ns
-   * - Coefficient and power read registers
-     - +1.107 ns
-     - +2.235 ns
-     - +0.153 ns
-     - +0.151 ns
-   * - Partition-sum accumulators
-     - +1.242 ns
-     - +1.599 ns
-     - +0.151 ns
-     - +0.151 ns
-   * - Gate-enable registers
-     - +4.856 ns
-     - +5.170 ns
-     - +0.238 ns
-     - +0.219 ns
-
-The skew has two tails. The late one sits in the last tree levels of the
-branches that span the die, mute gate 5's above all. The tree builder left
-some of their level-4 buffers driving leaf buffers and gate copies 500 to
-1,100 um away, where another buffer of the same level stood within 13 to
-290 um. The longest such net (1,122 um) clocks the transmit-data input
-registers and the sequencer's registers, and run 15's latest pin
-(``bank_address[1]``) hung on another of them. Run 18's (``slot_parity``)
-hangs on the same branch. The early tail is the
-register subtrees of the small branches (the free registers and mute gates
-0, 1, 2 and 6), which the tree builder builds beside each branch's gate-copy
-subtree and which came 0.10 to 0.20 ns before it already at the clock stage,
-while the stage balances only whole branches.
-
-Three attempts on the skew have missed, so it stands as a listed miss:
+Three attempts with one tree per mute gate, each gate's branch spanning the
+die, missed the skew limit at slow. They are recorded in "Runs 11 to 13:
+clock tree from the centre", "Run 14: gate copies of six, repair in two
+rounds" and "Trials 15a and 15b: balancing the clock tree below the
+branches".
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +336,8 @@ Three attempts on the skew have missed, so it stands as a listed miss:
    * - Run 14: tree from the latency budget (mux and trunk at the centre,
        gate copies at the leaves, branches balanced to the mean)
      - 0.999 ns (sign-off extraction)
-     - both tails above
+     - last-level nets 500 to 1,100 um long, detoured around the middle
+       macros, and early register subtrees
    * - Repair of run 14's routed tree (repeaters on slow tree nets, delay at
        early subtree roots)
      - 0.888 ns (flow extraction)
@@ -326,13 +345,4 @@ Three attempts on the skew have missed, so it stands as a listed miss:
    * - Trial 15a: each subtree below a branch balanced on its own, far loads
        moved to the nearest buffer of their tree level
      - 0.996 ns (routed, before repair)
-     - no buffer of that level stands near the sequencer's registers, and the
-       registers moved there came 0.80 ns after the mean
-
-Trial 15b gave large branches trees of their own by region, which removed
-the long last-level nets at the clock stage but put the regions 0.14 to
-0.39 ns late, behind one more buffer level, so it was not routed. The runs
-are recorded in "Trials 15a and 15b: balancing the clock tree below the
-branches". What is left to try is a tree of the branches' last levels
-drawn by this project (taps placed at the register clusters and wired on
-Metal4 and Metal5), in place of the tree builder's.
+     - no buffer of that level stood near the sequencer's registers

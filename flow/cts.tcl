@@ -4,10 +4,10 @@ open_stage placed
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Estimate clock wires on Metal4 and Metal5
-# The platform's clock resistance (2.5 ohm/um) is about that of Metal2, against 0.7 ohm/um on Metal4 and Metal5.
-# The estimate holds only while routing keeps the clock trunks on those two layers.
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Estimate clock wires as run 18's extraction found them at the slow corner
+# Routed clock wires on Metal2 to Metal5 all measured 0.436 to 0.441 ohm/um, and 0.169 fF/um at nominal, which
+# the slow corner scales by 1.12. The platform's clock value (2.5 ohm/um) is nearly six times that.
+set_wire_rc -clock -resistance 4.4E-04 -capacitance 1.89E-04
 
 proc is_clock_gate {inst} {
     string match {sg13g2_*lgcp_1} [[$inst getMaster] getName]
@@ -159,7 +159,6 @@ proc in_microns {location} {
     lmap value $location {expr {$value / double($::micron)}}
 }
 
-# Place the mute gates at the centre of the core_clk sinks
 # Buffer the scan clock at its port
 # The port drives both clock muxes, and a port that switches needs a buffer of its own. buffer_ports leaves
 # clock ports alone, and sign-off found scan_clk unbuffered in run 13.
@@ -167,66 +166,267 @@ set scan_clk_net [[$block findBTerm scan_clk] getNet]
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$scan_clk_net getName]] \
     -location [in_microns [$core_mux getLocation]] -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
-# The mux stays beside the clock port and drives one trunk buffer beside it, which carries the clock to the
-# gates. The gates stand in a row there, every tree starts at the centre, and the mux drives no long wire.
-set centre [pin_centre [leaf_pins [output_net $core_mux]]]
-set offset 0
+# Clock buffer or gate placed by this stage, centred on a point given in microns
+proc place_clock_cell {name master x y} {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    $cell setLocation [expr {int($x * $::micron) - $width / 2}] [expr {int($y * $::micron) - $height / 2}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+proc clock_buffer {name master x y input} {
+    set cell [place_clock_cell $name $master $x $y]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isInputSignal]} {
+            $iterm connect $input
+        }
+    }
+    return $cell
+}
+
+# Sort the core_clk sinks by enable and kind
+# A sink is a register or macro clock pin, or a synthesized gate copy. The six mute gates on
+# datapath_clock_enable form one enable class, the one on output_clock_enable another, and the registers on the
+# mux output the free class. Gate copies (kind A) sit one gate delay ahead of their registers, so they get
+# local trees apart from the registers (kind B), whose trees are delayed to match. Each macro (kind M) gets a
+# net of its own, because the tree builder hangs a macro near the root of a shared tree.
+proc sink_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]]
+}
+
+proc sink_kind {iterm} {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} { return A }
+    if {[[$inst getMaster] isBlock]} { return M }
+    return B
+}
+
+set gate_pins {}
+set enables {}
+set sinks {}
 foreach gate $mute_gates {
-    $gate setLocation [expr {[lindex $centre 0] + $offset}] [lindex $centre 1]
-    incr offset [expr {12 * $micron}]
+    set enable [[[$gate findITerm GATE] getNet] getName]
+    dict lappend enables $enable $gate
+    foreach pin {GATE SCE} {
+        dict set gate_pins $enable $pin [[$gate findITerm $pin] getNet]
+    }
+    foreach iterm [input_loads [output_net $gate]] {
+        lappend sinks [list $iterm $enable [sink_kind $iterm] {*}[sink_location $iterm]]
+    }
 }
-detailed_placement
-
-set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [pin_of [$core_mux findITerm X]]] \
-    -location [in_microns [$core_mux getLocation]] -buffer_name clock_trunk -net_name clock_trunk_net]
-set trunk_net [output_net [sta::sta_to_db_inst $trunk]]
-set free {}
-foreach iterm [input_loads $trunk_net] {
-    if {[lsearch -exact $mute_gates [$iterm getInst]] < 0} { lappend free $iterm }
+foreach iterm [input_loads [output_net $core_mux]] {
+    if {[lsearch -exact $mute_gates [$iterm getInst]] >= 0} continue
+    lappend sinks [list $iterm free [sink_kind $iterm] {*}[sink_location $iterm]]
 }
-set spoke [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$trunk_net getName]] \
-    -load_pins [lmap iterm $free {pin_of $iterm}] -buffer_name clock_spoke -net_name clock_spoke_net]
-set free_spoke [sta::sta_to_db_inst $spoke]
-$free_spoke setLocation {*}$centre
-detailed_placement
-puts [format "cts: mute gates at %.1f %.1f um, the centre of the core_clk sinks" {*}[in_microns $centre]]
+puts "cts: [llength $sinks] core_clk sinks below the mux, [dict size $enables] gate enables"
 
-# Give every mute gate and the free registers of each mux a branch buffer
-# A gate's output is weak, so its branch buffer abuts it and drives the way out to the tree. The tree builder
-# moves a net's driver to the centre of the sinks, so gate and buffer are held FIRM while it runs. The branch
-# buffer is a size that the tree builder does not use, since it skips a net that one of its own drives. Clock
-# nets are renamed, because the tree builder finds no listed net whose name has escaped brackets.
+# Cut the sinks' bounding box into regions
+# The middle macros (history, power and error) stand in two rows that block Metal1 to Metal4, so no vertical
+# clock wire crosses them, and run 18's tree nets that spanned them were routed 1.5 to 4.8 times their length.
+# The region rows therefore end at the macro rows: the lower macro row starts the second region row, the upper
+# one ends the third, and the second and third meet midway between them. Four equal columns keep every region
+# within about 520 by 290 um on this floorplan.
+set xs [lmap sink $sinks {lindex $sink 3}]
+set ys [lmap sink $sinks {lindex $sink 4}]
+set left [tcl::mathfunc::min {*}$xs]
+set right [tcl::mathfunc::max {*}$xs]
+set bottom [tcl::mathfunc::min {*}$ys]
+set top [tcl::mathfunc::max {*}$ys]
+# Macros whose centre lies in the middle three fifths of the core count as middle macros, and the banks on the
+# north and south edges do not.
+set core [$block getCoreArea]
+lassign [in_microns [list [$core yMin] [$core yMax]]] core_low core_high
+set middle_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [in_microns [list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getBBox] xMax]]] low high east
+    set share [expr {(($low + $high) / 2 - $core_low) / ($core_high - $core_low)}]
+    if {$share > 0.2 && $share < 0.8} { lappend middle_macros [list $low $high $east] }
+}
+set middle_y [expr {($core_low + $core_high) / 2}]
+set lower [lmap macro $middle_macros {expr {[lindex $macro 1] < $middle_y ? $macro : [continue]}}]
+set upper [lmap macro $middle_macros {expr {[lindex $macro 0] > $middle_y ? $macro : [continue]}}]
+if {[llength $lower] == 0 || [llength $upper] == 0} {
+    error "cts: expected a row of macros on each side of the sinks' middle, found [llength $lower] and [llength $upper]"
+}
+set lower_low [tcl::mathfunc::min {*}[lmap macro $lower {lindex $macro 0}]]
+set lower_high [tcl::mathfunc::max {*}[lmap macro $lower {lindex $macro 1}]]
+set upper_low [tcl::mathfunc::min {*}[lmap macro $upper {lindex $macro 0}]]
+set upper_high [tcl::mathfunc::max {*}[lmap macro $upper {lindex $macro 1}]]
+set row_edges [list $bottom $lower_low [expr {($lower_high + $upper_low) / 2}] $upper_high $top]
+set columns 4
+set rows 4
+set column_width [expr {($right - $left) / $columns}]
+set column_centres {}
+for {set column 0} {$column < $columns} {incr column} {
+    lappend column_centres [expr {$left + ($column + 0.5) * $column_width}]
+}
+set row_centres {}
+for {set row 0} {$row < $rows} {incr row} {
+    lappend row_centres [expr {([lindex $row_edges $row] + [lindex $row_edges [expr {$row + 1}]]) / 2}]
+}
+puts [format "cts: %d columns of %.0f um from %.0f um, rows at %s um" $columns $column_width $left \
+    [join [lmap edge $row_edges {format %.0f $edge}] " "]]
+
+set region_sinks {}
+foreach sink $sinks {
+    lassign $sink iterm enable kind x y
+    set column [expr {min($columns - 1, int(($x - $left) / $column_width))}]
+    set row 0
+    while {$row < $rows - 1 && $y >= [lindex $row_edges [expr {$row + 1}]]} { incr row }
+    dict lappend region_sinks [list $column $row] $sink
+}
+
+# Draw the clock spine and its branches
+# The root and the two vertical levels stand on a spine 25 um east of the middle macros, where no macro blocks
+# a vertical wire. The two horizontal levels then run to the column centres on Metal5, which crosses the macros.
+# Left and right branches differ in length, and the balancing below takes up the difference. Every stage is an
+# inverter, which takes about half a buffer's delay, and the six stages from the trunk to a tap keep the
+# clock's sense.
+set mux_net [output_net $core_mux]
+foreach gate $mute_gates {
+    [$gate findITerm CLK] disconnect
+}
+foreach sink $sinks {
+    if {[lindex $sink 1] eq "free"} { [lindex $sink 0] disconnect }
+}
+set spine_x [expr {[tcl::mathfunc::max {*}[lmap macro $middle_macros {lindex $macro 2}]] + 25}]
+set stage_cell sg13g2_inv_16
+lassign [in_microns [$core_mux getLocation]] mux_x mux_y
+set trunk [clock_buffer clock_trunk $stage_cell $mux_x $mux_y $mux_net]
+set root [clock_buffer clock_spine $stage_cell $spine_x [lindex $row_edges 2] [output_net $trunk]]
+set taps {}
+foreach half {0 1} {
+    set half_y [expr {([lindex $row_centres [expr {2 * $half}]] + [lindex $row_centres [expr {2 * $half + 1}]]) / 2}]
+    set level_1 [clock_buffer clock_spine_$half $stage_cell $spine_x $half_y [output_net $root]]
+    foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+        set row_y [lindex $row_centres $row]
+        set level_2 [clock_buffer clock_spine_row_$row $stage_cell $spine_x $row_y [output_net $level_1]]
+        foreach side {0 1} {
+            set side_x [expr {([lindex $column_centres [expr {2 * $side}]] + [lindex $column_centres [expr {2 * $side + 1}]]) / 2}]
+            set level_3 [clock_buffer clock_spine_row_${row}_$side $stage_cell $side_x $row_y [output_net $level_2]]
+            foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+                set tap [clock_buffer clock_tap_${column}_$row $stage_cell [lindex $column_centres $column] $row_y [output_net $level_3]]
+                dict set taps [list $column $row] $tap
+            }
+        }
+    }
+}
+puts [format "cts: clock spine at %.0f um with %d taps" $spine_x [dict size $taps]]
+
+# Give every region a mute gate for each enable found there
+# The original gates are used first, then copies on the same enable and test-enable nets. Each gate, and the
+# tap itself for the free class, drives one branch buffer for gate copies and one for registers and macros.
+# The tree builder moves a net's driver to the centre of its sinks, so gates and branch buffers are held
+# FIRM while it runs. Clock nets get plain names, because the tree builder finds no listed net whose name has
+# escaped brackets.
 set branches {}
 set trees {}
 set held {}
-set split 0
-foreach driver [concat [list $free_spoke $ring_mux] $mute_gates] {
-    set net [output_net $driver]
-    set loads [input_loads $net]
-    set name "clock_branch_$split"
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [pin_of [lindex $loads 0]]] \
-        -load_pins [lmap iterm $loads {pin_of $iterm}] -buffer_name $name -net_name ${name}_net]
-    set inst [sta::sta_to_db_inst $buffer]
-    if {[lsearch -exact $mute_gates $driver] >= 0} {
-        $inst setLocation [[$driver getBBox] xMax] [[$driver getBBox] yMin]
-        $inst setOrient [$driver getOrient]
-        lappend held $driver $inst
-    } else {
-        $inst setLocation {*}[pin_centre [lmap iterm $loads {pin_of $iterm}]]
-    }
-    set branch [output_net $inst]
-    $branch rename ${name}_net
-    if {$driver ne $ring_mux} {
-        dict set branches ${name}_net [leaf_pins $branch]
-    }
-    lappend trees ${name}_net
-    incr split
+set copies 0
+
+# Planned slow-corner offsets of the macros, as in the skew plan
+# An early macro clock gains setup on the read path and hold on the macro inputs, which bind at slow.
+set macro_offsets {
+    RM_IHPSG13_1P_512x64_c2_bm_bist -0.30
+    RM_IHPSG13_1P_256x48_c2_bm_bist -0.20
+    RM_IHPSG13_1P_256x32_c2_bm_bist -0.20
 }
+set macro_branches {}
+foreach region [lsort [dict keys $region_sinks]] {
+    lassign $region column row
+    set tap [dict get $taps $region]
+    lassign [in_microns [$tap getLocation]] tap_x tap_y
+    set classes {}
+    foreach sink [dict get $region_sinks $region] {
+        dict lappend classes [lindex $sink 1] $sink
+    }
+    foreach enable [lsort [dict keys $classes]] {
+        if {$enable eq "free"} {
+            set source [output_net $tap]
+            set base_x $tap_x
+        } else {
+            set originals [dict get $enables $enable]
+            if {[llength $originals] > 0} {
+                set gate [lindex $originals 0]
+                dict set enables $enable [lrange $originals 1 end]
+                $gate setLocation {*}[lmap value [list $tap_x $tap_y] {expr {int($value * $::micron)}}]
+            } else {
+                set gate [place_clock_cell clock_mute_gate_$copies sg13g2_slgcp_1 $tap_x $tap_y]
+                foreach pin {GATE SCE} {
+                    [$gate findITerm $pin] connect [dict get $gate_pins $enable $pin]
+                }
+                set gated [odb::dbNet_create $block clock_mute_gate_${copies}_net]
+                $gated setSigType CLOCK
+                [$gate findITerm GCLK] connect $gated
+                incr copies
+            }
+            [$gate findITerm CLK] connect [output_net $tap]
+            lappend held $gate
+            set source [output_net $gate]
+            set base_x [expr {[[$gate getBBox] xMax] / double($micron)}]
+        }
+        set kinds {}
+        set macros 0
+        foreach sink [dict get $classes $enable] {
+            set kind [lindex $sink 2]
+            if {$kind eq "M"} { set kind M[incr macros] }
+            dict lappend kinds $kind [lindex $sink 0]
+        }
+
+        set step 0
+        foreach kind [lsort [dict keys $kinds]] {
+            set name [format "clock_region_%d_%d_%s_%s" $column $row [string map {_clock_enable ""} $enable] $kind]
+            set buffer [clock_buffer $name sg13g2_buf_8 [expr {$base_x + 3 + 6 * $step}] $tap_y $source]
+            incr step
+            set net [output_net $buffer]
+            foreach iterm [dict get $kinds $kind] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend held $buffer
+            dict set branches [$net getName] [leaf_pins $net]
+            lappend trees [$net getName]
+            if {[string match M* $kind]} {
+                set macro [[[lindex [dict get $kinds $kind] 0] getInst] getMaster]
+                dict set macro_branches [$net getName] [dict get $macro_offsets [$macro getName]]
+            }
+        }
+    }
+}
+foreach enable [dict keys $enables] {
+    if {[llength [dict get $enables $enable]] > 0} {
+        error "cts: [llength [dict get $enables $enable]] mute gates on $enable are left without a region"
+    }
+}
+puts "cts: $copies mute gate copies, [llength $trees] local trees"
+
+# Give the ring mux its branch buffer
+set ring_loads [input_loads [output_net $ring_mux]]
+set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [pin_of [lindex $ring_loads 0]]] \
+    -load_pins [lmap iterm $ring_loads {pin_of $iterm}] -buffer_name clock_ring_branch -net_name clock_ring_branch_net]
+set inst [sta::sta_to_db_inst $buffer]
+$inst setLocation {*}[pin_centre [lmap iterm $ring_loads {pin_of $iterm}]]
+set ring_branch [output_net $inst]
+$ring_branch rename clock_ring_branch_net
+lappend trees clock_ring_branch_net
+
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus FIRM
 }
-puts "cts: $split branch buffers, [llength $trees] nets to build"
 
 # Build a tree on each listed net
 # The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
@@ -304,35 +504,47 @@ proc branch_arrivals {branches} {
 }
 
 # Delay early branches to the target
-# The target is the mean arrival of all core_clk sinks, so the deepest branch sets no one's insertion.
-# A delay cell goes between the branch's root driver and its tree, chosen by the gap left, until every
-# branch is within 60 ps of the target. Four cells at most go on one branch.
-proc sink_mean {branches means} {
-    set total 0.0
+# The target is the arrival that 90% of the sinks reach, weighted by branch, so the few latest branches set no
+# one's insertion. A macro's branch goes to the median register arrival plus its planned offset. A delay cell
+# goes between the branch's root driver and its tree, chosen by the gap left, until every branch is within
+# 50 ps of its goal. Six cells at most go on one branch.
+proc sink_share {branches means share} {
+    set weighted {}
     set count 0
     dict for {net mean} $means {
         set sinks [llength [dict get $branches $net]]
-        set total [expr {$total + $mean * $sinks}]
+        lappend weighted [list $mean $sinks]
         incr count $sinks
     }
-    return [expr {$total / $count}]
+    set seen 0
+    foreach item [lsort -real -index 0 $weighted] {
+        incr seen [lindex $item 1]
+        if {$seen >= $share * $count} { return [lindex $item 0] }
+    }
+    return [lindex [lsort -real -index 0 $weighted] end 0]
 }
 
 # Each cell's delay is as measured at the root of a branch at the slow corner.
-set delays {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.50 sg13g2_buf_4 0.14}
+set delays {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.50 sg13g2_buf_4 0.14 sg13g2_buf_2 0.06}
 set padded 0
 set counts {}
 set means [branch_arrivals $branches]
-set target [sink_mean $branches $means]
+set target [sink_share $branches $means [expr {[info exists ::env(CTS_SHARE)] ? $::env(CTS_SHARE) : 0.9}]]
 puts [format "cts: balancing core_clk branches to %.3f ns at the slow corner" $target]
 for {set round 0} {$round < 8} {incr round} {
     set means [branch_arrivals $branches]
     set changed 0
+    set register_means [dict filter $means script {net mean} {expr {![dict exists $macro_branches $net]}}]
+    set register_mean [sink_share $branches $register_means 0.5]
     dict for {net mean} $means {
-        set gap [expr {$target - $mean}]
-        if {$gap < 0.06} continue
+        if {[dict exists $macro_branches $net]} {
+            set gap [expr {$register_mean + [dict get $macro_branches $net] - $mean}]
+        } else {
+            set gap [expr {$target - $mean}]
+        }
+        if {$gap < 0.05} continue
         dict incr counts $net
-        if {[dict get $counts $net] > 4} continue
+        if {[dict get $counts $net] > 6} continue
         set cell ""
         foreach {master delay} $delays {
             if {$delay <= $gap} { set cell $master; break }

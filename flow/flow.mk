@@ -6,6 +6,9 @@ FLOW_RTL ?= $(if $(FLOW_DESIGN_JSON),$(shell python3 -c 'import json; print(" ".
 FLOW_DEFINES ?= $(if $(FLOW_DESIGN_JSON),$(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(FLOW_DESIGN_JSON)")).get("defines") or {}).items()))'))
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD)
+# Routing and the repair rounds run on twelve threads, pinned, since detailed routing repeats exactly only at the
+# same count. The stages before them keep the setup's eight.
+FLOW_ROUTE_ENV := $(FLOW_ENV) FLOW_THREADS=12
 OPENROAD := openroad -no_init -exit
 
 .PHONY: synth floorplan grid place cts route eco eco-signoff eco-close final views views-check-fault flow-ci floorplan-check floorplan-check-fault flow-clean FORCE
@@ -83,14 +86,14 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.digest
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/cts.log
 
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.digest
-	$(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
+	$(FLOW_ROUTE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
 
 # Three repair rounds, each a session of its own and each on the previous one's extracted wires; the last
 # also mends the clock, antenna failures and hold with a wider margin.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.digest
-	$(FLOW_ENV) ECO_FROM=routed ECO_TO=eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_1.log
-	$(FLOW_ENV) ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_2.log
-	$(FLOW_ENV) ECO_FROM=eco_2 ECO_TO=eco ECO_FINISH=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+	$(FLOW_ROUTE_ENV) ECO_FROM=routed ECO_TO=eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_1.log
+	$(FLOW_ROUTE_ENV) ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_2.log
+	$(FLOW_ROUTE_ENV) ECO_FROM=eco_2 ECO_TO=eco ECO_FINISH=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
 
 # A fourth round times sign-off's own extraction of the third round's database, which the flow's extraction
 # underestimates on long nets: run 15's third round read +0.090 ns of hold at fast where sign-off read -0.019 ns,
@@ -103,13 +106,12 @@ $(FLOW_BUILD)/eco_signoff.odb: $(FLOW_BUILD)/eco_signoff.digest
 	ln -s $(abspath $(FLOW_BUILD))/eco.odb $(FLOW_ECO_EXTRACT)/final.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_ECO_EXTRACT) --only parasitics --out build/signoff/eco_extract \
 	    2>&1 | tee $(FLOW_LOGS)/eco_extract.log
-	$(FLOW_ENV) ECO_FROM=eco ECO_TO=eco_signoff ECO_FINISH=1 ECO_SPEF_DIR=build/signoff/eco_extract/parasitics \
+	$(FLOW_ROUTE_ENV) ECO_FROM=eco ECO_TO=eco_signoff ECO_FINISH=1 ECO_SPEF_DIR=build/signoff/eco_extract/parasitics \
 	    ECO_EXTRA=flow/eco_signoff.tcl $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_signoff.log
 
 # A fifth round times sign-off's extraction of the fourth round's database, filled as the final one will be, and
 # buffers the data and clock nets whose slew it finds over the limit or near it, with hold repaired to 0.15 ns
-# (run 16's fourth round lost up to 0.15 ns of its 0.12 ns margin to its own routing). It runs on four threads,
-# the count at which run 17 measured it.
+# (run 16's fourth round lost up to 0.15 ns of its 0.12 ns margin to its own routing).
 FLOW_ECO_FILLED := $(FLOW_BUILD)/eco_filled
 $(FLOW_BUILD)/eco_close.odb: $(FLOW_BUILD)/eco_close.digest
 	rm -rf $(FLOW_ECO_FILLED) build/signoff/eco_filled
@@ -117,7 +119,7 @@ $(FLOW_BUILD)/eco_close.odb: $(FLOW_BUILD)/eco_close.digest
 	$(FLOW_ENV) FINAL_FROM=eco_signoff FINAL_TO=eco_filled/final $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/eco_filled.log
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_ECO_FILLED) --only parasitics --out build/signoff/eco_filled \
 	    2>&1 | tee $(FLOW_LOGS)/eco_filled_extract.log
-	$(FLOW_ENV) FLOW_THREADS=4 ECO_FROM=eco_signoff ECO_TO=eco_close ECO_HOLD_MARGIN=0.15 ECO_SPEF_DIR=build/signoff/eco_filled/parasitics \
+	$(FLOW_ROUTE_ENV) ECO_FROM=eco_signoff ECO_TO=eco_close ECO_HOLD_MARGIN=0.15 ECO_SPEF_DIR=build/signoff/eco_filled/parasitics \
 	    ECO_EXTRA=flow/eco_close.tcl $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_close.log
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest

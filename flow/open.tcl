@@ -36,7 +36,8 @@ proc read_flow_constraints {} {
     source $::platform_dir/setRC.tcl
     # Metal5 capacitance fitted to run 9's extracted nets (0.174 fF/um over 14,580 nets longer than 50 um).
     # The platform's value is half of that, so the estimates missed slew and capacitance on long Metal5 runs.
-    set_layer_rc -layer Metal5 -capacitance 1.74E-04
+    # The resistance is given again, since set_layer_rc writes zero for a value that it is not given.
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.74E-04
     set_dont_use $::dont_use
 }
 

@@ -11,12 +11,12 @@ UTILIZATION_DB ?= $(FLOW_BUILD)/grid.odb
 PLACED_DB ?= $(FLOW_BUILD)/placed.odb
 FINAL_DB ?= $(FLOW_BUILD)/final.odb
 
-.PHONY: checks-place checks-final reset-x scan-shift scan-shift-placed utilization-check clock-check \
+.PHONY: checks-place checks-final reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts \
 	hold-buffer-check mute-power-check check-faults check-faults-place check-faults-final
 
-reset-x scan-shift scan-shift-placed utilization-check clock-check hold-buffer-check mute-power-check \
+reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
 check-faults check-faults-place check-faults-final: SHELL := /bin/bash
-reset-x scan-shift scan-shift-placed utilization-check clock-check hold-buffer-check mute-power-check \
+reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
 check-faults check-faults-place check-faults-final: .SHELLFLAGS := -o pipefail -ec
 
 # Checks that need only the placed block
@@ -48,6 +48,15 @@ clock-check: $(FINAL_DB) doc/skew_plan.rst
 	CHECK_DB=$(FINAL_DB) CHECK_PLAN=doc/skew_plan.rst CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) CHECK_OUT=$(CHECKS_BUILD)/clock \
 	    $(CHECKS_OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock/clock.log
 	@grep -q '^clock-check: PASS' $(CHECKS_BUILD)/clock/clock.log
+
+# Clock spread at the clock tree stage, on the stage's own estimate, against the same skew plan and limits
+CTS_DB ?= $(FLOW_BUILD)/cts.odb
+
+clock-check-cts: $(CTS_DB) doc/skew_plan.rst
+	@mkdir -p $(CHECKS_BUILD)/clock_cts
+	CHECK_DB=$(CTS_DB) CHECK_PLAN=doc/skew_plan.rst CHECK_SPEF_DIR= CHECK_OUT=$(CHECKS_BUILD)/clock_cts \
+	    $(CHECKS_OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_cts/clock.log
+	@grep -q '^clock-check: PASS' $(CHECKS_BUILD)/clock_cts/clock.log
 
 # Area of hold repair
 hold-buffer-check: $(FINAL_DB)

@@ -197,8 +197,14 @@ dict for {name net} $nets {
     set cell [dict get $net cell]
     if {$driver eq "core_clk" || [string match u_core_clocks.root_mux* $driver] || [string match clock_trunk*/* $driver] || [string match clock_spoke*/* $driver]} {
         set class root
-    } elseif {[string match *mute_gate.gate_cell/* $driver]} {
+    } elseif {[string match clock_spine*/* $driver]} {
+        set class spine
+    } elseif {[string match clock_tap_*/* $driver]} {
+        set class tap
+    } elseif {[string match *mute_gate.gate_cell/* $driver] || [string match clock_mute_gate_*/* $driver]} {
         set class "mute gate"
+    } elseif {[string match clock_region_* $name] || [string match clock_region_*/* $driver]} {
+        set class region
     } elseif {[string match clock_branch_* $name] || [string match clock_branch_* $driver]} {
         set class branch
     } elseif {[string match sg13g2_dlygate* $cell] || [string match clock_delay_* $driver]} {
@@ -215,27 +221,25 @@ dict for {name net} $nets {
 
 # Annotate parasitics
 if {$step eq "estimate"} {
-    say "estimate: placement parasitics, clock wires on Metal4 and Metal5 as the clock stage sets them"
+    say "estimate: placement parasitics, clock wires at the clock stage's values"
     source $platform_dir/setRC.tcl
-    set_layer_rc -layer Metal5 -capacitance 1.74E-04
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.74E-04
+    set_wire_rc -clock -resistance 4.4E-04 -capacitance 1.89E-04
     estimate_parasitics -placement
     set corner [sta::cmd_scene]
 
-    # Read back the clock wire values
-    # set_wire_rc without -corner takes each layer's values from the database layer, and the Metal5
-    # capacitance fit in the flow's constraints sets that layer's resistance to zero, since set_layer_rc
-    # writes zero for the value it is not given. Horizontal clock wire is then estimated without resistance.
+    # Record the layer values beside the clock stage's single clock value
     set layer_rc {}
     foreach layer $layers {
         lassign [est::dblayer_wire_rc [[ord::get_db_tech] findLayer $layer]] resistance capacitance
         dict set layer_rc $layer [list [expr {$resistance * 1e-6}] [expr {$capacitance * 1e15 * 1e-6}]]
     }
-    lassign [dict get $layer_rc Metal5] horizontal_r horizontal_c
-    lassign [dict get $layer_rc Metal4] vertical_r vertical_c
-    set clock_c [expr {($horizontal_c + $vertical_c) / 2}]
-    say [format "estimate: clock wire %.3f ohm/um and %.4f fF/um horizontal (Metal5), %.3f ohm/um and %.4f fF/um vertical (Metal4)" \
-        $horizontal_r $horizontal_c $vertical_r $vertical_c]
+    set horizontal_r 0.44
+    set horizontal_c 0.189
+    set vertical_r 0.44
+    set vertical_c 0.189
+    set clock_c 0.189
+    say [format "estimate: clock wire %.3f ohm/um and %.4f fF/um on every layer" $horizontal_r $horizontal_c]
 
     # Take each net's estimated length from its wire capacitance
     dict for {name net} $nets {

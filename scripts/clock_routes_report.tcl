@@ -1,6 +1,6 @@
 # Clock routes report
 
-set classes {root {mute gate} branch delay tree {gate copy} leaf}
+set classes {root spine tap {mute gate} region branch delay tree {gate copy} leaf}
 set plan_file $::env(ROUTES_PLAN)
 
 # Read both measurements

@@ -138,7 +138,10 @@ if {$fresh} {
     set parasitics "extracted here"
 } else {
     puts "clock-check: note: the database has no routed wires, so parasitics are estimated from placement"
+    # Estimate as the clock tree stage does, with clock wires on Metal4 and Metal5
     source $platform_dir/setRC.tcl
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.74E-04
+    set_wire_rc -clock -resistance 4.4E-04 -capacitance 1.89E-04
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
@@ -261,18 +264,28 @@ foreach corner {slow fast} {
         set name [dict get $entry name]
         set sum 0.0
         set count 0
+        set worst 0.0
+        set worst_pin ""
         foreach sink $sinks {
             if {[dict get $sink group] ne $name} continue
             set times [dict get $sink times]
-            set sum [expr {$sum + ([dict get $times $corner,min] + [dict get $times $corner,max]) / 2}]
+            set midway [expr {([dict get $times $corner,min] + [dict get $times $corner,max]) / 2}]
+            set sum [expr {$sum + $midway}]
             incr count
+            set pin_error [expr {$midway - $mean - [dict get $planned $name]}]
+            if {$worst_pin eq "" || abs($pin_error) > abs($worst)} {
+                set worst $pin_error
+                set worst_pin [dict get $sink name]
+            }
         }
         set achieved [expr {$sum / $count - $mean}]
         set error [expr {$achieved - [dict get $planned $name]}]
-        set verdict [expr {abs($error) <= $offset_tolerance ? "meets" : "misses"}]
-        if {abs($error) > $offset_tolerance} { incr misses }
-        puts [format "clock-check: %s corner, %-38s %4d pins, planned %+.3f, achieved %+.3f, error %+.3f ns, %s %.2f" \
-            $corner $name $count [dict get $planned $name] $achieved $error $verdict $offset_tolerance]
+
+        # Judge every pin of the group, as well as its mean
+        set verdict [expr {abs($error) <= $offset_tolerance && abs($worst) <= $offset_tolerance ? "meets" : "misses"}]
+        if {$verdict eq "misses"} { incr misses }
+        puts [format "clock-check: %s corner, %-38s %4d pins, planned %+.3f, achieved %+.3f, error %+.3f ns, worst pin %s %+.3f ns, %s %.2f" \
+            $corner $name $count [dict get $planned $name] $achieved $error $worst_pin $worst $verdict $offset_tolerance]
     }
 
     # Skew outside the planned offsets
@@ -285,6 +298,15 @@ foreach corner {slow fast} {
         if {$latest_adjusted eq "" || $adjusted > [lindex $latest_adjusted 0]} { set latest_adjusted [list $adjusted [dict get $sink name]] }
     }
     set skew [expr {[lindex $latest_adjusted 0] - [lindex $earliest 0]}]
+
+    # Print the spread of the adjusted arrivals
+    set spread [lsort -real [lmap sink $sinks {
+        set times [dict get $sink times]
+        expr {([dict get $times $corner,min] + [dict get $times $corner,max]) / 2 - [dict get $planned [dict get $sink group]] - $mean}
+    }]]
+    set last [expr {[llength $spread] - 1}]
+    puts [format "clock-check: %s corner, adjusted arrivals less the mean, min %+.3f, 1%% %+.3f, 10%% %+.3f, median %+.3f, 90%% %+.3f, 99%% %+.3f, max %+.3f ns" \
+        $corner {*}[lmap share {0 0.01 0.1 0.5 0.9 0.99 1} {lindex $spread [expr {int(round($share * $last))}]}]]
     set verdict [expr {$skew <= $skew_limit ? "meets" : "misses"}]
     if {$skew > $skew_limit} { incr misses }
     puts [format "clock-check: %s corner, skew outside offsets %.3f ns from %s to %s, %s %.1f ns" \
