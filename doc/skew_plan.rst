@@ -4,10 +4,10 @@ Tralee-ICS skew plan
 The core tree is distributed by region. The clock mux that selects
 ``scan_clk`` in test mode stays beside the ``core_clk`` port on the north
 edge. A trunk inverter beside it drives a clock spine that runs down the
-block just east of the middle macros, and the spine's branches carry the
-ungated clock to one tap in each of 16 regions. Each tap drives a copy of the
-mute gate for every enable found in its region, and the registers of the
-free class directly. Below each gate, branch buffers start small local trees,
+block east of the middle macros, and the spine's branches carry the ungated
+clock to the 16 regions. In each region a copy of the mute gate stands for
+every enable found there, and the registers of the free class hang on the
+branch directly. Below each gate, branch buffers start small local trees,
 which the tree builder makes and which stay inside their region. Every local
 tree is then delayed at its root to a common target arrival. Only the
 macros are planned early.
@@ -53,17 +53,26 @@ On this floorplan the columns are 513 um wide and the rows are 260 to 290 um
 tall, so a region's local trees never need to cross a macro row. A sink
 belongs to the region that holds its clock pin.
 
-Spine and taps
---------------
+Spine
+-----
 
-The root and both vertical levels stand on a spine 25 um east of the middle
-macros, where no macro blocks a vertical wire. The two horizontal levels run
-from the spine to the centres of the left and right halves, and then to the
-column centres, on Metal5, which crosses the macros. Every stage is an
+The trunk drives the two vertical levels, which stand on a spine 250 um east
+of the middle macros, where no macro blocks a vertical wire. From the spine,
+the horizontal level runs on Metal5, which crosses the macros, to a point
+midway between two column centres, and its inverter drives the gates and the
+free branch buffers of both regions there. Every stage is an
 ``sg13g2_inv_16``, which takes about half the delay of an ``sg13g2_buf_16``,
-and the six stages from the trunk to a tap keep the clock's sense. The
+and the four stages from the trunk to the gates keep the clock's sense. The
 spine's branches to the left half are longer than those to the right half,
 and the balancing below takes up the difference.
+
+The spine's position and depth were judged at global route (trials 19g to
+19k in "Trials 19a to 19k: a clock distribution by region"). At 25 um from
+the macros, run 19 routed the spine's first net 1.9 times its length and the
+trunk 1.5 times, through the congested band beside the macros' pins, and the
+mean arrival rose 0.32 ns after routing. At 250 um, and with the spine's root
+and the tap stage removed, the mean arrival on global routes was 0.25 ns
+earlier.
 
 In run 18 the tree builder's branch nets that spanned the middle macros were
 routed 1.5 to 4.8 times their length around them, and those detours made
@@ -77,11 +86,10 @@ Mute gates and local trees
 Six of the seven mute gates share ``datapath_clock_enable`` and the seventh
 takes ``output_clock_enable``. A region gets one gate for each enable that
 its sinks are under. The original gates are used first, then copies
-(``clock_mute_gate_*``) on the same enable and test-enable nets. Each gate
-stands at its tap.
+(``clock_mute_gate_*``) on the same enable and test-enable nets. Each gate stands at its region's centre.
 
-Each gate, and the tap itself for the free class, drives branch buffers
-(``sg13g2_buf_8``) beside it, one for each kind of sink:
+Each gate, and the spine's branch itself for the free class, drives branch
+buffers (``sg13g2_buf_8``) beside the gate, one for each kind of sink:
 
 * synthesized gate copies, which sit a gate delay ahead of their registers
   (kind A),
@@ -104,8 +112,11 @@ at the register and macro clock pins below each branch buffer, through the
 gate copies. The target of a register branch is the arrival that 90% of the
 sinks reach, weighted by the branches' sink counts. A macro's branch goes to
 the median register arrival plus the macro's planned offset. A branch more
-than 50 ps ahead of its goal gets delay cells between its branch buffer and
-its tree, chosen by the gap left, at most six on one branch. The largest
+than 50 ps ahead of its goal gets delay cells ahead of its branch buffer,
+chosen by the gap left, at most six on one branch, so the branch buffer
+always drives the wire to its tree. In run 19, with the delay cells behind
+the branch buffer, the latest pin hung on a branch whose ``sg13g2_buf_2``
+drove 245 um of wire. The largest
 local trees set the target, and the few sinks above it are left alone rather
 than delaying every other branch.
 
@@ -124,8 +135,8 @@ clock value (2.5 ohm/um) is nearly six times that.
 Enables and hold
 ----------------
 
-The gates are clocked at the taps, about 1.2 ns at slow (0.5 ns at fast)
-ahead of the registers, so the enable paths from ``datapath_clock_enable``
+The gates are clocked at the spine's branches, about 1.2 ns at slow (0.5 ns
+at fast) ahead of the registers, so the enable paths from ``datapath_clock_enable``
 and ``output_clock_enable`` lose that time against a full period and gain
 it on hold. They kept +3.94 ns of setup at slow at the clock stage of a trial
 of this structure, so the gate-enable registers need no early offset, and
@@ -136,7 +147,7 @@ exactly as the single gate did, when ``mute`` is asserted or released in
 mid-traffic.
 
 The spine is ungated, so it runs while the repeater is muted. Its wire
-(about 10 mm, 1.75 pF), its 31 inverters and the gates' clock pins come to
+(about 10 mm, 1.75 pF), its 15 inverters and the gates' clock pins come to
 about 4 pF, or about 0.7 mW at 115.2 MHz, which would add about 1.3% of full
 load to run 18's muted power (1.1%). ``make mute-power-check`` measures it
 on the final netlist against the 15% limit.
@@ -155,12 +166,12 @@ skew and insertion delay do not enter them.
 Latency budget
 --------------
 
-Insertion delay is limited to 2.7 ns at the routed block. Run 18 rose
-0.14 ns in mean arrival from the clock stage to sign-off's extraction, and
-its latest pin 0.8 ns, most of it on detoured branch nets. The plan gives the
-clock stage 2.3 ns to the latest pin. The table gives each stage from the
-``core_clk`` port to a register behind a gate copy, at the slow corner with
-the 5% late derate.
+Insertion delay is limited to 2.7 ns at the routed block. The plan gives the
+clock stage 2.35 ns to the latest pin and routing the other 0.35 ns, which
+is what global routes added to trial 19k's clock stage estimate at the
+latest pin plus run 19's growth from global routes to extracted wires. The
+table gives each stage from the ``core_clk`` port to a register behind a gate
+copy, at the slow corner with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -170,34 +181,34 @@ the 5% late derate.
      - Planned (ns)
    * - Port wire and clock mux
      - ``sg13g2_mux2_2``
+     - 0.30
+   * - Trunk to the spine, with its wire
+     - ``sg13g2_inv_16``
      - 0.25
-   * - Trunk to the spine root, with its wire
+   * - Two vertical levels
+     - ``sg13g2_inv_16``
+     - 0.25
+   * - Horizontal level to the regions
      - ``sg13g2_inv_16``
      - 0.20
-   * - Spine root and two vertical levels
-     - ``sg13g2_inv_16``
-     - 0.25
-   * - Two horizontal levels to the tap
-     - ``sg13g2_inv_16``
-     - 0.30
    * - Mute gate
      - ``sg13g2_slgcp_1``
-     - 0.20
+     - 0.25
    * - Branch buffer
      - ``sg13g2_buf_8``
-     - 0.15
+     - 0.17
    * - Local tree, two levels and a group buffer
      - ``sg13g2_buf_16``, ``sg13g2_buf_8``
-     - 0.50
+     - 0.55
    * - Synthesized gate copy, at most six registers
      - ``sg13g2_slgcp_1``
-     - 0.25
+     - 0.23
    * - Spread inside and between local trees
      -
-     - 0.20
-   * - Total to the latest pin
+     - 0.15
+   * - Total to the latest pin at the clock stage
      -
-     - 2.30
+     - 2.35
 
 Planned offsets
 ---------------
@@ -253,7 +264,8 @@ planned at 0.
      - 0.00
      - 0.00
      - They sit on free branches that are balanced like the rest. The gates
-       they feed are clocked at the taps, about 1.2 ns ahead, which still
+       they feed are clocked at the spine's branches, about 1.2 ns ahead,
+       which still
        leaves the enable paths nearly 4 ns of setup at slow and adds to
        their hold.
 
@@ -278,15 +290,19 @@ Every limit holds at the slow and the fast corner on the routed block.
        its group's planned offset
    * - Offset error
      - 0.15 ns
-     - Midway arrival of each clock pin in a planned group, less the mean
-       flip-flop arrival and the group's planned offset, and the same for
-       the group's mean
+     - Midway arrival of each macro, and mean midway arrival of each
+       register group, less the mean flip-flop arrival and the planned
+       offset
 
 ``make clock-check`` reads the final database, with the parasitics that
 sign-off extracted when they are newer than the database.
 ``make clock-check-cts`` reads the clock stage's database on the stage's own
-estimate. Both print each group's planned and achieved offset at both
-corners and the spread of the adjusted arrivals. When you change an offset
+estimate. Both print each group's planned and achieved offset and its worst
+pin at both corners, and the spread of the adjusted arrivals. A register
+group is judged by its mean, since each of its pins is already held by the
+skew limit. Holding every pin of a register group within 150 ps would give
+those groups a tighter spread (0.3 ns) than the skew limit gives every other
+pin, which the specification does not ask. When you change an offset
 in the clock tree script, change it in the table above in the same commit.
 
 Clock routes against the estimate

@@ -290,11 +290,12 @@ foreach sink $sinks {
 }
 
 # Draw the clock spine and its branches
-# The root and the two vertical levels stand on a spine 25 um east of the middle macros, where no macro blocks
-# a vertical wire. The two horizontal levels then run to the column centres on Metal5, which crosses the macros.
-# Left and right branches differ in length, and the balancing below takes up the difference. Every stage is an
-# inverter, which takes about half a buffer's delay, and the six stages from the trunk to a tap keep the
-# clock's sense.
+# The trunk drives the two vertical levels on a spine 250 um east of the middle macros, where no macro blocks a
+# vertical wire. At 25 um, run 19 routed the spine's first net 1.9 times its length through the congested band
+# beside the macros' pins. The horizontal level then runs on Metal5, which crosses the macros, to a point
+# midway between two column centres, and drives the mute gates of both regions there. Left and right branches
+# differ in length, and the balancing below takes up the difference. Every stage is an inverter, which takes
+# about half a buffer's delay, and the four stages from the trunk to the gates keep the clock's sense.
 set mux_net [output_net $core_mux]
 foreach gate $mute_gates {
     [$gate findITerm CLK] disconnect
@@ -302,15 +303,14 @@ foreach gate $mute_gates {
 foreach sink $sinks {
     if {[lindex $sink 1] eq "free"} { [lindex $sink 0] disconnect }
 }
-set spine_x [expr {[tcl::mathfunc::max {*}[lmap macro $middle_macros {lindex $macro 2}]] + 25}]
+set spine_x [expr {[tcl::mathfunc::max {*}[lmap macro $middle_macros {lindex $macro 2}]] + 250}]
 set stage_cell sg13g2_inv_16
 lassign [in_microns [$core_mux getLocation]] mux_x mux_y
 set trunk [clock_buffer clock_trunk $stage_cell $mux_x $mux_y $mux_net]
-set root [clock_buffer clock_spine $stage_cell $spine_x [lindex $row_edges 2] [output_net $trunk]]
 set taps {}
 foreach half {0 1} {
     set half_y [expr {([lindex $row_centres [expr {2 * $half}]] + [lindex $row_centres [expr {2 * $half + 1}]]) / 2}]
-    set level_1 [clock_buffer clock_spine_$half $stage_cell $spine_x $half_y [output_net $root]]
+    set level_1 [clock_buffer clock_spine_$half $stage_cell $spine_x $half_y [output_net $trunk]]
     foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
         set row_y [lindex $row_centres $row]
         set level_2 [clock_buffer clock_spine_row_$row $stage_cell $spine_x $row_y [output_net $level_1]]
@@ -318,8 +318,7 @@ foreach half {0 1} {
             set side_x [expr {([lindex $column_centres [expr {2 * $side}]] + [lindex $column_centres [expr {2 * $side + 1}]]) / 2}]
             set level_3 [clock_buffer clock_spine_row_${row}_$side $stage_cell $side_x $row_y [output_net $level_2]]
             foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
-                set tap [clock_buffer clock_tap_${column}_$row $stage_cell [lindex $column_centres $column] $row_y [output_net $level_3]]
-                dict set taps [list $column $row] $tap
+                dict set taps [list $column $row] [list [output_net $level_3] [lindex $column_centres $column] $row_y]
             }
         }
     }
@@ -347,15 +346,14 @@ set macro_offsets {
 set macro_branches {}
 foreach region [lsort [dict keys $region_sinks]] {
     lassign $region column row
-    set tap [dict get $taps $region]
-    lassign [in_microns [$tap getLocation]] tap_x tap_y
+    lassign [dict get $taps $region] tap_net tap_x tap_y
     set classes {}
     foreach sink [dict get $region_sinks $region] {
         dict lappend classes [lindex $sink 1] $sink
     }
     foreach enable [lsort [dict keys $classes]] {
         if {$enable eq "free"} {
-            set source [output_net $tap]
+            set source $tap_net
             set base_x $tap_x
         } else {
             set originals [dict get $enables $enable]
@@ -373,7 +371,7 @@ foreach region [lsort [dict keys $region_sinks]] {
                 [$gate findITerm GCLK] connect $gated
                 incr copies
             }
-            [$gate findITerm CLK] connect [output_net $tap]
+            [$gate findITerm CLK] connect $tap_net
             lappend held $gate
             set source [output_net $gate]
             set base_x [expr {[[$gate getBBox] xMax] / double($micron)}]
@@ -506,7 +504,7 @@ proc branch_arrivals {branches} {
 # Delay early branches to the target
 # The target is the arrival that 90% of the sinks reach, weighted by branch, so the few latest branches set no
 # one's insertion. A macro's branch goes to the median register arrival plus its planned offset. A delay cell
-# goes between the branch's root driver and its tree, chosen by the gap left, until every branch is within
+# goes ahead of the branch buffer, chosen by the gap left, until every branch is within
 # 50 ps of its goal. Six cells at most go on one branch.
 proc sink_share {branches means share} {
     set weighted {}
@@ -529,7 +527,7 @@ set delays {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.50 sg13g2_buf_4 0.1
 set padded 0
 set counts {}
 set means [branch_arrivals $branches]
-set target [sink_share $branches $means [expr {[info exists ::env(CTS_SHARE)] ? $::env(CTS_SHARE) : 0.9}]]
+set target [sink_share $branches $means 0.9]
 puts [format "cts: balancing core_clk branches to %.3f ns at the slow corner" $target]
 for {set round 0} {$round < 8} {incr round} {
     set means [branch_arrivals $branches]
@@ -550,15 +548,14 @@ for {set round 0} {$round < 8} {incr round} {
             if {$delay <= $gap} { set cell $master; break }
         }
         if {$cell eq ""} continue
-        set driver_inst ""
+        set branch_buffer ""
         foreach iterm [[$block findNet $net] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver_inst [$iterm getInst] }
+            if {[$iterm isOutputSignal]} { set branch_buffer [$iterm getInst] }
         }
-        set location [$driver_inst getLocation]
-        insert_buffer -buffer_cell $cell -net [get_nets $net] \
-            -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]] \
+        set input [pin_of [$branch_buffer findITerm A]]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins $input \
+            -location [in_microns [$branch_buffer getLocation]] \
             -buffer_name clock_delay_$padded -net_name clock_delay_${padded}_net
-        # The branch keeps its name on the driver side, so the inserted cell drives a new net
         incr padded
         incr changed
     }

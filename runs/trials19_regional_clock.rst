@@ -1,4 +1,4 @@
-Trials 19a to 19f: a clock distribution by region
+Trials 19a to 19k: a clock distribution by region
 =================================================
 
 Runs 14 to 18 built one tree below each mute gate, and every gate's branch
@@ -124,14 +124,80 @@ spine root at 0.583 ns and the taps at 0.97 to 1.00 ns. The mute gate adds
 0.25 ns and its branch buffer 0.17 ns, and the local tree with its gate copy
 takes the remaining 0.77 ns to the registers.
 
-The clock stage of the committed flow is trial 19f: its script and its placed
-block are equal by content to 19f's, so 19f's database stands as the flow's
-clock stage, and routing starts from it in run 19.
+Trial 19f's clock stage was routed as run 19 ("Run 19: the regional clock
+distribution routed"), where the skew met its limit and insertion delay did
+not. The trunk and the spine's first net were routed 1.5 and 1.9 times their
+length beside the middle macros, and the mean arrival rose 0.32 ns.
+
+Spine position and depth, judged at global route
+------------------------------------------------
+
+Trials 19g to 19k moved the delay cells ahead of the branch buffers, then
+varied the spine's distance from the middle macros and its depth. Each ran
+the clock stage on four or six threads, then a global route as the routing
+stage sets it, and ``make clock-check`` on the global routes' parasitics
+(``estimate_parasitics -global_routing``, whose layer resistance is the
+platform's, higher than extraction's on Metal2 and Metal3). Run 19's clock
+stage, read the same way, gave a mean of 2.376 ns and an insertion delay of
+2.652 ns, where its extracted wires later gave 2.485 and 2.842 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Spine offset
+     - Stages
+     - Clock stage mean (ns)
+     - Global route mean (ns)
+     - Global route insertion (ns)
+     - Global route skew (ns)
+   * - 19g
+     - 25 um
+     - 6
+     - 2.138
+     - 2.432
+     - 2.682
+     - 0.278
+   * - 19h
+     - 150 um
+     - 6
+     - 2.151
+     - 2.281
+     - 2.518
+     - 0.287
+   * - 19i
+     - 250 um
+     - 6
+     - 2.170
+     - 2.261
+     - 2.491
+     - 0.280
+   * - 19j
+     - 150 um
+     - 4
+     - 2.042
+     - 2.197
+     - 2.469
+     - 0.323
+   * - 19k
+     - 250 um
+     - 4
+     - 2.063
+     - 2.180
+     - 2.429
+     - 0.295
+
+With four stages the trunk drives the spine's vertical levels directly and
+the horizontal level drives the gates, so the root and tap inverters are
+gone. Trial 19j missed one planned offset on global routes
+(``u_history_1.macro`` +0.151 ns off plan). The committed clock stage is
+19k's: the spine 250 um east of the middle macros, four stages. Run 20
+routes it.
 
 Not done
 --------
 
-The latest pin at the clock stage (2.414 ns) is above the 2.30 ns that the
-skew plan's budget gives the stage, and leaves 0.29 ns for the growth after
-routing against the 2.7 ns limit. A shorter local tree, which would remove
-that risk, was not tried. Trial 19c's log was read only for its branch means.
+A shorter local tree was not tried. Trial 19c's log was read only for its
+branch means. The global-route figures of 19g to 19k use the platform's
+layer resistance, so they compare the trials with each other and do not
+predict the routed block.

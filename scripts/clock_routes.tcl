@@ -43,22 +43,27 @@ proc sta_pin {iterm} {
 }
 
 # Midway of the early and late rising core_clk arrival, and the late slew, at one pin
+# A pin behind an odd number of inverters carries the clock's rising edge as a falling transition.
 proc timing_at {pin} {
     set vertex [lindex [$pin vertices] 0]
-    set found {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
-            if {$clock ne "core_clk"} continue
-            dict set found $side [expr {[$path arrival] * 1e9}]
+    foreach transition {rise fall} {
+        set found {}
+        foreach side {min max} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+                if {$clock ne "core_clk"} continue
+                dict set found $side [expr {[$path arrival] * 1e9}]
+            }
+            $paths finish
         }
-        $paths finish
+        if {[dict size $found] == 2} {
+            set slew [expr {[get_property $pin slew_max_$transition] * 1.0}]
+            return [list [expr {([dict get $found min] + [dict get $found max]) / 2}] $slew]
+        }
     }
-    if {[dict size $found] != 2} { return {} }
-    set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
-    return [list [expr {([dict get $found min] + [dict get $found max]) / 2}] $slew]
+    return {}
 }
 
 # Centre of a pin in database units

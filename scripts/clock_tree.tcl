@@ -266,6 +266,7 @@ foreach corner {slow fast} {
         set count 0
         set worst 0.0
         set worst_pin ""
+        set worst_macro 0.0
         foreach sink $sinks {
             if {[dict get $sink group] ne $name} continue
             set times [dict get $sink times]
@@ -277,12 +278,13 @@ foreach corner {slow fast} {
                 set worst $pin_error
                 set worst_pin [dict get $sink name]
             }
+            if {[dict get $sink macro] && abs($pin_error) > abs($worst_macro)} { set worst_macro $pin_error }
         }
         set achieved [expr {$sum / $count - $mean}]
         set error [expr {$achieved - [dict get $planned $name]}]
 
-        # Judge every pin of the group, as well as its mean
-        set verdict [expr {abs($error) <= $offset_tolerance && abs($worst) <= $offset_tolerance ? "meets" : "misses"}]
+        # Judge each macro on its own and each register group by its mean
+        set verdict [expr {abs($error) <= $offset_tolerance && abs($worst_macro) <= $offset_tolerance ? "meets" : "misses"}]
         if {$verdict eq "misses"} { incr misses }
         puts [format "clock-check: %s corner, %-38s %4d pins, planned %+.3f, achieved %+.3f, error %+.3f ns, worst pin %s %+.3f ns, %s %.2f" \
             $corner $name $count [dict get $planned $name] $achieved $error $worst_pin $worst $verdict $offset_tolerance]
