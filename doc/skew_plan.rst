@@ -305,6 +305,46 @@ those groups a tighter spread (0.3 ns) than the skew limit gives every other
 pin, which the specification does not ask. When you change an offset
 in the clock tree script, change it in the table above in the same commit.
 
+Routed arrivals
+---------------
+
+``make clock-check`` on run 20's routed block, before the repair rounds,
+with sign-off's extraction, read the arrivals below. Every limit holds at
+both corners. The final block's arrivals come from ``make signoff``, which
+had not been run on this structure when they were recorded (see "Run 20: the
+spine 250 um east, routed").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Mean flip-flop arrival
+     - 2.124 ns
+     - 0.965 ns
+   * - Insertion delay (latest pin, ``u_normalization.gain_out_q[5]``)
+     - 2.410 ns
+     - 1.116 ns
+   * - Skew outside offsets
+     - 0.353 ns
+     - 0.191 ns
+   * - Coefficient banks (worst macro)
+     - -0.381 ns (-0.409 ns)
+     - -0.167 ns (-0.195 ns)
+   * - History, power and error macros (worst macro)
+     - -0.127 ns (-0.067 ns)
+     - -0.039 ns (-0.023 ns)
+   * - Coefficient and power read registers
+     - -0.021 ns
+     - -0.006 ns
+   * - Partition-sum accumulators
+     - -0.007 ns
+     - -0.012 ns
+   * - Gate-enable registers
+     - -0.052 ns
+     - -0.026 ns
+
 Clock routes against the estimate
 ---------------------------------
 
@@ -332,7 +372,10 @@ one class of nets back to its estimated delays ranks the causes:
 Extraction gave 0.436 to 0.441 ohm/um on every routed clock layer from
 Metal2 to Metal5, so layer choice barely matters for resistance, and length
 does. The spine above is the answer to the first cause, and the clock stage's
-wire values to the second.
+wire values to the second. On run 20's regional tree the same comparison
+found no clock net with pins on both sides of a macro routed over 1.5 times
+its length, and the spread grew 0.092 ns, mostly on the spine's horizontal
+wires.
 
 Earlier structures
 ------------------

@@ -299,3 +299,23 @@ cause and the change that followed.
      - 0
      - 1.0245
      - 61.2%
+   * - 19, regional clock distribution, spine beside the macros
+     - Run 19: the regional clock distribution routed
+     - routed (repair rounds stopped)
+     - -0.397
+     - -1.85
+     - 0.003
+     - 0
+     - 0
+     - 0.9993
+     - 60.4%
+   * - 20, spine 250 um east, four inverting stages
+     - Run 20: the spine 250 um east, routed
+     - routed, repair rounds running
+     - -1.619
+     - -62.00
+     - 0.014
+     - 0
+     - 0
+     - 0.9964
+     - 60.3%

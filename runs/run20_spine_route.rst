@@ -1,0 +1,126 @@
+Run 20: the spine 250 um east, routed
+=====================================
+
+Run 20 is ``make route`` at b7f9ee3 in the main build folder: the clock stage
+of trial 19k (the spine 250 um east of the middle macros, four inverting
+stages, delay cells ahead of the branch buffers) on run 19's placed block,
+then routing on twelve threads. The clock stage (6 minutes) reproduced trial 19k's
+figures exactly, on eight threads against the trial's six::
+
+    cts: clock spine at 1501 um with 16 taps
+    cts: 13 mute gate copies, 50 local trees
+    cts: balancing core_clk branches to 2.146 ns at the slow corner
+    cts: 155 delay cells, branch means 1.770 to 2.189 ns at the slow corner
+    cts: slow corner, setup WNS 0.097 ns, TNS 0.00 ns, hold WNS 0.060 ns, TNS 0.00 ns
+    cts: fast corner, setup WNS 2.658 ns, TNS 0.00 ns, hold WNS 0.050 ns, TNS 0.00 ns
+
+Routing took 64 minutes beside a CI run, with no global-route overflow and
+no detailed-routing violation after the antenna rounds::
+
+    routed: slow corner, setup WNS -1.619 ns, TNS -62.00 ns, hold WNS 0.108 ns, TNS 0.00 ns
+    routed: fast corner, setup WNS 3.006 ns, TNS 0.00 ns, hold WNS 0.014 ns, TNS 0.00 ns
+
+The setup misses at slow are for the repair rounds, which follow.
+
+Clock on the routed block
+-------------------------
+
+``make clock-check`` read the routed database twice: with the flow's
+extraction, and with sign-off's own (``signoff run --only parasitics`` on a
+copy of the routed database offered as the final one, 253 s). Both give the
+same slow-corner figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock stage
+     - Routed, slow (sign-off extraction)
+     - Routed, fast (sign-off extraction)
+     - Run 18, slow (sign-off extraction)
+   * - Mean flip-flop arrival
+     - 2.063 ns
+     - 2.124 ns
+     - 0.965 ns
+     - 1.957 ns
+   * - Insertion delay
+     - 2.34 ns
+     - 2.410 ns (``u_normalization.gain_out_q[5]``)
+     - 1.116 ns
+     - 2.617 ns
+   * - Skew outside offsets
+     - 0.26 ns
+     - 0.353 ns
+     - 0.191 ns
+     - 1.002 ns
+   * - Worst group offset error
+     - under 0.09 ns
+     - 0.081 ns (banks)
+     - 0.061 ns
+     - 0.073 ns
+
+::
+
+    clock-check: slow corner, adjusted arrivals less the mean, min -0.184, 1% -0.107, 10% -0.064, median -0.006, 90% +0.083, 99% +0.131, max +0.169 ns
+    clock-check: slow corner, skew outside offsets 0.353 ns from settings_mu[12] to u_normalization.gain_out_q[5], meets 0.6 ns
+    clock-check: fast corner, skew outside offsets 0.191 ns from settings_mu[12] to u_normalization.gain_out_q[5], meets 0.6 ns
+    clock-check: PASS, slow insertion 2.41 ns skew 0.35 ns, fast insertion 1.12 ns skew 0.19 ns
+
+Every limit of the skew plan holds on the routed block at both corners. The
+mean arrival rose 0.06 ns after routing where run 19's rose 0.32 ns, and the
+skew rose 0.09 ns. ``make clock-routes`` on the clock stage and routed
+databases shows no detour left at the top of the tree, and puts the growth
+in skew on the spine's horizontal wires, whose lengths differ between the
+left and right halves::
+
+    clock-routes: report: class       nets  sinks      HPWL  estimate    routed  r/est r/HPWL
+    clock-routes: report: root           3      0      1481      1477      1476   1.00   1.00
+    clock-routes: report: spine         14      0      8911      8920      9039   1.01   1.01
+    clock-routes: report: 7 nets routed over 300 um and 1.5 times their HPWL, 1337 um beyond HPWL, 0 of them (0 um) with pins on both sides of a macro
+    clock-routes: report: spread outside offsets grows by 0.092 ns from the estimate to the routed tree
+    clock-routes: report: spine         0.294    0.308    0.268     +0.093   +0.010 The paths that the planned groups serve kept these
+slacks on the routed block, before any repair round (setup at slow, hold at
+fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup into
+     - Setup out of
+     - Hold into
+     - Hold out of
+   * - Coefficient banks
+     - +6.118 ns
+     - +1.491 ns
+     - +0.025 ns
+     - +2.032 ns
+   * - History, power and error macros
+     - +6.227 ns
+     - +2.543 ns
+     - +0.076 ns
+     - +1.638 ns
+   * - Coefficient and power read registers
+     - +1.491 ns
+     - +1.153 ns
+     - +0.092 ns
+     - +0.117 ns
+   * - Partition-sum accumulators
+     - +0.883 ns
+     - +1.458 ns
+     - +0.083 ns
+     - +0.079 ns
+   * - Gate-enable registers
+     - +3.990 ns
+     - +2.594 ns
+     - +0.161 ns
+     - +0.134 ns
+
+Not done
+--------
+
+These are the figures of the routed block before the five repair rounds, the
+fill and the whole sign-off, which had not run when this was recorded. The
+repair rounds add clock buffers (fanout splits, leaf buffers and port-register
+taps) that move some pins, so the skew plan's limits must be read again on
+the final block by ``make signoff``.

@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 45,000 logic cells and eight single-port SRAM macros.
 
-![Routed block, run 17, signed off in run 18](doc/images/final.png)
+![Routed block of run 17, signed off in run 18 with the previous clock tree](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,48 +17,51 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-The block is not signed off. `make signoff` gives `SIGNOFF PASS
-tralee_ics: 29 passed` (run 18, at fb98cef), with every sign-off check
-passing, drc, lvs, power and ir included. Of the project's own checks that
-it runs afterwards, all pass but `make clock-check`, which misses skew
-outside scheduled offsets at the slow corner (1.002 ns against 0.6 ns;
-0.536 ns at fast meets). That skew is the one row of `signoff/pending`, a
-listed miss standing after three different attempts (run 14's tree from the latency budget, a repair of the routed
-tree, and trial 15a's subtree balancing with far loads moved); its cause is
-the tree builder's last levels on the die-wide branches, which leave loads
-500 to 1,100 um from their buffers.
+The block is not signed off. The clock tree has a new structure, a
+distribution by region (see the skew plan), which is the fourth attempt at the
+skew target. On its routed block (run 20, before the repair rounds) every
+limit of the skew plan holds at both corners with sign-off's extraction:
+skew outside scheduled offsets 0.353 ns at slow and 0.191 ns at fast,
+insertion delay 2.410 ns, and every group within 0.081 ns of its planned
+offset. The repair rounds, the fill and the whole `make signoff` of this
+structure have not been run yet, so the sign-off figures in the table below
+still come from run 18, the last whole sign-off, on the previous tree.
 
-Run 18 ran in the main build folder, whose stages make found equal by
-content to the committed files: run 16's clean rebuild through the third
-repair round, then the committed fourth (`make eco-signoff`) and fifth
-(`make eco-close`) rounds and the fill. It redid only the views. A build
-from an empty folder of the same commit has not been run with sign-off
-(about five hours of flow and one and a half of sign-off on eight threads).
+Run 18 (at fb98cef) gave `SIGNOFF PASS tralee_ics: 29 passed`, with every
+sign-off check passing, drc, lvs, power and ir included. Of the project's own
+checks, all passed but `make clock-check`, which missed skew outside
+scheduled offsets at the slow corner (1.002 ns against 0.6 ns) after three
+attempts with one tree below each mute gate. That tree's branches spanned
+the die, and `make clock-routes` found that nets with pins on both sides of a
+middle macro were routed 1.5 to 4.8 times their length around it.
 
-The repair rounds after release 1.0 (run 15, SIGNOFF OPEN):
+The regional distribution:
 
-- The fourth (`make eco-signoff`, run 16) is timed on sign-off's own
-  extraction: it counts input hold from the fast corner's mean, as sign-off
-  does, and feeds the late port registers from higher up their own clock
-  paths. Run 16's whole sign-off left one hold miss at fast (-0.029 ns),
-  clock-pin slew at typical on three pins and data slew at slow on four.
-- The fifth (`make eco-close`, run 17) buffers the data and clock nets whose
-  slew is over the limit or near it, and repairs hold to 0.15 ns. Run 18 is
-  the whole sign-off on its database.
-
-The records are in `runs/`: "Run 18: the whole sign-off on the fifth-round
-database", "Run 17: a fifth repair round for slew and hold", "Run 16: a
-fourth repair round on sign-off's extraction", "Run 15: clean-checkout
-release build" and "Trials 15a and 15b: balancing the clock tree below the
-branches".
+- A trunk inverter beside the clock mux drives a spine of `sg13g2_inv_16`
+  250 um east of the middle macros, whose horizontal level runs on Metal5 to
+  the 16 regions. The region rows end at the macro rows, so no vertical clock
+  wire crosses a macro.
+- Each region has a copy of the mute gate for each enable found there, with
+  branch buffers for gate copies, registers and each macro, and a local tree
+  on each. Every branch is delayed to one target, the macros to planned early
+  offsets.
+- Clock wire is estimated at extraction's values, and `make clock-check-cts`
+  reads the spread at the clock stage. Trials 19a to 19k and runs 19 and 20
+  are recorded in `runs/`.
 
 Listed weaknesses:
 
-- Sign-off's mutants check passes with one survivor of 30 in its set
-  `all`: the output stage's compare of a lane's receive index
-  (`rtl/output_stage.sv`, in the logic of `u_output.filling`), inverted.
-  The extra bench's output-stage check does not catch it, and no stimulus
-  that exposes it at three lanes has been found (run 18).
+- Sign-off's mutants check passes with one survivor of 30 in its set `all`:
+  the output stage's compare of lane 0's receive index against receive 1
+  (`rtl/output_stage.sv`, in the logic of `u_output.filling`), inverted. At
+  three lanes lane 1 always delivers receive 1 in the same cycle as lane 0
+  delivers receive 0, and overwrites what the mutated compare sets, so no
+  stimulus can expose it. `make mutant-proof` proves with SymbiYosys that it
+  changes no output at three lanes ("Mutant 7: proof of equivalence at three
+  lanes"). Sign-off cannot read that proof and still counts the survivor.
+- The spine's nets run at minimum width and carry the largest clock currents
+  (about 3.7 mA peak). Nothing in the flow or in sign-off checks current
+  density on signal wires.
 - Sign-off's DRC notes that density was not checked (run 18).
 
 | Target | Required | Measured | Run |
@@ -69,9 +72,9 @@ Listed weaknesses:
 | Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 15 `bench` |
 | Starting utilization | 53% | 53.42% | `make utilization-check` on run 15 |
 | Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 15 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.617 ns latest at slow (`slot_parity`), 1.302 ns at fast; mean flip-flop arrival 1.957 ns (run 15: 2.781 ns, missed) | `make clock-check` on run 18 |
-| Skew outside scheduled offsets | 0.6 ns or less | 1.002 ns slow, 0.536 ns fast (`u_output.write_index` to `slot_parity`); best attempt 0.888 ns at slow (repair of run 14's routed tree, flow extraction) | `make clock-check` on run 18; **missed** at slow, standing after three attempts |
-| Scheduled offsets | within 150 ps of plan | every group within 0.073 ns at both corners | `make clock-check` on run 18 |
+| Core insertion delay | 2.7 ns or less | 2.410 ns latest at slow (`u_normalization.gain_out_q[5]`), 1.116 ns at fast, regional tree routed before repair; run 18's tree 2.617 ns after sign-off | `make clock-check` on run 20's routed block, sign-off extraction; run 18 |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.353 ns slow, 0.191 ns fast, regional tree routed before repair; run 18's tree 1.002 ns slow (missed) | `make clock-check` on run 20's routed block, sign-off extraction; not yet read on a final block of this tree |
+| Scheduled offsets | within 150 ps of plan | every macro and group within 0.081 ns at both corners, regional tree routed before repair | `make clock-check` on run 20's routed block |
 | Hold buffers | under 8% of cell area | 4.26% (2,669 hold cells, 43,584 um2 of 1,022,888 um2) | `make hold-buffer-check` on run 18 |
 | Muted power | 15% of full load or less | 1.1% (0.649 mW against 56.705 mW, zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics) | `make mute-power-check` on run 18 |
 | Static IR drop | 2% per rail | 0.13% on VDD (1.59 mV), 0.12% on VSS (1.46 mV); total power 81.77 mW (run 15: 81.7 mW, of it clock network 30.2 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 18 |
@@ -88,9 +91,11 @@ routed block, its GDS and the hand-off views of `make views` (LEF abstract,
 Liberty of both modes at three corners, netlists with and without supplies,
 SPEF at three corners and the SDC of both modes), together with the skew
 plan's routed arrivals and the integration notes, both from run 15 at the
-release. None of the built files is committed. Since the release, the two
-further repair rounds have been added to the flow, and the skew plan's
-routed arrivals and the integration notes give run 18's figures.
+release. None of the built files is committed. Since the release, two further repair
+rounds have been added to the flow and the clock tree has been rebuilt as a
+distribution by region. The integration notes give run 18's figures, and the
+skew plan's routed arrivals run 20's. Release 1.1, a clean-checkout build and
+whole sign-off of the regional tree, has not been made.
 
 The release build is run 15: a clean checkout of b702fdd with an empty build
 folder built every stage (synthesis 2 minutes, floorplan and placement 7,
@@ -125,7 +130,8 @@ The test command, as CI runs it:
 
 which installs pytest and runs `make ci`: the reference model's tests, the
 schedule check, `signoff run --only lock,design,bench`, the lane variants,
-coverage and mutants, the flow through global placement with its floorplan
+coverage and mutants, the mutant proof and its fault run, the flow through
+global placement with its floorplan
 and scan checks, and `signoff run --early` on the placed database.
 
 | Command | Result |
@@ -138,6 +144,9 @@ and scan checks, and `signoff run --early` on the placed database.
 | `make final` | filled database, GDS and a picture of the routed block |
 | `make views` | hand-off views in `build/tralee_ics/views/`: GDS, LEF, Liberty of func and shift at slow, typ and fast, netlists with and without supplies, SPEF at three corners and the SDC of both modes, each read back by OpenROAD or KLayout |
 | `make views-check-fault` | shows that the view check rejects an empty LEF |
+| `make clock-check-cts` | the skew plan's limits read on the clock stage's own estimate |
+| `make clock-routes` | the clock stage's estimate of every `core_clk` net against its routed wires and extraction: lengths, layers, detours, RC per layer and the causes of growth in skew |
+| `make mutant-proof` | the proof that the mutants check's survivor changes no output at three lanes, and `make mutant-proof-fault` shows it failing on a mutant that differs and on a time limit |
 | `make signoff` | every stage from a clean checkout, the whole sign-off and the project's own checks |
 
 `build/` is scratch and is never committed.
