@@ -116,6 +116,19 @@ fast):
      - +0.161 ns
      - +0.134 ns
 
+Muted power
+-----------
+
+The spine is ungated. ``make mute-power-check`` on the same routed copy,
+with sign-off's typical extraction, gives::
+
+    mute-power-check: sustained window 56659 to 91084 ns, standard cells 54.410 mW, macros 24.997 mW left out
+    mute-power-check: muted window 114586 to 149300 ns, standard cells 1.156 mW, macros 0.002 mW left out
+    mute-power-check: PASS, muted 1.156 mW is 2.1% of sustained 54.410 mW (limit 15%)
+
+Run 18's gated tree gave 1.1% (0.649 mW), so the spine and the gate copies
+add about 0.5 mW, close to the skew plan's estimate of 0.7 mW.
+
 Not done
 --------
 

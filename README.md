@@ -76,7 +76,7 @@ Listed weaknesses:
 | Skew outside scheduled offsets | 0.6 ns or less | 0.353 ns slow, 0.191 ns fast, regional tree routed before repair; run 18's tree 1.002 ns slow (missed) | `make clock-check` on run 20's routed block, sign-off extraction; not yet read on a final block of this tree |
 | Scheduled offsets | within 150 ps of plan | every macro and group within 0.081 ns at both corners, regional tree routed before repair | `make clock-check` on run 20's routed block |
 | Hold buffers | under 8% of cell area | 4.26% (2,669 hold cells, 43,584 um2 of 1,022,888 um2) | `make hold-buffer-check` on run 18 |
-| Muted power | 15% of full load or less | 1.1% (0.649 mW against 56.705 mW, zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics) | `make mute-power-check` on run 18 |
+| Muted power | 15% of full load or less | 2.1% (1.156 mW against 54.410 mW) on run 20's routed block with the ungated spine; 1.1% (0.649 mW against 56.705 mW) on run 18's final block. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 20's routed block and on run 18 |
 | Static IR drop | 2% per rail | 0.13% on VDD (1.59 mV), 0.12% on VSS (1.46 mV); total power 81.77 mW (run 15: 81.7 mW, of it clock network 30.2 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 18 |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ within 150 ps; port-register skew within 0.5 ns (run 15: 0.685 ns; run 16: 2.566 ns data slew on 4 pins, 234.13 ps clock-pin slew on 3) | run 18 sign-off |
 | Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 18 sign-off |
