@@ -310,12 +310,12 @@ cause and the change that followed.
      - 0.9993
      - 60.4%
    * - 20, spine 250 um east, four inverting stages
-     - Run 20: the spine 250 um east, routed
-     - routed, repair rounds running
-     - -1.619
-     - -62.00
-     - 0.014
+          - Run 20: the spine 250 um east, routed
+     - repaired three times (flow extraction)
+     - 0.036
+     - 0.00
+     - 0.120
      - 0
      - 0
-     - 0.9964
-     - 60.3%
+          - 1.0023
+     - 60.5%

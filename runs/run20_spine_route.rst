@@ -116,6 +116,28 @@ fast):
      - +0.161 ns
      - +0.134 ns
 
+Three repair rounds
+-------------------
+
+``make eco`` then ran the first three repair rounds on twelve threads
+(07:07 to 08:15). The last round's clock fixes found nothing to do, and
+timing closed on the flow's extraction::
+
+    eco: 0 split buffers, 0 leaf buffers
+    eco: slow corner, setup WNS 0.036 ns, TNS 0.00 ns, hold WNS 0.334 ns, TNS 0.00 ns
+    eco: fast corner, setup WNS 3.007 ns, TNS 0.00 ns, hold WNS 0.120 ns, TNS 0.00 ns
+
+``make clock-check`` on the third round's database, with the flow's
+extraction::
+
+    clock-check: slow corner, skew outside offsets 0.344 ns from settings_mu[12] to u_normalization.gain_out_q[5], meets 0.6 ns
+    clock-check: fast corner, skew outside offsets 0.171 ns from settings_mu[12] to u_normalization.gain_out_q[5], meets 0.6 ns
+    clock-check: PASS, slow insertion 2.40 ns skew 0.34 ns, fast insertion 1.08 ns skew 0.17 ns
+
+Run 18's third round needed the clock fixes, and its fourth and fifth rounds
+added port-register taps and gate-copy clones. Whether the fourth and fifth
+rounds still have work on this tree is for the next ``make signoff`` to show.
+
 Muted power
 -----------
 
@@ -132,8 +154,8 @@ add about 0.5 mW, close to the skew plan's estimate of 0.7 mW.
 Not done
 --------
 
-These are the figures of the routed block before the five repair rounds, the
-fill and the whole sign-off, which had not run when this was recorded. The
+The fourth and fifth repair rounds, the fill, the views and the whole
+sign-off had not run when this was recorded. The
 repair rounds add clock buffers (fanout splits, leaf buffers and port-register
 taps) that move some pins, so the skew plan's limits must be read again on
 the final block by ``make signoff``.

@@ -19,12 +19,14 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 The block is not signed off. The clock tree has a new structure, a
 distribution by region (see the skew plan), which is the fourth attempt at the
-skew target. On its routed block (run 20, before the repair rounds) every
-limit of the skew plan holds at both corners with sign-off's extraction:
-skew outside scheduled offsets 0.353 ns at slow and 0.191 ns at fast,
-insertion delay 2.410 ns, and every group within 0.081 ns of its planned
-offset. The repair rounds, the fill and the whole `make signoff` of this
-structure have not been run yet, so the sign-off figures in the table below
+skew target. On its routed block (run 20, before the repair rounds) every limit of the
+skew plan holds at both corners with sign-off's extraction: skew outside
+scheduled offsets 0.353 ns at slow and 0.191 ns at fast, insertion delay
+2.410 ns, and every group within 0.081 ns of its planned offset. After the
+first three repair rounds (flow extraction) skew is 0.344 ns at slow and
+timing closes (setup +0.036 ns, hold +0.120 ns at fast), with no clock fix
+needed. The fourth and fifth rounds, the fill and the whole `make signoff` of
+this structure have not been run yet, so the sign-off figures in the table below
 still come from run 18, the last whole sign-off, on the previous tree.
 
 Run 18 (at fb98cef) gave `SIGNOFF PASS tralee_ics: 29 passed`, with every
