@@ -308,11 +308,10 @@ in the clock tree script, change it in the table above in the same commit.
 Routed arrivals
 ---------------
 
-``make clock-check`` on run 20's routed block, before the repair rounds,
-with sign-off's extraction, read the arrivals below. Every limit holds at
-both corners. The final block's arrivals come from ``make signoff``, which
-had not been run on this structure when they were recorded (see "Run 20: the
-spine 250 um east, routed").
+``make clock-check`` on the final block of run 21, the clean-checkout build
+of this structure, with sign-off's extraction, read the arrivals below. Every
+limit holds at both corners. The mean flip-flop arrival is sign-off's
+(see "Run 21: clean-checkout build of the regional clock distribution").
 
 .. list-table::
    :header-rows: 1
@@ -321,29 +320,29 @@ spine 250 um east, routed").
      - Slow
      - Fast
    * - Mean flip-flop arrival
-     - 2.124 ns
-     - 0.965 ns
+     - 2.121 ns
+     - 0.963 ns
    * - Insertion delay (latest pin, ``u_normalization.gain_out_q[5]``)
-     - 2.410 ns
-     - 1.116 ns
+     - 2.399 ns
+     - 1.109 ns
    * - Skew outside offsets
-     - 0.353 ns
-     - 0.191 ns
+     - 0.344 ns
+     - 0.185 ns
    * - Coefficient banks (worst macro)
-     - -0.381 ns (-0.409 ns)
-     - -0.167 ns (-0.195 ns)
+     - -0.380 ns (-0.407 ns)
+     - -0.166 ns (-0.194 ns)
    * - History, power and error macros (worst macro)
-     - -0.127 ns (-0.067 ns)
-     - -0.039 ns (-0.023 ns)
+     - -0.132 ns (-0.068 ns)
+     - -0.042 ns (-0.025 ns)
    * - Coefficient and power read registers
-     - -0.021 ns
+     - -0.020 ns
      - -0.006 ns
    * - Partition-sum accumulators
      - -0.007 ns
      - -0.012 ns
    * - Gate-enable registers
-     - -0.052 ns
-     - -0.026 ns
+     - -0.049 ns
+     - -0.025 ns
 
 Clock routes against the estimate
 ---------------------------------

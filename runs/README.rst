@@ -310,12 +310,22 @@ cause and the change that followed.
      - 0.9993
      - 60.4%
    * - 20, spine 250 um east, four inverting stages
-          - Run 20: the spine 250 um east, routed
+     - Run 20: the spine 250 um east, routed
      - repaired three times (flow extraction)
      - 0.036
      - 0.00
      - 0.120
      - 0
      - 0
-          - 1.0023
+     - 1.0023
      - 60.5%
+   * - 21, clean-checkout build of the regional distribution
+     - Run 21: clean-checkout build of the regional clock distribution
+     - whole sign-off, SIGNOFF FAIL on shift-mode port skew
+     - 0.023
+     - 0.00
+     - 0.145 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0100
+     - 60.7%

@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 45,000 logic cells and eight single-port SRAM macros.
 
-![Routed block of run 17, signed off in run 18 with the previous clock tree](doc/images/final.png)
+![Final block of run 21, the clean-checkout build of a4c76dd with the regional clock distribution](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,25 +17,23 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-The block is not signed off. The clock tree has a new structure, a
-distribution by region (see the skew plan), which is the fourth attempt at the
-skew target. On its routed block (run 20, before the repair rounds) every limit of the
-skew plan holds at both corners with sign-off's extraction: skew outside
-scheduled offsets 0.353 ns at slow and 0.191 ns at fast, insertion delay
-2.410 ns, and every group within 0.081 ns of its planned offset. After the
-first three repair rounds (flow extraction) skew is 0.344 ns at slow and
-timing closes (setup +0.036 ns, hold +0.120 ns at fast), with no clock fix
-needed. The fourth and fifth rounds, the fill and the whole `make signoff` of
-this structure have not been run yet, so the sign-off figures in the table below
-still come from run 18, the last whole sign-off, on the previous tree.
+The block is not signed off. Run 21, a clean-checkout build of a4c76dd
+with an empty build folder (`make signoff SIGNOFF_RECORD=--record`, 3 h 42 min),
+gave `SIGNOFF FAIL tralee_ics (not signed off): 28 passed; failed: clocks`.
+One item missed: the port-register skew of `scan_clk` in shift mode at the
+slow corner, 1.288 ns against 1.2 ns. Chain 0's end register is on the ring
+tree (0.940 ns) and the other chain ends are on the core tree (mean 2.228 ns,
+up from 2.071 ns with the previous tree). The fix, a delay ahead of the ring
+clock mux's scan input, has not been built. The item is in `signoff/pending`
+(see "Run 21: clean-checkout build of the regional clock distribution").
+Release 1.1 has not been made, since its build did not give SIGNOFF PASS.
 
-Run 18 (at fb98cef) gave `SIGNOFF PASS tralee_ics: 29 passed`, with every
-sign-off check passing, drc, lvs, power and ir included. Of the project's own
-checks, all passed but `make clock-check`, which missed skew outside
-scheduled offsets at the slow corner (1.002 ns against 0.6 ns) after three
-attempts with one tree below each mute gate. That tree's branches spanned
-the die, and `make clock-routes` found that nets with pins on both sides of a
-middle macro were routed 1.5 to 4.8 times their length around it.
+Every own check passed on run 21. The skew target is met by the regional
+clock distribution, the fourth attempt: `make clock-check` reads skew
+outside scheduled offsets of 0.344 ns at slow and 0.185 ns at fast (limit
+0.6 ns), insertion delay 2.399 ns (limit 2.7 ns), and every macro and group
+within 0.107 ns of its planned offset. Run 18, on the previous tree, missed
+it at 1.002 ns.
 
 The regional distribution:
 
@@ -64,26 +62,26 @@ Listed weaknesses:
 - The spine's nets run at minimum width and carry the largest clock currents
   (about 3.7 mA peak). Nothing in the flow or in sign-off checks current
   density on signal wires.
-- Sign-off's DRC notes that density was not checked (run 18).
+- Sign-off's DRC notes that density was not checked (run 21).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.027 ns at slow, every corner and mode passes | run 18 sign-off |
-| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.091 ns, every corner and mode passes (run 16: -0.029 ns at fast on one endpoint); removal and recovery pass | run 18 sign-off |
-| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 15 `bench`; `make variants` |
-| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 15 `bench` |
-| Starting utilization | 53% | 53.42% | `make utilization-check` on run 15 |
-| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 15 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.410 ns latest at slow (`u_normalization.gain_out_q[5]`), 1.116 ns at fast, regional tree routed before repair; run 18's tree 2.617 ns after sign-off | `make clock-check` on run 20's routed block, sign-off extraction; run 18 |
-| Skew outside scheduled offsets | 0.6 ns or less | 0.353 ns slow, 0.191 ns fast, regional tree routed before repair; run 18's tree 1.002 ns slow (missed) | `make clock-check` on run 20's routed block, sign-off extraction; not yet read on a final block of this tree |
-| Scheduled offsets | within 150 ps of plan | every macro and group within 0.081 ns at both corners, regional tree routed before repair | `make clock-check` on run 20's routed block |
-| Hold buffers | under 8% of cell area | 4.26% (2,669 hold cells, 43,584 um2 of 1,022,888 um2) | `make hold-buffer-check` on run 18 |
-| Muted power | 15% of full load or less | 2.1% (1.156 mW against 54.410 mW) on run 20's routed block with the ungated spine; 1.1% (0.649 mW against 56.705 mW) on run 18's final block. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 20's routed block and on run 18 |
-| Static IR drop | 2% per rail | 0.13% on VDD (1.59 mV), 0.12% on VSS (1.46 mV); total power 81.77 mW (run 15: 81.7 mW, of it clock network 30.2 mW, macros 25.0 mW) | sign-off `ir` and `power` on run 18 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ within 150 ps; port-register skew within 0.5 ns (run 15: 0.685 ns; run 16: 2.566 ns data slew on 4 pins, 234.13 ps clock-pin slew on 3) | run 18 sign-off |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 18 sign-off |
-| DRC | clean | the kit's deck with its extra rules passes; sign-off notes that density was not checked | sign-off `drc` on run 18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing (run 16: SIGNOFF OPEN with slack, clocks and electrical open) | run 18 `make signoff` at fb98cef |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.023 ns at slow, every corner and mode passes | run 21 sign-off |
+| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.145 ns at fast, every corner and mode passes; removal and recovery pass | run 21 sign-off |
+| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 21 `bench`; `make variants` |
+| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 21 `bench` |
+| Starting utilization | 53% | 53.42% | `make utilization-check` on run 21 |
+| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 21 `goals` |
+| Core insertion delay | 2.7 ns or less | 2.399 ns latest at slow (`u_normalization.gain_out_q[5]`), 1.109 ns at fast | `make clock-check` on run 21 |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.344 ns slow, 0.185 ns fast (run 18's tree: 1.002 ns slow, missed) | `make clock-check` on run 21 |
+| Scheduled offsets | within 150 ps of plan | every macro and group within 0.107 ns at both corners | `make clock-check` on run 21 |
+| Hold buffers | under 8% of cell area | 2.86% (1,765 hold cells, 28,804 um2 of 1,008,268 um2) | `make hold-buffer-check` on run 21 |
+| Muted power | 15% of full load or less | 2.1% (1.153 mW against 54.501 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 21 |
+| Static IR drop | 2% per rail | 0.13% (1.52 mV) on the worse rail; total power 79.56 mW, of it clock network 28.24 mW and macros 25.01 mW | sign-off `ir` and `power` on run 21 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 136.5 ps (limit 150 ps); port-register skew 0.143 ns on `core_clk` (limit 0.5 ns); `scan_clk` port-register skew in shift mode 1.288 ns at slow against 1.2 ns (missed, pending) | run 21 sign-off |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 21 sign-off |
+| DRC | clean | the kit's deck with its extra rules passes; sign-off notes that density was not checked | sign-off `drc` on run 21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passing, `clocks` failing on the shift-mode port skew above (run 18, previous tree: SIGNOFF PASS) | run 21 `make signoff` at a4c76dd |
 
 ## Release
 
@@ -96,8 +94,8 @@ plan's routed arrivals and the integration notes, both from run 15 at the
 release. None of the built files is committed. Since the release, two further repair
 rounds have been added to the flow and the clock tree has been rebuilt as a
 distribution by region. The integration notes give run 18's figures, and the
-skew plan's routed arrivals run 20's. Release 1.1, a clean-checkout build and
-whole sign-off of the regional tree, has not been made.
+skew plan's routed arrivals run 21's. The clean-checkout build for release
+1.1 (run 21) gave SIGNOFF FAIL on one item, so 1.1 has not been made.
 
 The release build is run 15: a clean checkout of b702fdd with an empty build
 folder built every stage (synthesis 2 minutes, floorplan and placement 7,
