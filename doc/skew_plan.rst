@@ -14,7 +14,13 @@ macros are planned early.
 
 The same structure carries ``scan_clk`` in shift mode, because the mux sits
 above the trunk. The ring tree is built apart, from its own mux, and has no
-offsets.
+offsets. It is much shorter than the core tree, and scan chain 0 holds the
+ring registers, so in shift mode the ring tree takes ``scan_clk`` through
+delay cells ahead of its mux's test input. The clock tree stage adds them
+until the ring registers' mean ``scan_clk`` arrival is within 50 ps of the
+core registers' at slow, which keeps chain 0's end register near the mean of
+the registers on port paths (run 21 missed sign-off's port skew bar without
+them: 1.288 ns against 1.2 ns). ``ring_clk`` does not pass them.
 
 Regions
 -------

@@ -571,6 +571,59 @@ dict for {net mean} $means {
 puts [format "cts: %d delay cells, branch means %.3f to %.3f ns at the slow corner" $padded $earliest $latest]
 detailed_placement
 
+# Delay the ring tree in shift mode to the core tree
+# In shift mode scan_clk reaches both trees through their clock muxes. The ring tree is short (its mean arrival
+# was 0.94 ns against the core tree's 2.23 ns at slow, routed, in run 21), and scan chain 0 holds the ring
+# registers, so its end register sat 1.29 ns from the mean of the registers on port paths, over the 1.2 ns that
+# sign-off allows. Delay cells go between the scan clock buffer and the ring mux's test input, which only shift
+# mode uses, until the ring registers' mean scan_clk arrival is within 50 ps of the core registers' at slow.
+# ring_clk in functional mode does not pass them.
+proc scan_clk_means {} {
+    set found [::clock_arrival::latencies [::clock_arrival::macros]]
+    set ring [dict keys [dict get $found ring_clk]]
+    set times {ring {} core {}}
+    dict for {pin corners} [dict get $found scan_clk] {
+        dict lappend times [expr {$pin in $ring ? "ring" : "core"}] $corners
+    }
+    set means {}
+    foreach side {ring core} {
+        if {[llength [dict get $times $side]] == 0} { error "cts: scan_clk reaches no $side register" }
+        foreach corner {slow fast} {
+            set values [lmap corners [dict get $times $side] {dict get $corners $corner}]
+            dict set means $side $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]
+        }
+    }
+    return $means
+}
+# The clock mux passes its test clock on A1 (clock_mux.sv).
+set ring_test_iterm [$ring_mux findITerm A1]
+if {$ring_test_iterm eq "NULL" || [$ring_test_iterm getNet] eq "NULL"} { error "cts: the ring mux has no test clock input" }
+puts "cts: ring mux test input on [[$ring_test_iterm getNet] getName]"
+set ring_test_pin [pin_of $ring_test_iterm]
+set shift_delays 0
+for {set round 0} {$round < 6} {incr round} {
+    set means [scan_clk_means]
+    set gap [expr {[dict get $means core slow] - [dict get $means ring slow]}]
+    puts [format "cts: shift mode, ring mean %.3f ns, core mean %.3f ns at the slow corner" \
+        [dict get $means ring slow] [dict get $means core slow]]
+    set cell ""
+    foreach {master delay} $delays {
+        if {$delay <= $gap} { set cell $master; break }
+    }
+    if {$gap < 0.05 || $cell eq ""} break
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $ring_test_pin] -load_pins $ring_test_pin \
+        -location [in_microns [$ring_mux getLocation]] \
+        -buffer_name clock_shift_delay_$shift_delays -net_name clock_shift_delay_${shift_delays}_net
+    incr shift_delays
+    estimate_parasitics -placement
+}
+set means [scan_clk_means]
+foreach corner {slow fast} {
+    puts [format "cts: shift mode, %d delay cells, ring mean %.3f ns, core mean %.3f ns at the %s corner" $shift_delays \
+        [dict get $means ring $corner] [dict get $means core $corner] $corner]
+}
+detailed_placement
+
 report_stage clock_tree
 report_clock_latency -clocks {core_clk ring_clk}
 foreach corner {slow fast} {
