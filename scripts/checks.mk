@@ -10,20 +10,21 @@ CHECKS_SPEF_DIR ?= build/signoff/tralee_ics/parasitics
 UTILIZATION_DB ?= $(FLOW_BUILD)/grid.odb
 PLACED_DB ?= $(FLOW_BUILD)/placed.odb
 FINAL_DB ?= $(FLOW_BUILD)/final.odb
+FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
 .PHONY: checks-place checks-final reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts \
-	hold-buffer-check mute-power-check check-faults check-faults-place check-faults-final
+	hold-buffer-check mute-power-check density-check check-faults check-faults-place check-faults-final
 
 reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
-check-faults check-faults-place check-faults-final: SHELL := /bin/bash
+density-check check-faults check-faults-place check-faults-final: SHELL := /bin/bash
 reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
-check-faults check-faults-place check-faults-final: .SHELLFLAGS := -o pipefail -ec
+density-check check-faults check-faults-place check-faults-final: .SHELLFLAGS := -o pipefail -ec
 
 # Checks that need only the placed block
 checks-place: reset-x utilization-check scan-shift-placed
 
 # Checks of the final block
-checks-final: scan-shift clock-check hold-buffer-check mute-power-check
+checks-final: scan-shift clock-check hold-buffer-check mute-power-check density-check
 
 # Four-state reset check on the RTL
 reset-x:
@@ -68,6 +69,11 @@ hold-buffer-check: $(FINAL_DB)
 mute-power-check: $(FINAL_DB)
 	CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) scripts/mute_power.sh $(FINAL_DB) $(CHECKS_BUILD)/mute_power
 	@grep -q '^mute-power-check: PASS' $(CHECKS_BUILD)/mute_power/power.log
+
+# Layer density of the final GDS on the kit's density deck, which sign-off leaves out
+density-check: $(FINAL_GDS)
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/density_check.py $(FINAL_GDS) $(CHECKS_BUILD)/density 2>&1 | tee $(CHECKS_BUILD)/density.log
 
 # Show that every check rejects a bad input
 check-faults: check-faults-place check-faults-final
