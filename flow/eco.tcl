@@ -10,11 +10,12 @@ set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 # and repairs hold with a wider margin.
 set eco_finish [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)}]
 # ECO_SPEF_DIR names a folder of sign-off's extraction (*slow*.spef, *fast*.spef) for a round to time in place of
-# the previous round's own; ECO_HOLD_MARGIN and ECO_SLEW_MARGIN override the margins, and ECO_EXTRA and
+# the previous round's own; ECO_HOLD_MARGIN, ECO_SETUP_MARGIN and ECO_SLEW_MARGIN override the margins, and ECO_EXTRA and
 # ECO_EXTRA_AFTER name scripts that a round sources ahead of timing repair and after it.
 set eco_spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : ($eco_finish ? 0.12 : 0.05)}]
 set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 25}]
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.02}]
 proc eco_read_parasitics {} {
     foreach corner {slow fast} {
         if {$::eco_spef_dir eq ""} {
@@ -97,7 +98,7 @@ if {$eco_finish} {
 if {[info exists ::env(ECO_EXTRA)]} {
     source $::env(ECO_EXTRA)
 }
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 # Each round lost about 0.08 ns of hold on an SRAM address pin once its own buffers were routed (run 14), so
 # the last round repairs hold to 0.12 ns.
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5

@@ -111,7 +111,8 @@ $(FLOW_BUILD)/eco_signoff.odb: $(FLOW_BUILD)/eco_signoff.digest
 
 # A fifth round times sign-off's extraction of the fourth round's database, filled as the final one will be, and
 # buffers the data and clock nets whose slew it finds over the limit or near it, with hold repaired to 0.15 ns
-# (run 16's fourth round lost up to 0.15 ns of its 0.12 ns margin to its own routing).
+# (run 16's fourth round lost up to 0.15 ns of its 0.12 ns margin to its own routing) and setup to 0.05 ns (with
+# 0.02 ns, run 22 kept +0.009 ns and a trial of the macro offset fix ended at -0.003 ns once its nets were routed).
 FLOW_ECO_FILLED := $(FLOW_BUILD)/eco_filled
 $(FLOW_BUILD)/eco_close.odb: $(FLOW_BUILD)/eco_close.digest
 	rm -rf $(FLOW_ECO_FILLED) build/signoff/eco_filled
@@ -119,7 +120,7 @@ $(FLOW_BUILD)/eco_close.odb: $(FLOW_BUILD)/eco_close.digest
 	$(FLOW_ENV) FINAL_FROM=eco_signoff FINAL_TO=eco_filled/final $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/eco_filled.log
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_ECO_FILLED) --only parasitics --out build/signoff/eco_filled \
 	    2>&1 | tee $(FLOW_LOGS)/eco_filled_extract.log
-	$(FLOW_ROUTE_ENV) ECO_FROM=eco_signoff ECO_TO=eco_close ECO_HOLD_MARGIN=0.15 ECO_SPEF_DIR=build/signoff/eco_filled/parasitics \
+	$(FLOW_ROUTE_ENV) ECO_FROM=eco_signoff ECO_TO=eco_close ECO_HOLD_MARGIN=0.15 ECO_SETUP_MARGIN=0.05 ECO_SPEF_DIR=build/signoff/eco_filled/parasitics \
 	    ECO_EXTRA=flow/eco_close.tcl $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco_close.log
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
