@@ -329,3 +329,13 @@ cause and the change that followed.
      - 0
      - 1.0100
      - 60.7%
+   * - 22, ring tree delayed in shift mode
+     - Run 22: clean-checkout build with the ring tree delayed in shift mode
+     - whole sign-off, SIGNOFF PASS; clock-check misses one macro offset
+     - 0.009
+     - 0.00
+     - 0.145 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0091
+     - 60.7%
