@@ -98,7 +98,15 @@ if {$eco_finish} {
 if {[info exists ::env(ECO_EXTRA)]} {
     source $::env(ECO_EXTRA)
 }
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+if {$eco_setup_margin > 0.02} {
+    # Add the margin to the setup uncertainty for the repair, because repair_timing acts only on negative slack
+    # (run 22's fifth round found no violation at +0.029 ns against its 0.05 ns margin, RSZ-0098).
+    set_clock_uncertainty -setup [expr {0.260 + $eco_setup_margin}] [get_clocks {core_clk scan_clk}]
+    repair_timing -setup -repair_tns 100
+    set_clock_uncertainty -setup 0.260 [get_clocks {core_clk scan_clk}]
+} else {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+}
 # Each round lost about 0.08 ns of hold on an SRAM address pin once its own buffers were routed (run 14), so
 # the last round repairs hold to 0.12 ns.
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5

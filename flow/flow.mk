@@ -111,8 +111,8 @@ $(FLOW_BUILD)/eco_signoff.odb: $(FLOW_BUILD)/eco_signoff.digest
 
 # A fifth round times sign-off's extraction of the fourth round's database, filled as the final one will be, and
 # buffers the data and clock nets whose slew it finds over the limit or near it, with hold repaired to 0.15 ns
-# (run 16's fourth round lost up to 0.15 ns of its 0.12 ns margin to its own routing) and setup to 0.05 ns (with
-# 0.02 ns, run 22 kept +0.009 ns and a trial of the macro offset fix ended at -0.003 ns once its nets were routed).
+# (run 16's fourth round lost up to 0.15 ns of its 0.12 ns margin to its own routing) and setup to 0.05 ns (run 22
+# kept +0.009 ns, and a trial of the macro offset fix lost 0.033 ns of its +0.029 ns to the round's own routing).
 FLOW_ECO_FILLED := $(FLOW_BUILD)/eco_filled
 $(FLOW_BUILD)/eco_close.odb: $(FLOW_BUILD)/eco_close.digest
 	rm -rf $(FLOW_ECO_FILLED) build/signoff/eco_filled
