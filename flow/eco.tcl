@@ -99,8 +99,10 @@ if {[info exists ::env(ECO_EXTRA)]} {
     source $::env(ECO_EXTRA)
 }
 if {$eco_setup_margin > 0.02} {
-    # Add the margin to the setup uncertainty for the repair, because repair_timing acts only on negative slack
-    # (run 22's fifth round found no violation at +0.029 ns against its 0.05 ns margin, RSZ-0098).
+    # Read the extraction again, since the cells that ECO_EXTRA inserts leave the timer on placement estimates for
+    # every net (run 22's fifth round then read +0.011 ns where the extraction gave -0.017 ns). Add the margin to the
+    # setup uncertainty for the repair, because repair_timing acts only on negative slack (RSZ-0098).
+    eco_read_parasitics
     set_clock_uncertainty -setup [expr {0.260 + $eco_setup_margin}] [get_clocks {core_clk scan_clk}]
     repair_timing -setup -repair_tns 100
     set_clock_uncertainty -setup 0.260 [get_clocks {core_clk scan_clk}]
