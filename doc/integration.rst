@@ -4,21 +4,22 @@ Integration notes
 Tralee-ICS is delivered as one flat hard block for the repeater chip. You
 place it between the overlap-save FFT and IFFT blocks, feed it from the
 repeater clock generator and the configuration ring, and drop the chip's
-TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 18"
-were measured on the final database that sign-off passed in flow run 18,
-and change with the layout. Figures marked "run 9" were measured on run 9,
-whose floorplan, pins and grid run 18 shares. All others come from the
-constraints, the flow scripts and the block specification (Tralee-ICS block
-specification).
+TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 22"
+were measured on the final database of flow run 22, a clean-checkout build
+that sign-off passed, and change with the layout. Figures marked "run 9"
+were measured on run 9, whose floorplan, pins and grid run 22 shares. All
+others come from the constraints, the flow scripts and the block
+specification (Tralee-ICS block specification).
 
 .. note::
 
-   Sign-off passes on run 18 (``SIGNOFF PASS``). The block still misses one
-   target of its own, the skew outside scheduled offsets at the slow corner
-   (1.002 ns against 0.6 ns), which ``signoff/pending`` lists. The timing
-   models describe the ports only, so a chip timing run with them does not
-   show it. Run 18 was run in a build folder whose stages matched the
-   committed files, not from an empty one.
+   Sign-off passes on run 22 (``SIGNOFF PASS``). The block still misses two
+   checks of its own, which ``signoff/pending`` lists: one macro's clock
+   offset (``u_history_1``, 0.205 ns late of its plan against 0.15 ns) and
+   the kit's layer density rules (Activ and Metal1 to Metal5 under the 35%
+   minimum). The timing models describe the ports only, so a chip timing
+   run with them does not show the first. The second matters to your fill,
+   since the block's abstract keeps you out of Metal1 to Metal5 over it.
 
 Outline and pins
 ----------------
@@ -98,9 +99,9 @@ The block keeps TopMetal2 and TopVia2 clear. The flow removes its TopMetal2
 fill, and the view check fails on any shape on either layer in the GDS. The
 TopMetal2 grid and fill over the block are the chip's.
 
-The static IR drop of the block, measured from its supply pins, is 0.13%
-(1.59 mV) on ``VDD`` and 0.12% (1.46 mV) on ``VSS`` at a total power of
-81.8 mW (sign-off ``ir`` and ``power`` on run 18), against the 2% per rail that the
+The static IR drop of the block, measured from its supply pins, is 0.11%
+(1.26 mV) on ``VDD`` and 0.12% (1.40 mV) on ``VSS`` at a total power of
+79.6 mW (sign-off ``ir`` and ``power`` on run 22), against the 2% per rail that the
 specification allows the block.
 The drop of your grid down to the straps adds to the block's own, so budget
 the two together when you share out the chip's IR-drop limit.
@@ -146,33 +147,33 @@ driver that the block's constraints assume.
      - With sg13g2_buf_4 at the pin
    * - ``core_clk``
      - slow
-     - 1.903 ns (run 18)
-     - 1.957 ns (run 18)
+     - 2.115 ns (run 22)
+     - 2.171 ns (run 22)
    * - ``core_clk``
      - fast
-     - 0.895 ns (run 18)
-     - 0.914 ns (run 18)
+     - 0.972 ns (run 22)
+     - 0.991 ns (run 22)
    * - ``ring_clk``
      - slow
-     - 0.928 ns (run 18)
-     - 0.973 ns (run 18)
+     - 0.959 ns (run 22)
+     - 1.003 ns (run 22)
    * - ``ring_clk``
      - fast
-     - 0.388 ns (run 18)
-     - 0.404 ns (run 18)
+     - 0.398 ns (run 22)
+     - 0.414 ns (run 22)
    * - ``scan_clk``
      - slow
-     - 2.015 ns (run 18)
-     - 2.071 ns (run 18)
+     - 2.242 ns (run 22)
+     - 2.295 ns (run 22)
    * - ``scan_clk``
      - fast
-     - 0.940 ns (run 18)
-     - 0.960 ns (run 18)
+     - 1.024 ns (run 22)
+     - 1.043 ns (run 22)
 
 The timing models carry the earliest and latest register arrival of each
-clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.43 and
-2.44 ns for ``core_clk`` at the slow corner, run 18, the latest being the
-registers behind the long tree nets that the skew plan describes), and their port arcs
+clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.71 and
+2.34 ns for ``core_clk`` at the slow corner, run 22, a spread that includes
+the macros' planned early offsets of the skew plan), and their port arcs
 include the block's clock tree. Balance your tree against the mean arrival
 in the table, since that is the point the budgets count from. ``ring_clk`` must
 run, and ``ring_rst_n`` must be released, whenever the block is to accept
@@ -351,7 +352,7 @@ domains then run on ``scan_clk`` and every clock gate is open.
      - Input
      - Output
      - Domain
-     - Length (run 18)
+     - Length (run 22)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``

@@ -134,6 +134,15 @@ slow gets a buffer at its far loads, and a port register clocked more than
 the pins it touches by 0.1 to 0.2 ns, which ``make clock-check`` on the
 final block measures.
 
+The fourth round also brings each macro back to its planned offset, since
+routing moved ``u_history_1`` 0.205 ns late in run 22. On sign-off's
+extraction of the third round, a macro more than 0.08 ns late (midway
+arrival less the mean flip-flop arrival) loses delay cells from its branch,
+chosen by their measured delays, and one more than 0.08 ns early gets an
+``sg13g2_buf_2`` (``sg13g2_buf_4`` beyond 0.2 ns) ahead of its branch
+buffer. The fifth round then times these clock nets on sign-off's
+extraction too.
+
 Clock wires are estimated at 0.44 ohm/um and 0.189 fF/um, which run 18's
 extraction gave every routed clock layer at the slow corner. The platform's
 clock value (2.5 ohm/um) is nearly six times that.
@@ -314,10 +323,13 @@ in the clock tree script, change it in the table above in the same commit.
 Routed arrivals
 ---------------
 
-``make clock-check`` on the final block of run 21, the clean-checkout build
-of this structure, with sign-off's extraction, read the arrivals below. Every
-limit holds at both corners. The mean flip-flop arrival is sign-off's
-(see "Run 21: clean-checkout build of the regional clock distribution").
+``make clock-check`` on the final block of run 22, the clean-checkout build
+with the ring tree delayed in shift mode, with sign-off's extraction, read
+the arrivals below. Every limit holds at both corners except one macro
+offset at slow: ``u_history_1`` arrives 0.205 ns late of its plan, where the
+routed clock nets moved it after the clock stage had balanced it. The mean
+flip-flop arrival is sign-off's (see "Run 22: clean-checkout build with the
+ring tree delayed in shift mode").
 
 .. list-table::
    :header-rows: 1
@@ -326,29 +338,29 @@ limit holds at both corners. The mean flip-flop arrival is sign-off's
      - Slow
      - Fast
    * - Mean flip-flop arrival
-     - 2.121 ns
-     - 0.963 ns
-   * - Insertion delay (latest pin, ``u_normalization.gain_out_q[5]``)
-     - 2.399 ns
-     - 1.109 ns
+     - 2.171 ns
+     - 0.991 ns
+   * - Insertion delay (latest pin)
+     - 2.517 ns (``partition_samples[91]``)
+     - 1.174 ns (``gain_exponent[26]``)
    * - Skew outside offsets
-     - 0.344 ns
-     - 0.185 ns
+     - 0.406 ns
+     - 0.225 ns
    * - Coefficient banks (worst macro)
-     - -0.380 ns (-0.407 ns)
-     - -0.166 ns (-0.194 ns)
+     - -0.389 ns (-0.407 ns)
+     - -0.174 ns (-0.199 ns)
    * - History, power and error macros (worst macro)
-     - -0.132 ns (-0.068 ns)
-     - -0.042 ns (-0.025 ns)
+     - -0.086 ns (+0.005 ns, missed)
+     - -0.015 ns (+0.024 ns)
    * - Coefficient and power read registers
-     - -0.020 ns
-     - -0.006 ns
+     - -0.028 ns
+     - -0.012 ns
    * - Partition-sum accumulators
-     - -0.007 ns
+     - -0.006 ns
      - -0.012 ns
    * - Gate-enable registers
-     - -0.049 ns
-     - -0.025 ns
+     - -0.069 ns
+     - -0.037 ns
 
 Clock routes against the estimate
 ---------------------------------

@@ -311,3 +311,75 @@ foreach line $sdc_lines {
     }
 }
 puts "$eco_to: $delayed input delay cells"
+
+# Macro clock offsets
+# Routing moved u_history_1's clock 0.205 ns late of its planned offset in run 22, over the skew plan's 0.15 ns,
+# although the clock stage had balanced it. The fix goes in this round, so that the last round times the changed
+# clock nets on sign-off's extraction. Each macro more than 0.08 ns late of its offset at slow (midway
+# arrival less the mean flip-flop arrival) loses delay cells from its branch, chosen by their measured delays, and
+# one more than 0.08 ns early gains a buffer ahead of its branch buffer (sg13g2_buf_4 measured 0.17 to 0.19 ns there,
+# so it goes in only beyond 0.2 ns).
+set macro_offsets {
+    RM_IHPSG13_1P_512x64_c2_bm_bist -0.30
+    RM_IHPSG13_1P_256x48_c2_bm_bist -0.20
+    RM_IHPSG13_1P_256x32_c2_bm_bist -0.20
+}
+proc eco_midway_arrival {pin} {
+    expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow] * 1e9}
+}
+set flop_mean [mean_clock_arrival core_clk slow]
+set removed 0
+set added 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_offsets $master]} continue
+    set clock_pin [eco_pin [$inst findITerm A_CLK]]
+    set error [expr {[eco_midway_arrival $clock_pin] - $flop_mean - [dict get $macro_offsets $master]}]
+    set branch [[eco_driver [[$inst findITerm A_CLK] getNet]] getInst]
+    puts [format "$eco_to: %s clock offset error %+.3f ns at slow, branch buffer %s" [$inst getName] $error [$branch getName]]
+
+    # Late: take delay cells out of the branch
+    if {$error > 0.08} {
+        set delays {}
+        set cell $branch
+        while 1 {
+            set input_net [[$cell findITerm A] getNet]
+            set driver [eco_driver $input_net]
+            if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} break
+            if {[llength [eco_loads $input_net]] != 1} break
+            set cell [$driver getInst]
+            set input [eco_pin [$cell findITerm A]]
+            set output [eco_pin $driver]
+            lappend delays [list $cell [expr {[eco_midway_arrival $output] - [eco_midway_arrival $input]}]]
+        }
+        set left $error
+        foreach item [lsort -real -decreasing -index 1 $delays] {
+            lassign $item cell delay
+            if {$delay > $left + 0.03} continue
+            set input_net [[$cell findITerm A] getNet]
+            set output_net [[$cell findITerm X] getNet]
+            puts [format "$eco_to: %s removed from the branch, %.3f ns" [$cell getName] $delay]
+            odb::dbInst_destroy $cell
+            foreach iterm [$output_net getITerms] {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+            odb::dbNet_destroy $output_net
+            set left [expr {$left - $delay}]
+            incr removed
+            if {$left < 0.05} break
+        }
+    }
+
+    # Early: delay the branch buffer
+    if {$error < -0.08} {
+        set name ${eco_to}_macro_delay_$added
+        set input [eco_pin [$branch findITerm A]]
+        insert_buffer -buffer_cell [expr {$error < -0.2 ? "sg13g2_buf_4" : "sg13g2_buf_2"}] -net [get_nets -of_objects $input] \
+            -load_pins $input -location [lmap value [$branch getLocation] {expr {$value / double($micron)}}] \
+            -buffer_name $name -net_name ${name}_net
+        puts "$eco_to: $name ahead of [$branch getName]"
+        incr added
+    }
+}
+puts "$eco_to: $removed delay cells removed from macro branches, $added added"

@@ -339,3 +339,23 @@ cause and the change that followed.
      - 0
      - 1.0091
      - 60.7%
+   * - 22a to 22d, macro offsets in the fifth round
+     - Trials 22a to 22e: macro clock offsets in the repair rounds
+     - fifth round on run 22's databases, not adopted
+     - -0.003
+     - -0.00
+     - 0.093 (flow, fast)
+     - 0
+     - 0
+     - 1.0090
+     - 60.7%
+   * - 22e, macro offsets in the fourth round
+     - Trials 22a to 22e: macro clock offsets in the repair rounds
+     - fifth round on run 22's databases, adopted; sign-off slack and clocks only
+     - 0.055
+     - 0.00
+     - 0.115 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0095
+     - 60.7%

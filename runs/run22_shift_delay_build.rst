@@ -70,18 +70,13 @@ macro offset::
 
 The clock stage had balanced each macro's branch to its offset, and
 routing moved ``u_history_1`` 0.205 ns late (``u_power`` 0.16 ns on the fifth
-round's reading) where run 21 kept every macro within 0.107 ns. The fix is
-in the fifth repair round, which reads sign-off's extraction: a macro more than
-0.08 ns late of its offset loses delay cells from its branch, chosen by
-their measured delay, and one more than 0.08 ns early gets a buffer ahead of
-its branch buffer. A trial of that round on run 22's fourth-round database
-removed one ``sg13g2_buf_4`` each from the branches of ``u_history_1``
-(0.188 ns) and ``u_power`` (0.171 ns), routed clean, and ended at -0.003 ns of
-setup at slow on the flow's extraction (``u_sequencer.init_count[9]`` to
-``bank_write_data[124]``, a path that the change does not touch). Run 22's
-own fifth round had kept only +0.009 ns with its 0.02 ns margin, so the
-fifth round now repairs setup to 0.05 ns. Both changes go into the next
-clean build.
+round's reading) where run 21 kept every macro within 0.107 ns. The fix, a repair-round step on sign-off's
+extraction that brings each macro back to its offset, was tried on run 22's
+databases (see "Trials 22a to 22e: macro clock offsets in the repair
+rounds"). In the fourth round, with the fifth round reading the extraction
+again before its setup repair, it left every macro within 0.066 ns and setup
+at +0.055 ns on sign-off's timing. The flow carries it, and no
+clean-checkout build has been made with it.
 
 The other own checks passed::
 
@@ -118,6 +113,7 @@ windows under 25%). The flow's metal fill (2 x 5 um shapes with 1.2 um to
 other fill and 1.0 um to wires) leaves Metal1 to Metal5 below the global
 minimum, and nothing fills Activ. The check now runs with the other own
 checks of ``make signoff``, and stays failing until the fill is reworked.
+Its first run, on this GDS, is also the run that shows it failing.
 
 =========================================  ==============  ==============
 Figure                                     Run 21          Run 22

@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 45,000 logic cells and eight single-port SRAM macros.
 
-![Final block of run 21, the clean-checkout build of a4c76dd with the regional clock distribution](doc/images/final.png)
+![Final block of run 22, the clean-checkout build of 3bb44ba with the ring tree delayed in shift mode](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,37 +17,51 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-The block is not signed off. Run 21, a clean-checkout build of a4c76dd
-with an empty build folder (`make signoff SIGNOFF_RECORD=--record`, 3 h 42 min),
-gave `SIGNOFF FAIL tralee_ics (not signed off): 28 passed; failed: clocks`.
-One item missed: the port-register skew of `scan_clk` in shift mode at the
-slow corner, 1.288 ns against 1.2 ns. Chain 0's end register is on the ring
-tree (0.940 ns) and the other chain ends are on the core tree (mean 2.228 ns,
-up from 2.071 ns with the previous tree). The fix, a delay ahead of the ring
-clock mux's scan input, has not been built. The item is in `signoff/pending`
-(see "Run 21: clean-checkout build of the regional clock distribution").
-Release 1.1 has not been made, since its build did not give SIGNOFF PASS.
+Sign-off passes, and release 1.1 has not been made, because two of the
+project's own checks miss. Run 22, a clean checkout of 3bb44ba with an empty
+build folder (`make signoff SIGNOFF_RECORD=--record`, 2 h 7 min), gave
+`SIGNOFF PASS tralee_ics: 29 passed`, and the same build judged with the
+release bars (`signoff run ... --release`) gave `SIGNOFF PASS tralee_ics: 30
+passed`. Nothing from sign-off is left in `signoff/pending`. The misses, each
+a row of `signoff/pending`, are:
 
-Every own check passed on run 21. The skew target is met by the regional
-clock distribution, the fourth attempt: `make clock-check` reads skew
-outside scheduled offsets of 0.344 ns at slow and 0.185 ns at fast (limit
-0.6 ns), insertion delay 2.399 ns (limit 2.7 ns), and every macro and group
-within 0.107 ns of its planned offset. Run 18, on the previous tree, missed
-it at 1.002 ns.
+- `make clock-check`: `u_history_1`'s clock arrives 0.205 ns late of its
+  planned offset at slow, over the 150 ps that the skew plan allows. Every
+  other clock limit is met (skew outside offsets 0.406 ns at slow, insertion
+  delay 2.517 ns). Routing moved the macro after the clock stage had
+  balanced it. The fourth repair round now moves each macro back to its
+  offset on sign-off's extraction. On run 22's databases (trial 22e) that
+  left every macro within 0.066 ns and setup at +0.055 ns on sign-off's
+  timing, but no clean-checkout build has been made with it.
+- `make density-check`, which runs the kit's density deck that sign-off
+  leaves out: Activ 33.3% and Metal1 to Metal5 24.0% to 30.5% against a
+  35% minimum, and the 800 um window minimum on Metal2 to Metal5. The flow's
+  metal fill is too sparse, and nothing fills Activ. TopMetal2 is left empty
+  for the chip, so its rule is the chip's.
 
-The regional distribution:
+Run 22 also cleared the one item that failed run 21's sign-off: the ring
+tree now takes `scan_clk` in shift mode through delay cells ahead of its
+clock mux's test input, and the port-register skew of `scan_clk` reads
+0.267 ns at slow against 1.2 ns (run 21: 1.288 ns). The runs are recorded in
+"Run 21: clean-checkout build of the regional clock distribution" and
+"Run 22: clean-checkout build with the ring tree delayed in shift mode".
 
-- A trunk inverter beside the clock mux drives a spine of `sg13g2_inv_16`
-  250 um east of the middle macros, whose horizontal level runs on Metal5 to
-  the 16 regions. The region rows end at the macro rows, so no vertical clock
-  wire crosses a macro.
+The clock distribution:
+
+- `core_clk` is distributed by region. A trunk inverter beside the clock mux
+  drives a spine of `sg13g2_inv_16` 250 um east of the middle macros, whose
+  horizontal level runs on Metal5 to the 16 regions. The region rows end at
+  the macro rows, so no vertical clock wire crosses a macro.
 - Each region has a copy of the mute gate for each enable found there, with
   branch buffers for gate copies, registers and each macro, and a local tree
   on each. Every branch is delayed to one target, the macros to planned early
   offsets.
-- Clock wire is estimated at extraction's values, and `make clock-check-cts`
-  reads the spread at the clock stage. Trials 19a to 19k and runs 19 and 20
-  are recorded in `runs/`.
+- In shift mode the ring tree takes `scan_clk` through delay cells ahead of
+  its clock mux's test input, so that chain 0 (the ring registers) ends near
+  the mean arrival of the other chains. `ring_clk` does not pass them.
+- Clock wire is estimated at extraction's values, `make clock-check-cts`
+  reads the spread at the clock stage, and `make clock-routes` compares the
+  estimate with the routed wires.
 
 Listed weaknesses:
 
@@ -59,29 +73,35 @@ Listed weaknesses:
   stimulus can expose it. `make mutant-proof` proves with SymbiYosys that it
   changes no output at three lanes ("Mutant 7: proof of equivalence at three
   lanes"). Sign-off cannot read that proof and still counts the survivor.
+- At the release bars, where extra benches do not count, a second mutant
+  survives (run 22): the `scan_en` term of `test_mode | scan_en` in
+  `rtl/core_clocks.sv` stuck at 0. Only the extra bench of the gates' test
+  terms kills it, so the main testbench needs that case. The check passes at
+  both bars.
+- At the release bars sign-off's DRC leaves out the kit's extra rules (a
+  release of over 10,000 cells). The ordinary run includes them and passes.
 - The spine's nets run at minimum width and carry the largest clock currents
   (about 3.7 mA peak). Nothing in the flow or in sign-off checks current
   density on signal wires.
-- Sign-off's DRC notes that density was not checked (run 21).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.023 ns at slow, every corner and mode passes | run 21 sign-off |
-| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.145 ns at fast, every corner and mode passes; removal and recovery pass | run 21 sign-off |
-| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 21 `bench`; `make variants` |
-| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 21 `bench` |
-| Starting utilization | 53% | 53.42% | `make utilization-check` on run 21 |
-| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 21 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.399 ns latest at slow (`u_normalization.gain_out_q[5]`), 1.109 ns at fast | `make clock-check` on run 21 |
-| Skew outside scheduled offsets | 0.6 ns or less | 0.344 ns slow, 0.185 ns fast (run 18's tree: 1.002 ns slow, missed) | `make clock-check` on run 21 |
-| Scheduled offsets | within 150 ps of plan | every macro and group within 0.107 ns at both corners | `make clock-check` on run 21 |
-| Hold buffers | under 8% of cell area | 2.86% (1,765 hold cells, 28,804 um2 of 1,008,268 um2) | `make hold-buffer-check` on run 21 |
-| Muted power | 15% of full load or less | 2.1% (1.153 mW against 54.501 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 21 |
-| Static IR drop | 2% per rail | 0.13% (1.52 mV) on the worse rail; total power 79.56 mW, of it clock network 28.24 mW and macros 25.01 mW | sign-off `ir` and `power` on run 21 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 136.5 ps (limit 150 ps); port-register skew 0.143 ns on `core_clk` (limit 0.5 ns); `scan_clk` port-register skew in shift mode 1.288 ns at slow against 1.2 ns (missed, pending) | run 21 sign-off |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 21 sign-off |
-| DRC | clean | the kit's deck with its extra rules passes; sign-off notes that density was not checked | sign-off `drc` on run 21 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passing, `clocks` failing on the shift-mode port skew above (run 18, previous tree: SIGNOFF PASS) | run 21 `make signoff` at a4c76dd |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.009 ns at slow, every corner and mode passes | run 22 sign-off |
+| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.145 ns at fast, every corner and mode passes; removal and recovery pass | run 22 sign-off |
+| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 22 `bench`; `make variants` |
+| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 22 `bench` |
+| Starting utilization | 53% | 53.42% | `make utilization-check` on run 22 |
+| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 22 `goals` |
+| Core insertion delay | 2.7 ns or less | 2.517 ns latest at slow (`partition_samples[91]`), 1.174 ns at fast | `make clock-check` on run 22 |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.406 ns slow, 0.225 ns fast | `make clock-check` on run 22 |
+| Scheduled offsets | within 150 ps of plan | missed: `u_history_1.macro` 0.205 ns late at slow; every other macro and group within 0.114 ns at both corners | `make clock-check` on run 22 |
+| Hold buffers | under 8% of cell area | 2.80% (1,727 hold cells, 28,183 um2 of 1,007,310 um2) | `make hold-buffer-check` on run 22 |
+| Muted power | 15% of full load or less | 2.2% (1.185 mW against 54.532 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 22 |
+| Static IR drop | 2% per rail | 0.12% (1.40 mV) on the worse rail; total power 79.59 mW, of it clock network 28.27 mW and macros 25.01 mW | sign-off `ir` and `power` on run 22 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 142.7 ps (limit 150 ps); port-register skew 0.212 ns on `core_clk` (limit 0.5 ns) and 0.267 ns on `scan_clk` in shift mode (limit 1.2 ns) | run 22 sign-off |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 22 sign-off |
+| DRC | clean | the kit's deck with its extra rules passes sign-off; the kit's density deck, which sign-off leaves out, misses ten rules (Activ and Metal1 to Metal5 under 35%) | sign-off `drc` and `make density-check` on run 22 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing; with the release bars, 30 | run 22 `make signoff` at 3bb44ba |
 
 ## Release
 
@@ -93,9 +113,10 @@ SPEF at three corners and the SDC of both modes), together with the skew
 plan's routed arrivals and the integration notes, both from run 15 at the
 release. None of the built files is committed. Since the release, two further repair
 rounds have been added to the flow and the clock tree has been rebuilt as a
-distribution by region. The integration notes give run 18's figures, and the
-skew plan's routed arrivals run 21's. The clean-checkout build for release
-1.1 (run 21) gave SIGNOFF FAIL on one item, so 1.1 has not been made.
+distribution by region. The integration notes and the skew plan's routed
+arrivals give run 22's figures. Release 1.1 has not been made: its
+clean-checkout builds gave SIGNOFF FAIL on one item (run 21) and then
+SIGNOFF PASS with two own checks missing (run 22).
 
 The release build is run 15: a clean checkout of b702fdd with an empty build
 folder built every stage (synthesis 2 minutes, floorplan and placement 7,
@@ -144,6 +165,7 @@ and scan checks, and `signoff run --early` on the placed database.
 | `make final` | filled database, GDS and a picture of the routed block |
 | `make views` | hand-off views in `build/tralee_ics/views/`: GDS, LEF, Liberty of func and shift at slow, typ and fast, netlists with and without supplies, SPEF at three corners and the SDC of both modes, each read back by OpenROAD or KLayout |
 | `make views-check-fault` | shows that the view check rejects an empty LEF |
+| `make density-check` | the kit's density deck on the final GDS (about 10 minutes), which sign-off leaves out; TopMetal2's rules are left to the chip |
 | `make clock-check-cts` | the skew plan's limits read on the clock stage's own estimate |
 | `make clock-routes` | the clock stage's estimate of every `core_clk` net against its routed wires and extraction: lengths, layers, detours, RC per layer and the causes of growth in skew |
 | `make mutant-proof` | the proof that the mutants check's survivor changes no output at three lanes, and `make mutant-proof-fault` shows it failing on a mutant that differs and on a time limit |
