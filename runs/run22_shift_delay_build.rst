@@ -91,7 +91,7 @@ Layer density
 -------------
 
 Sign-off's DRC notes that it leaves density out. The kit's density deck,
-run on run 22's GDS by the new ``make density-check`` (``scripts/density_check.py``),
+run on run 22's GDS by ``scripts/density_check.py`` (which ``make density-check`` runs),
 fails on ten rules:
 
 ===========  ========  ===========
