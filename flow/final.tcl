@@ -12,13 +12,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # Fill metal density
-# TopMetal2 belongs to the chip, so its fill is taken out again.
-density_fill -rules $platform_dir/fill.json
-foreach fill [[ord::get_db_block] getFills] {
-    if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
-        odb::dbFill_destroy $fill
-    }
-}
+# The block's own rules place shapes along each layer's routing direction, so that they reach the kit's
+# 35% on Metal1 to Metal5. They name no TopMetal2, which belongs to the chip.
+density_fill -rules flow/fill.json
 
 # Check the routed block
 check_placement -verbose
