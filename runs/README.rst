@@ -359,3 +359,13 @@ cause and the change that followed.
      - 0
      - 1.0095
      - 60.7%
+   * - 22f, metal fill of the block's own
+     - Trial 22f: metal fill for the kit's density rules
+     - final stage on run 22's database, adopted; density deck, DRC and LVS only
+     - 0.009
+     - 0.00
+     - 0.136 (flow, fast)
+     - 0
+     - 0
+     - 1.0091
+     - 60.7%

@@ -36,8 +36,11 @@ a row of `signoff/pending`, are:
 - `make density-check`, which runs the kit's density deck that sign-off
   leaves out: Activ 33.3% and Metal1 to Metal5 24.0% to 30.5% against a
   35% minimum, and the 800 um window minimum on Metal2 to Metal5. The flow's
-  metal fill is too sparse, and nothing fills Activ. TopMetal2 is left empty
-  for the chip, so its rule is the chip's.
+  metal fill was too sparse, and nothing fills Activ. TopMetal2 is left empty
+  for the chip, so its rule is the chip's. The final stage now fills metal
+  with rules of the block's own, which on run 22's block (trial 22f) gave
+  Metal1 to Metal5 36.9% to 45.7% with sign-off's DRC and LVS passing.
+  Activ (33.29%) has no fill yet.
 
 Run 22 also cleared the one item that failed run 21's sign-off: the ring
 tree now takes `scan_clk` in shift mode through delay cells ahead of its
