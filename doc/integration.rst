@@ -95,9 +95,14 @@ horizontal straps and drop TopVia2 onto every TopMetal1 strap, so that every
 strap is fed from above. The macros' ``VDD!`` and ``VDDARRAY!`` pins are tied
 to ``VDD`` and ``VSS!`` to ``VSS`` inside the block.
 
-The block keeps TopMetal2 and TopVia2 clear. The flow removes its TopMetal2
-fill, and the view check fails on any shape on either layer in the GDS. The
-TopMetal2 grid and fill over the block are the chip's.
+The block keeps TopMetal2 and TopVia2 clear. Its fill rules draw nothing on
+TopMetal2, and the view check fails on any shape on either layer in the GDS.
+The TopMetal2 grid and fill over the block are the chip's. Metal1 to
+TopMetal1 are filled inside the block, to 36.9% to 45.7% on Metal1 to Metal5
+with the flow's current rules (trial 22f; run 22 itself was filled more
+sparsely). Activ is not, and its density over
+the block is 33.3% (run 22) against the kit's 35% minimum, so count the
+block in your Activ budget.
 
 The static IR drop of the block, measured from its supply pins, is 0.11%
 (1.26 mV) on ``VDD`` and 0.12% (1.40 mV) on ``VSS`` at a total power of
