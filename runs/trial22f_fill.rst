@@ -64,9 +64,22 @@ the denser fill is not modelled.
 Activ stays 1.71% short of its minimum (53,483 um2). The standard-cell rows
 leave no room for Activ fill under the kit's keep-outs (1.1 um from
 GatPoly and Cont, 1.0 um either side of an NWell edge), so a fill of the
-block's own would go in the ring outside the rows and the macro halos, where
-a GDS-level fill of 61,169 um2 reached 35.25% in the same trial. That script
-is not part of the flow.
+block's own would go in the ring outside the rows and the macro halos.
+``scripts/activ_fill.py`` (KLayout, 5 minutes on one thread) derives the
+kit's Activ:filler keep-outs from the streamed GDS and fills what is left
+with bars from 5 x 2 um down to 1 x 1 um::
+
+    activ-fill:    318 s  available area 149667 um2 in 5 polygons
+    activ-fill:    318 s  Activ fill 61169 um2, 8753 shapes, 0 off the 5 nm grid
+
+The density deck then gave Activ 35.25% with only ``TM2.c`` left, and on a
+copy without the script's four unplaced pattern cells sign-off's DRC
+(1,693 s) and LVS (499 s) passed. The script is not part of the flow: the
+margin is 0.25%, the fill comes within 0.5 um of the die edge, and the
+script leaves its pattern cells in the GDS. Decap cells in place of part of
+the fillers (``sg13g2_decap_8`` is 50% Activ against 37% for
+``sg13g2_fill_8``) would give more, but the flow keeps them out because they
+break M1.b next to routed Metal1.
 
 The fill rules are in the flow. The trial was not a whole sign-off and was
 not built from a clean checkout, so ``make density-check`` still stands as
