@@ -10,14 +10,18 @@ include scripts/checks.mk
 include scripts/clock_routes.mk
 include tests/mutant_proof.mk
 
-.PHONY: ci check model-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-scripts
+.PHONY: ci check model-test activ-fill-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-scripts
 
 # Run what CI runs
-ci: model-test schedule-check reset-x bench variants coverage mutants mutant-proof mutant-proof-fault flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed
+ci: model-test activ-fill-test schedule-check reset-x bench variants coverage mutants mutant-proof mutant-proof-fault flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed
 
 # Check the reference model
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+# Check the flow's Activ fill script on small layouts, three of them bad inputs it must reject
+activ-fill-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider scripts/tests
 
 # Check the slot schedules
 schedule-check:

@@ -38,7 +38,7 @@ FLOW_INPUTS_routed := $(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/cts.odb
 FLOW_INPUTS_eco := $(FLOW_COMMON) flow/eco.tcl flow/eco_clock.tcl $(FLOW_BUILD)/routed.odb
 FLOW_INPUTS_eco_signoff := $(FLOW_COMMON) flow/eco.tcl flow/eco_clock.tcl flow/eco_signoff.tcl $(CONFIG) $(FLOW_BUILD)/eco.odb
 FLOW_INPUTS_eco_close := $(FLOW_COMMON) flow/eco.tcl flow/eco_close.tcl flow/final.tcl flow/fill.json $(CONFIG) $(FLOW_BUILD)/eco_signoff.odb
-FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/fill.json flow/picture.tcl $(FLOW_BUILD)/eco_close.odb
+FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/fill.json flow/picture.tcl scripts/activ_fill.py $(FLOW_BUILD)/eco_close.odb
 FLOW_INPUTS_views := flow/setup.tcl flow/open.tcl flow/views.tcl scripts/check_views.tcl scripts/check_views.py \
     constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
@@ -127,8 +127,9 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/final.log
 	$(FLOW_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(FLOW_LOGS)/picture_final.log
 
-# Stream out
-# The technology file names the LEFs relative to the DEF's folder, or the stream loses its vias.
+# Stream out, then fill Activ
+# The technology file names the LEFs relative to the DEF's folder, or the stream loses its vias. The rows leave
+# no room for Activ fill, so scripts/activ_fill.py fills the ring and the macro halos on the streamed GDS.
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -142,8 +143,9 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	    --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_MACRO_LEFS)
 	GDS_ALLOW_EMPTY='$(FLOW_EMPTY_CELLS)' klayout -zz -rd design_name=tralee_ics -rd in_def=$(FLOW_BUILD)/final.def \
 	    -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_MACRO_GDS)" -rd seal_file="" \
-	    -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
+	    -rd out_file=$(FLOW_BUILD)/final_streamed.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
+	python3 scripts/activ_fill.py $(FLOW_BUILD)/final_streamed.gds $@ 2>&1 | tee $(FLOW_LOGS)/activ_fill.log
 
 # Hand-off views
 # Every corner and mode gets a session of its own, since a session with several corners writes the slow

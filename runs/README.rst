@@ -369,3 +369,13 @@ cause and the change that followed.
      - 0
      - 1.0091
      - 60.7%
+   * - 23a, Activ fill in the flow
+     - Trial 23a: Activ fill in the flow
+     - stream-out of trial 22f's block, adopted; density deck, DRC and LVS only
+     - 0.009
+     - 0.00
+     - 0.136 (flow, fast)
+     - 0
+     - 0
+     - 1.0091
+     - 60.7%

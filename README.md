@@ -79,8 +79,11 @@ Listed weaknesses:
 - At the release bars, where extra benches do not count, a second mutant
   survives (run 22): the `scan_en` term of `test_mode | scan_en` in
   `rtl/core_clocks.sv` stuck at 0. Only the extra bench of the gates' test
-  terms kills it, so the main testbench needs that case. The check passes at
-  both bars.
+  terms kills it. The main testbench holds `scan_en` low, because its
+  gate-level runs on the final netlist see the scan flip-flops, which shift
+  while `scan_en` is high, and because it may not look inside the design,
+  where the gates are. The mutant changes the gates only while `scan_en` is
+  high and `test_mode` low. The check passes at both bars.
 - At the release bars sign-off's DRC leaves out the kit's extra rules (a
   release of over 10,000 cells). The ordinary run includes them and passes.
 - The spine's nets run at minimum width and carry the largest clock currents
