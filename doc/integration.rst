@@ -4,22 +4,17 @@ Integration notes
 Tralee-ICS is delivered as one flat hard block for the repeater chip. You
 place it between the overlap-save FFT and IFFT blocks, feed it from the
 repeater clock generator and the configuration ring, and drop the chip's
-TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 22"
-were measured on the final database of flow run 22, a clean-checkout build
-that sign-off passed, and change with the layout. Figures marked "run 9"
-were measured on run 9, whose floorplan, pins and grid run 22 shares. All
+TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 23"
+were measured on the final database of flow run 23, the release build 1.1,
+and change with the layout. Figures marked "run 9"
+were measured on run 9, whose floorplan, pins and grid run 23 shares. All
 others come from the constraints, the flow scripts and the block
 specification (Tralee-ICS block specification).
 
 .. note::
 
-   Sign-off passes on run 22 (``SIGNOFF PASS``). The block still misses two
-   checks of its own, which ``signoff/pending`` lists: one macro's clock
-   offset (``u_history_1``, 0.205 ns late of its plan against 0.15 ns) and
-   the kit's layer density rules (Activ and Metal1 to Metal5 under the 35%
-   minimum). The timing models describe the ports only, so a chip timing
-   run with them does not show the first. The second matters to your fill,
-   since the block's abstract keeps you out of Metal1 to Metal5 over it.
+   Release 1.1 is signed off on run 23 (``SIGNOFF PASS``), and every check
+   of the project's own passes, the kit's layer density rules included.
 
 Outline and pins
 ----------------
@@ -99,14 +94,14 @@ The block keeps TopMetal2 and TopVia2 clear. Its fill rules draw nothing on
 TopMetal2, and the view check fails on any shape on either layer in the GDS.
 The TopMetal2 grid and fill over the block are the chip's. Metal1 to
 TopMetal1 are filled inside the block, to 36.9% to 45.7% on Metal1 to Metal5
-with the flow's current rules (trial 22f; run 22 itself was filled more
-sparsely). Activ is not, and its density over
-the block is 33.3% (run 22) against the kit's 35% minimum, so count the
-block in your Activ budget.
+(run 23). Activ is filled at stream-out in the ring between the rows and the
+die edge and in the macro halos, to 35.53% over the block (run 23), and the
+fill keeps 1.5 um from the die edge, so the kit's Activ fill distances hold
+against anything you draw outside the block.
 
 The static IR drop of the block, measured from its supply pins, is 0.11%
 (1.26 mV) on ``VDD`` and 0.12% (1.40 mV) on ``VSS`` at a total power of
-79.6 mW (sign-off ``ir`` and ``power`` on run 22), against the 2% per rail that the
+79.6 mW (sign-off ``ir`` and ``power`` on run 23), against the 2% per rail that the
 specification allows the block.
 The drop of your grid down to the straps adds to the block's own, so budget
 the two together when you share out the chip's IR-drop limit.
@@ -152,32 +147,32 @@ driver that the block's constraints assume.
      - With sg13g2_buf_4 at the pin
    * - ``core_clk``
      - slow
-     - 2.115 ns (run 22)
-     - 2.171 ns (run 22)
+     - 2.115 ns (run 23)
+     - 2.171 ns (run 23)
    * - ``core_clk``
      - fast
-     - 0.972 ns (run 22)
-     - 0.991 ns (run 22)
+     - 0.972 ns (run 23)
+     - 0.991 ns (run 23)
    * - ``ring_clk``
      - slow
-     - 0.959 ns (run 22)
-     - 1.003 ns (run 22)
+     - 0.959 ns (run 23)
+     - 1.003 ns (run 23)
    * - ``ring_clk``
      - fast
-     - 0.398 ns (run 22)
-     - 0.414 ns (run 22)
+     - 0.398 ns (run 23)
+     - 0.414 ns (run 23)
    * - ``scan_clk``
      - slow
-     - 2.242 ns (run 22)
-     - 2.295 ns (run 22)
+     - 2.242 ns (run 23)
+     - 2.295 ns (run 23)
    * - ``scan_clk``
      - fast
-     - 1.024 ns (run 22)
-     - 1.043 ns (run 22)
+     - 1.024 ns (run 23)
+     - 1.043 ns (run 23)
 
 The timing models carry the earliest and latest register arrival of each
-clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.71 and
-2.34 ns for ``core_clk`` at the slow corner, run 22, a spread that includes
+clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.77 and
+2.35 ns for ``core_clk`` at the slow corner, run 23, a spread that includes
 the macros' planned early offsets of the skew plan), and their port arcs
 include the block's clock tree. Balance your tree against the mean arrival
 in the table, since that is the point the budgets count from. ``ring_clk`` must
@@ -357,7 +352,7 @@ domains then run on ``scan_clk`` and every clock gate is open.
      - Input
      - Output
      - Domain
-     - Length (run 22)
+     - Length (run 23)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``

@@ -323,13 +323,10 @@ in the clock tree script, change it in the table above in the same commit.
 Routed arrivals
 ---------------
 
-``make clock-check`` on the final block of run 22, the clean-checkout build
-with the ring tree delayed in shift mode, with sign-off's extraction, read
-the arrivals below. Every limit holds at both corners except one macro
-offset at slow: ``u_history_1`` arrives 0.205 ns late of its plan, where the
-routed clock nets moved it after the clock stage had balanced it. The mean
-flip-flop arrival is sign-off's (see "Run 22: clean-checkout build with the
-ring tree delayed in shift mode").
+``make clock-check`` on the final block of run 23, the release build 1.1,
+with sign-off's extraction, read the arrivals below. Every limit holds at
+both corners. The mean flip-flop arrival is sign-off's (see "Run 23:
+release build 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -341,25 +338,25 @@ ring tree delayed in shift mode").
      - 2.171 ns
      - 0.991 ns
    * - Insertion delay (latest pin)
-     - 2.517 ns (``partition_samples[91]``)
-     - 1.174 ns (``gain_exponent[26]``)
+     - 2.524 ns (``gain_exponent[26]``)
+     - 1.177 ns (``gain_exponent[26]``)
    * - Skew outside offsets
-     - 0.406 ns
-     - 0.225 ns
+     - 0.414 ns
+     - 0.228 ns
    * - Coefficient banks (worst macro)
-     - -0.389 ns (-0.407 ns)
-     - -0.174 ns (-0.199 ns)
+     - -0.305 ns (-0.344 ns)
+     - -0.139 ns (-0.110 ns)
    * - History, power and error macros (worst macro)
-     - -0.086 ns (+0.005 ns, missed)
-     - -0.015 ns (+0.024 ns)
+     - -0.150 ns (-0.137 ns)
+     - -0.042 ns (-0.034 ns)
    * - Coefficient and power read registers
-     - -0.028 ns
-     - -0.012 ns
+     - -0.027 ns
+     - -0.011 ns
    * - Partition-sum accumulators
      - -0.006 ns
      - -0.012 ns
    * - Gate-enable registers
-     - -0.069 ns
+     - -0.068 ns
      - -0.037 ns
 
 Clock routes against the estimate

@@ -379,3 +379,13 @@ cause and the change that followed.
      - 0
      - 1.0091
      - 60.7%
+   * - 23, release build 1.1
+     - Run 23: release build 1.1
+     - sign-off, SIGNOFF PASS, every own check passing
+     - 0.055
+     - 0.00
+     - 0.115 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0095
+     - 60.7%

@@ -8,7 +8,7 @@ by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
 45,000 logic cells and eight single-port SRAM macros.
 
-![Final block of run 22, the clean-checkout build of 3bb44ba with the ring tree delayed in shift mode](doc/images/final.png)
+![Final block of run 23, the release build 1.1 from a clean checkout of 210a2cc](doc/images/final.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,37 +17,23 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-Sign-off passes, and release 1.1 has not been made, because two of the
-project's own checks miss. Run 22, a clean checkout of 3bb44ba with an empty
-build folder (`make signoff SIGNOFF_RECORD=--record`, 2 h 7 min), gave
-`SIGNOFF PASS tralee_ics: 29 passed`, and the same build judged with the
-release bars (`signoff run ... --release`) gave `SIGNOFF PASS tralee_ics: 30
-passed`. Nothing from sign-off is left in `signoff/pending`. The misses, each
-a row of `signoff/pending`, are:
+Release 1.1 is signed off. Run 23, a clean checkout of 210a2cc with an empty
+build folder (`make signoff SIGNOFF_RECORD=--record`, 2 h 26 min beside a
+second build), gave `SIGNOFF PASS tralee_ics: 29 passed`, and the same build
+judged with the release bars (`signoff run ... --release`) gave `SIGNOFF
+PASS tralee_ics: 30 passed`. Every own check of `make signoff` passed, and
+`signoff/pending` is empty. The run is recorded in "Run 23: release build
+1.1".
 
-- `make clock-check`: `u_history_1`'s clock arrives 0.205 ns late of its
-  planned offset at slow, over the 150 ps that the skew plan allows. Every
-  other clock limit is met (skew outside offsets 0.406 ns at slow, insertion
-  delay 2.517 ns). Routing moved the macro after the clock stage had
-  balanced it. The fourth repair round now moves each macro back to its
-  offset on sign-off's extraction. On run 22's databases (trial 22e) that
-  left every macro within 0.066 ns and setup at +0.055 ns on sign-off's
-  timing, but no clean-checkout build has been made with it.
-- `make density-check`, which runs the kit's density deck that sign-off
-  leaves out: Activ 33.3% and Metal1 to Metal5 24.0% to 30.5% against a
-  35% minimum, and the 800 um window minimum on Metal2 to Metal5. The flow's
-  metal fill was too sparse, and nothing fills Activ. TopMetal2 is left empty
-  for the chip, so its rule is the chip's. The final stage now fills metal
-  with rules of the block's own, which on run 22's block (trial 22f) gave
-  Metal1 to Metal5 36.9% to 45.7% with sign-off's DRC and LVS passing.
-  Activ (33.29%) has no fill yet.
+Run 23 closed the two own checks that run 22 missed:
 
-Run 22 also cleared the one item that failed run 21's sign-off: the ring
-tree now takes `scan_clk` in shift mode through delay cells ahead of its
-clock mux's test input, and the port-register skew of `scan_clk` reads
-0.267 ns at slow against 1.2 ns (run 21: 1.288 ns). The runs are recorded in
-"Run 21: clean-checkout build of the regional clock distribution" and
-"Run 22: clean-checkout build with the ring tree delayed in shift mode".
+- `make clock-check`: the fourth repair round now brings each macro back to
+  its planned offset on sign-off's extraction, and the worst macro is
+  0.063 ns off its plan at slow (run 22: 0.205 ns, against 0.15 ns).
+- `make density-check`: the final stage fills Metal1 to Metal5 with the
+  block's own rules (36.9% to 45.7%), and the stream-out fills Activ in the
+  ring and the macro halos (35.53%, against the kit's 35% minimum).
+  TopMetal2 is left empty for the chip, so its rule is the chip's.
 
 The clock distribution:
 
@@ -77,7 +63,7 @@ Listed weaknesses:
   changes no output at three lanes ("Mutant 7: proof of equivalence at three
   lanes"). Sign-off cannot read that proof and still counts the survivor.
 - At the release bars, where extra benches do not count, a second mutant
-  survives (run 22): the `scan_en` term of `test_mode | scan_en` in
+  survives (runs 22 and 23): the `scan_en` term of `test_mode | scan_en` in
   `rtl/core_clocks.sv` stuck at 0. Only the extra bench of the gates' test
   terms kills it. The main testbench holds `scan_en` low, because its
   gate-level runs on the final netlist see the scan flip-flops, which shift
@@ -86,30 +72,81 @@ Listed weaknesses:
   high and `test_mode` low. The check passes at both bars.
 - At the release bars sign-off's DRC leaves out the kit's extra rules (a
   release of over 10,000 cells). The ordinary run includes them and passes.
+- The flow's first three repair rounds and its stage reports timed the fast
+  corner on a SPEF with 0.786 of the nominal wire capacitance, where sign-off
+  reads 0.88, because the flow's second `adjust_rc` assumed that the first
+  one's scaling stays applied. The fourth and fifth rounds, the views and
+  sign-off read their own extraction, so run 23's sign-off figures are not
+  affected.
+- Activ fill goes only in the ring between the rows and the die edge and in
+  the macro halos, since the rows leave no room under the kit's keep-outs,
+  and Activ reaches 35.53% against the 35% minimum.
 - The spine's nets run at minimum width and carry the largest clock currents
   (about 3.7 mA peak). Nothing in the flow or in sign-off checks current
   density on signal wires.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.009 ns at slow, every corner and mode passes | run 22 sign-off |
-| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.145 ns at fast, every corner and mode passes; removal and recovery pass | run 22 sign-off |
-| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 22 `bench`; `make variants` |
-| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 22 `bench` |
-| Starting utilization | 53% | 53.42% | `make utilization-check` on run 22 |
-| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 22 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.517 ns latest at slow (`partition_samples[91]`), 1.174 ns at fast | `make clock-check` on run 22 |
-| Skew outside scheduled offsets | 0.6 ns or less | 0.406 ns slow, 0.225 ns fast | `make clock-check` on run 22 |
-| Scheduled offsets | within 150 ps of plan | missed: `u_history_1.macro` 0.205 ns late at slow; every other macro and group within 0.114 ns at both corners | `make clock-check` on run 22 |
-| Hold buffers | under 8% of cell area | 2.80% (1,727 hold cells, 28,183 um2 of 1,007,310 um2) | `make hold-buffer-check` on run 22 |
-| Muted power | 15% of full load or less | 2.2% (1.185 mW against 54.532 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 22 |
-| Static IR drop | 2% per rail | 0.12% (1.40 mV) on the worse rail; total power 79.59 mW, of it clock network 28.27 mW and macros 25.01 mW | sign-off `ir` and `power` on run 22 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 142.7 ps (limit 150 ps); port-register skew 0.212 ns on `core_clk` (limit 0.5 ns) and 0.267 ns on `scan_clk` in shift mode (limit 1.2 ns) | run 22 sign-off |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 22 sign-off |
-| DRC | clean | the kit's deck with its extra rules passes sign-off; the kit's density deck, which sign-off leaves out, misses ten rules (Activ and Metal1 to Metal5 under 35%) | sign-off `drc` and `make density-check` on run 22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing; with the release bars, 30 | run 22 `make signoff` at 3bb44ba |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.055 ns at slow, every corner and mode passes | run 23 sign-off |
+| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.115 ns at fast, every corner and mode passes; removal and recovery pass | run 23 sign-off |
+| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 23 `bench`; `make variants` |
+| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 23 `bench` |
+| Starting utilization | 53% | 53.42% | `make utilization-check` on run 23 |
+| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 23 `goals` |
+| Core insertion delay | 2.7 ns or less | 2.524 ns latest at slow (`gain_exponent[26]`), 1.177 ns at fast | `make clock-check` on run 23 |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.414 ns slow, 0.228 ns fast | `make clock-check` on run 23 |
+| Scheduled offsets | within 150 ps of plan | every macro group and register group within 0.068 ns of plan, every macro within 0.066 ns (`u_history_1.macro`), at both corners | `make clock-check` on run 23 |
+| Hold buffers | under 8% of cell area | 2.83% (1,747 hold cells, 28,510 um2 of 1,007,643 um2) | `make hold-buffer-check` on run 23 |
+| Muted power | 15% of full load or less | 2.2% (1.185 mW against 54.537 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 23 |
+| Static IR drop | 2% per rail | 0.12% (1.40 mV) on the worse rail; total power 79.60 mW, of it clock network 28.27 mW and macros 25.01 mW | sign-off `ir` and `power` on run 23 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 142.7 ps (limit 150 ps); port-register skew 0.199 ns on `core_clk` (limit 0.5 ns) and 0.267 ns on `scan_clk` in shift mode (limit 1.2 ns) | run 23 sign-off |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations after routing and after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 23 sign-off |
+| DRC | clean | the kit's deck with its extra rules passes sign-off; the kit's density deck, which sign-off leaves out, passes every rule but TopMetal2's, which are the chip's (Activ 35.53%, Metal1 to Metal5 36.9% to 45.7%) | sign-off `drc` and `make density-check` on run 23 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing; with the release bars, 30 | run 23 `make signoff` at 210a2cc |
 
 ## Release
+
+### Release 1.1
+
+Release 1.1 is the commit that records run 23. It contains the RTL,
+testbench, constraints, flow and sign-off configuration from which `make
+signoff` rebuilds the routed block, its GDS and the hand-off views of `make
+views`, as in 1.0. None of the built files is committed. The skew plan's
+routed arrivals and the integration notes' clock, IR and fill figures come
+from run 23.
+
+The release build is run 23: a clean checkout of 210a2cc with an empty build
+folder, built and signed off by one `make signoff SIGNOFF_RECORD=--record`
+in 2 h 26 min (synthesis 1 minute, placement 2, clock tree 4, routing 23,
+three repair rounds 29, fourth round 8, fifth round 14, fill, GDS and Activ
+fill 7, views 6, sign-off 36, own checks 16), with routing and the repair
+rounds on 12 threads and a second build running beside it. The release
+commit changes documents, run records, `signoff/pending`,
+`runs/signoff.csv` and the layout picture from 210a2cc, and no build input.
+The sign-off verdict is `SIGNOFF PASS tralee_ics: 29 passed`, and `SIGNOFF
+PASS tralee_ics: 30 passed` at the release bars. Every own check passes and
+`signoff/pending` is empty.
+
+Changes from 1.0:
+
+- `core_clk` is distributed by region from a spine, with copies of the mute
+  gates in each region, which brought skew outside scheduled offsets from
+  1.162 ns to 0.414 ns at slow and insertion delay from 2.781 ns to 2.524 ns.
+- Two repair rounds time sign-off's own extraction: the fourth repairs
+  hold, slew and port-register skew and brings each macro back to its
+  clock offset, and the fifth times the filled block with setup and hold
+  margins.
+- In shift mode the ring tree takes `scan_clk` through delay cells, so that
+  chain 0 ends near the other chains' mean arrival.
+- Metal1 to Metal5 are filled with the block's own rules and Activ is filled
+  at stream-out, so the kit's density deck passes on every layer but
+  TopMetal2, which is the chip's.
+- The items open at 1.0 (hold at fast, port-register skew, clock-pin slew
+  and data slew, insertion delay and skew) are closed.
+
+The weaknesses listed under Status stand at 1.1.
+
+### Release 1.0
 
 Release 1.0 is commit 6e7b6c6. It contains the RTL, testbench, constraints,
 flow and sign-off configuration from which `make signoff` rebuilds the
@@ -117,12 +154,7 @@ routed block, its GDS and the hand-off views of `make views` (LEF abstract,
 Liberty of both modes at three corners, netlists with and without supplies,
 SPEF at three corners and the SDC of both modes), together with the skew
 plan's routed arrivals and the integration notes, both from run 15 at the
-release. None of the built files is committed. Since the release, two further repair
-rounds have been added to the flow and the clock tree has been rebuilt as a
-distribution by region. The integration notes and the skew plan's routed
-arrivals give run 22's figures. Release 1.1 has not been made: its
-clean-checkout builds gave SIGNOFF FAIL on one item (run 21) and then
-SIGNOFF PASS with two own checks missing (run 22).
+release. None of the built files is committed.
 
 The release build is run 15: a clean checkout of b702fdd with an empty build
 folder built every stage (synthesis 2 minutes, floorplan and placement 7,
@@ -156,7 +188,7 @@ The test command, as CI runs it:
     bash .ci/run
 
 which installs pytest and runs `make ci`: the reference model's tests, the
-schedule check, `signoff run --only lock,design,bench`, the lane variants,
+Activ fill step's tests on small layouts, the schedule check, `signoff run --only lock,design,bench`, the lane variants,
 coverage and mutants, the mutant proof and its fault run, the flow through
 global placement with its floorplan
 and scan checks, and `signoff run --early` on the placed database.
@@ -168,10 +200,11 @@ and scan checks, and `signoff run --early` on the placed database.
 | `make route`, `make eco` | routed database, and the same after three repair rounds, each on the previous one's extracted wires |
 | `make eco-signoff` | a fourth repair round timed on sign-off's extraction of the third round's database (`signoff run --only parasitics`) |
 | `make eco-close` | a fifth round timed on sign-off's extraction of the fourth round's database, filled, for slew and hold |
-| `make final` | filled database, GDS and a picture of the routed block |
+| `make final` | filled database, GDS with Activ fill added after stream-out, and a picture of the routed block |
 | `make views` | hand-off views in `build/tralee_ics/views/`: GDS, LEF, Liberty of func and shift at slow, typ and fast, netlists with and without supplies, SPEF at three corners and the SDC of both modes, each read back by OpenROAD or KLayout |
 | `make views-check-fault` | shows that the view check rejects an empty LEF |
 | `make density-check` | the kit's density deck on the final GDS (about 10 minutes), which sign-off leaves out; TopMetal2's rules are left to the chip |
+| `make activ-fill-test` | the flow's Activ fill step on small layouts, three of them bad inputs it must reject |
 | `make clock-check-cts` | the skew plan's limits read on the clock stage's own estimate |
 | `make clock-routes` | the clock stage's estimate of every `core_clk` net against its routed wires and extraction: lengths, layers, detours, RC per layer and the causes of growth in skew |
 | `make mutant-proof` | the proof that the mutants check's survivor changes no output at three lanes, and `make mutant-proof-fault` shows it failing on a mutant that differs and on a time limit |
