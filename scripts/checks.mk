@@ -13,12 +13,13 @@ FINAL_DB ?= $(FLOW_BUILD)/final.odb
 FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
 .PHONY: checks-place checks-final reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts \
-	hold-buffer-check mute-power-check density-check check-faults check-faults-place check-faults-final
+	hold-buffer-check mute-power-check density-check current-check current-check-fault check-faults check-faults-place \
+	check-faults-final
 
 reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
-density-check check-faults check-faults-place check-faults-final: SHELL := /bin/bash
+density-check current-check current-check-fault check-faults check-faults-place check-faults-final: SHELL := /bin/bash
 reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
-density-check check-faults check-faults-place check-faults-final: .SHELLFLAGS := -o pipefail -ec
+density-check current-check current-check-fault check-faults check-faults-place check-faults-final: .SHELLFLAGS := -o pipefail -ec
 
 # Checks that need only the placed block
 checks-place: reset-x utilization-check scan-shift-placed
@@ -74,6 +75,25 @@ mute-power-check: $(FINAL_DB)
 density-check: $(FINAL_GDS)
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/density_check.py $(FINAL_GDS) $(CHECKS_BUILD)/density 2>&1 | tee $(CHECKS_BUILD)/density.log
+
+# Average current of every signal net against the kit's wire and via limits
+current-check: $(FINAL_DB)
+	@mkdir -p $(CHECKS_BUILD)/current
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) CHECK_OUT=$(CHECKS_BUILD)/current \
+	    $(CHECKS_OPENROAD) scripts/current_density.tcl 2>&1 | tee $(CHECKS_BUILD)/current/current.log
+	@grep -q '^current-check: PASS' $(CHECKS_BUILD)/current/current.log
+
+# Tighten every limit a hundredfold and expect the current check to reject the block
+current-check-fault: $(FINAL_DB)
+	@mkdir -p $(CHECKS_FAULTS)/current
+	@if CHECK_LIMIT_SCALE=0.01 CHECK_DB=$(FINAL_DB) CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) CHECK_OUT=$(CHECKS_FAULTS)/current \
+	    $(CHECKS_OPENROAD) scripts/current_density.tcl 2>&1 | tee $(CHECKS_FAULTS)/current/current.log; then \
+	    echo "current-check-fault: the check passed limits a hundred times tighter"; exit 1; \
+	elif ! grep -q '^current-check: FAIL, [1-9][0-9]* of [0-9]* nets over their limit' $(CHECKS_FAULTS)/current/current.log; then \
+	    echo "current-check-fault: the check failed, but not on the tightened limits"; exit 1; \
+	else \
+	    echo "current-check-fault: the check rejected limits a hundred times tighter, as it must"; \
+	fi
 
 # Show that every check rejects a bad input
 check-faults: check-faults-place check-faults-final
