@@ -104,3 +104,22 @@ nominal values). Only the first three repair rounds and the flow's own
 reports time the fast corner on these files. The fourth and fifth rounds,
 the views and sign-off read their own extraction, so run 23's sign-off
 figures are not affected. The fix was made after the release.
+
+Current density
+---------------
+
+``make current-check``, written after the build and not part of ``make
+signoff``, ran on run 23's final database with sign-off's extraction in
+46 s. It bounds each signal net's average current at 2 x activity x C x
+1.32 V x 115.2 MHz and compares it with the kit's average limit (2 mA/um on
+Metal2 to Metal5, 0.4 mA per Via1 to Via4 cut) for the net's narrowest
+wire and fewest-cut via::
+
+    current-check: 63749 signal nets checked, 2727 clock and 61022 data, in 45 s
+    current-check: clock_spine_row_2_net  clock  376.1  0.1144  Metal4 0.20 um  0.400  0.286
+    current-check: PASS, 0 of 63749 nets over their limit, worst 0.286 of the limit on clock_spine_row_2_net, run time 46 s
+
+``make current-check-fault`` scales every limit by 0.01 and expects the
+check to fail, which it did on run 23's database (12,549 of 63,749 nets
+over, worst 28.6 times the limit). RMS and peak current are not checked, since the kit's LEF gives
+no limit for either.

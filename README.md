@@ -81,9 +81,14 @@ Listed weaknesses:
 - Activ fill goes only in the ring between the rows and the die edge and in
   the macro halos, since the rows leave no room under the kit's keep-outs,
   and Activ reaches 35.53% against the 35% minimum.
-- The spine's nets run at minimum width and carry the largest clock currents
-  (about 3.7 mA peak). Nothing in the flow or in sign-off checks current
-  density on signal wires.
+- `make current-check` bounds every routed signal net's average current by
+  its charge at 115.2 MHz (activity 1 on clock nets, 0.5 on data nets, the
+  larger of the slow and fast extraction at 1.32 V) and compares it with the
+  kit's average limit for its narrowest wire and fewest-cut via. On run 23's
+  block every net passes, the worst at 0.286 of its limit
+  (`clock_spine_row_2_net`, a spine net at minimum width on Metal4). The
+  kit's LEF gives no RMS or peak limit, so neither is checked, and the check
+  is not part of `make signoff`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -108,7 +113,7 @@ Listed weaknesses:
 
 ### Release 1.1
 
-Release 1.1 is the commit that records run 23. It contains the RTL,
+Release 1.1 is commit 412c936, which records run 23. It contains the RTL,
 testbench, constraints, flow and sign-off configuration from which `make
 signoff` rebuilds the routed block, its GDS and the hand-off views of `make
 views`, as in 1.0. None of the built files is committed. The skew plan's
@@ -205,6 +210,7 @@ and scan checks, and `signoff run --early` on the placed database.
 | `make views-check-fault` | shows that the view check rejects an empty LEF |
 | `make density-check` | the kit's density deck on the final GDS (about 10 minutes), which sign-off leaves out; TopMetal2's rules are left to the chip |
 | `make activ-fill-test` | the flow's Activ fill step on small layouts, three of them bad inputs it must reject |
+| `make current-check` | every routed signal net's average current, bounded by its charge at 115.2 MHz, against the kit's wire and via limits; `make current-check-fault` shows it failing on limits a hundred times tighter |
 | `make clock-check-cts` | the skew plan's limits read on the clock stage's own estimate |
 | `make clock-routes` | the clock stage's estimate of every `core_clk` net against its routed wires and extraction: lengths, layers, detours, RC per layer and the causes of growth in skew |
 | `make mutant-proof` | the proof that the mutants check's survivor changes no output at three lanes, and `make mutant-proof-fault` shows it failing on a mutant that differs and on a time limit |
