@@ -43,16 +43,14 @@ proc read_flow_constraints {} {
 
 # Extract the routed wires and time them at both corners
 # Sign-off reads the slow corner with maximum and the fast one with minimum interconnect, the nominal rules' capacitance
-# times 1.12 and 0.88, so the extracted values are scaled for each corner's SPEF.
+# times 1.12 and 0.88, so the extracted values are scaled for each corner's SPEF. Each adjust_rc scales the extraction
+# itself, not the previous adjustment, so every corner takes its own factor.
 set rc_scale {slow 1.12 fast 0.88}
 
 proc read_extracted {stage} {
     extract_parasitics -ext_model_file $::rcx_rules
-    set applied 1.0
     foreach {corner scale} $::rc_scale {
-        set step [expr {$scale / $applied}]
-        adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
-        set applied $scale
+        adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
         write_spef $::build_dir/${stage}_$corner.spef
     }
     foreach corner {slow fast} {

@@ -15,7 +15,8 @@ Run 23 is a clean checkout of 210a2cc with an empty build folder, built by
 on 12 threads and sign-off on 8 jobs. A second clean-checkout build, of
 62953eb (everything but the Activ fill), ran beside it at a lower priority,
 so the stage times below are longer than an unshared machine gives. That
-build produced the same final database, the same sign-off figures and
+build produced a byte-identical final database (``final.odb`` and
+``final.def``), the same sign-off figures and
 ``SIGNOFF PASS tralee_ics: 29 passed``, and missed only ``make
 density-check``, on Activ (33.29%).
 
@@ -103,7 +104,10 @@ sign-off reads 0.88 (the slow one is right at 1.12). Per-net totals on run
 nominal values). Only the first three repair rounds and the flow's own
 reports time the fast corner on these files. The fourth and fifth rounds,
 the views and sign-off read their own extraction, so run 23's sign-off
-figures are not affected. The fix was made after the release.
+figures are not affected. After the release each corner's ``adjust_rc``
+takes its own factor. Re-extracting run 23's final block with the fixed
+procedure gave median ratios of 1.120 and 0.880 against sign-off's nominal
+values.
 
 Current density
 ---------------

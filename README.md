@@ -77,7 +77,9 @@ Listed weaknesses:
   reads 0.88, because the flow's second `adjust_rc` assumed that the first
   one's scaling stays applied. The fourth and fifth rounds, the views and
   sign-off read their own extraction, so run 23's sign-off figures are not
-  affected.
+  affected. The flow has since been corrected (each corner's factor now
+  scales the extraction itself), which changes the first three rounds and
+  has not yet been built from a clean checkout.
 - Activ fill goes only in the ring between the rows and the die edge and in
   the macro halos, since the rows leave no room under the kit's keep-outs,
   and Activ reaches 35.53% against the 35% minimum.
