@@ -389,3 +389,13 @@ cause and the change that followed.
      - 0
      - 1.0095
      - 60.7%
+   * - 23b, fast-corner SPEF scaled right
+     - Trial 23b: fast-corner SPEF scaled right in the repair rounds
+     - repair rounds and final stage from run 23's routed database, adopted; sign-off slack, clocks and electrical only
+     - 0.082
+     - 0.00
+     - 0.118 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0093
+     - 60.7%

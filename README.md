@@ -78,8 +78,10 @@ Listed weaknesses:
   one's scaling stays applied. The fourth and fifth rounds, the views and
   sign-off read their own extraction, so run 23's sign-off figures are not
   affected. The flow has since been corrected (each corner's factor now
-  scales the extraction itself), which changes the first three rounds and
-  has not yet been built from a clean checkout.
+  scales the extraction itself), which changes the first three rounds.
+  Trial 23b ran the corrected rounds on run 23's routed database, and
+  sign-off's slack, clocks and electrical checks passed with setup +0.082 ns
+  and hold +0.118 ns. It has not yet been built from a clean checkout.
 - Activ fill goes only in the ring between the rows and the die edge and in
   the macro halos, since the rows leave no room under the kit's keep-outs,
   and Activ reaches 35.53% against the 35% minimum.
