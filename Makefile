@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/clock_routes.mk
 include tests/mutant_proof.mk
+include eco/eco.mk
 
 .PHONY: ci check model-test activ-fill-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-scripts
 
