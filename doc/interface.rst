@@ -367,7 +367,9 @@ after its reset.
      - ``CONTROL``
      - RW
      - 0x0001
-     - Bit 0 ``ADAPT``: adaptation enabled. Other bits read 0
+     - Bit 0 ``ADAPT``: adaptation enabled. Bits 4:1 ``HOLD_RX0`` to
+       ``HOLD_RX3`` (ECO 1): adaptation of receive antenna 0 to 3 held.
+       Other bits read 0
    * - 0x02
      - ``MU``
      - RW
@@ -446,4 +448,50 @@ and writes that block's number into ``APPLIED_BLOCK``. Settings captured
 before the first slot after a core reset apply from block 0. To know the
 block from which a written value applies, poll ``APPLIED_BLOCK`` until it
 changes. A setting applies to the whole block: the update gate (``ADAPT``),
-the smoothing shift (``BETA``) and the step computation (``MU``, ``DELTA``).
+the hold bits (``HOLD_RX0`` to ``HOLD_RX3``), the smoothing shift
+(``BETA``) and the step computation (``MU``, ``DELTA``).
+
+Adaptation hold (ECO 1)
+-----------------------
+
+While bit r+1 of ``CONTROL`` (``HOLD_RX``\ r) applies to block n, the update
+of every slot of block n leaves the coefficients of receive antenna r
+unchanged, for both partitions and every transmit antenna. The other
+receive antennas adapt as before, and every estimate uses the coefficients
+as they stand, held or not. With all four bits clear the block behaves as
+it did before the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Hold bit written while block n is in progress
+     - The write is answered once the core has captured it. It applies from
+       the next bin 0 slot, block n+1 at the earliest, together with every
+       other setting, and ``APPLIED_BLOCK`` gives that block. Block n
+       finishes with the bits that applied to it
+   * - Hold bits set with ``ADAPT`` clear
+     - No antenna adapts, as without the bits. The bits are kept and take
+       effect in the first block in which ``ADAPT`` applies set
+   * - All four hold bits set with ``ADAPT`` set
+     - No coefficient changes. Slots still retire their error entries and
+       count missing error bins in ``SKIP_COUNT``
+   * - ``COEF_SAT_COUNT`` in a slot with some antennas held
+     - Counts the slot only if a coefficient of an antenna that is not held
+       saturated. A held coefficient is not computed, so it never saturates
+   * - ``SKIP_COUNT`` in a held slot
+     - Counts a missing error bin as before, whatever the hold bits
+   * - Coefficient memory of a held antenna
+     - Sees the estimate reads of every slot, and no update read or write of
+       a held slot. In the slot of bin 0 of the first held block it can
+       still be written once per pending word, with the update of bin 63 of
+       the block before, which was not held
+   * - Ring reset
+     - The bits read 0 again, and the ring sends its default settings, so
+       every antenna adapts from the next bin 0 slot on
+   * - Core reset
+     - The core forgets its captured bits, and the ring sends its current
+       settings, hold bits included, after the reset. They apply from block
+       0, like every setting captured before the first slot

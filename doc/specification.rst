@@ -123,7 +123,9 @@ In the slot of bin k of block n, in this order:
    n-3, using the step S(t,k) as stored before the slot, provided that
    ``ADAPT`` is set for block n and error bin k of block n-3 was accepted on
    time. If the bin is missing, the update is skipped and ``SKIP_COUNT``
-   increments, with ``ADAPT`` set or not.
+   increments, with ``ADAPT`` set or not. The coefficients W(p,r,t,k) of a
+   receive antenna r whose hold bit ``HOLD_RX``\ r is set for block n are left
+   as they are, for both partitions and every t (ECO 1).
 3. P(t,k) is smoothed with X(n,t,k) using ``BETA`` of block n, and S(t,k) is
    formed with ``MU`` and ``DELTA`` of block n and stored.
 
@@ -142,6 +144,50 @@ block, and the 2-bit block tag never aliases.
 Settings apply as the interface document states, at a bin 0 slot. The
 reference model takes the block from which each setting applies from
 ``APPLIED_BLOCK``, so it follows this rule regardless of port timing.
+
+Adaptation hold (ECO 1)
+-----------------------
+
+ECO 1 adds four hold bits to ``CONTROL``, one for each receive antenna, so
+that you can freeze the coefficients of one receive path while the others
+keep adapting, for example while that path is being calibrated. The bits are
+settings and travel with ``ADAPT``:
+
+1. The ring node keeps them beside ``ADAPT`` and sends them in the settings
+   request words, which are loaded when the request rises and held until the
+   handshake is idle again.
+2. The core end captures them with the other settings, in the first cycle of
+   the synchronized request.
+3. The sequencer applies them with the other settings at the slot of bin 0
+   and keeps them as ``applied_hold`` until the next bin 0 that applies
+   settings. Since settings apply only at a slot start, ``applied_hold`` is
+   constant for the whole of every slot, and the sequencer needs no other
+   copy.
+
+In a slot, the hold of receive antenna r removes the update of bank r
+and nothing else:
+
+- A lane issues an update group only if the slot applies updates and the
+  group's bank is not held. A held group leaves the lane's pipeline empty,
+  so it writes nothing back and cannot saturate.
+- A bank port skips the update reads and the direct write-backs of a held
+  bank, exactly as in a slot without updates. Its pending write-backs, which
+  only a lane result fills, still drain in the first windows of the next
+  slot.
+
+Two consequences follow. ``COEF_SAT_COUNT`` counts a slot only if a
+coefficient that was updated saturated, so a held antenna never adds to it.
+The bank of a held antenna sees its estimate reads as usual and no update
+read or write of the held slot. In the slot of bin 0 of the first held
+block, though, it can still take the pending write-back of bin 63 of the
+block before, whose update was not held. ``SKIP_COUNT`` does not depend on
+the hold bits.
+
+The ECO touches no macro pin. The bank-port gate lies in front of the enable
+and write registers of each macro, whose outputs reach the macro pins with
+no logic between them, and the lane gate lies in front of the first pipeline
+register. The ECO plan (Tralee-ICS ECO 1 plan) lists the registers and cells
+that the change adds and the slack of each path that it touches.
 
 Micro-architecture
 ------------------

@@ -3,8 +3,8 @@
 import json
 import sys
 
-frozen, source, output = sys.argv[1:4]
-design = json.load(open(frozen))
+patched, source, output = sys.argv[1:4]
+design = json.load(open(patched))
 
 # Point every file of the design and its bench at the patched copy
 def moved(path):
@@ -21,4 +21,4 @@ if bench:
 with open(output, "w") as out:
     json.dump(design, out, indent=2)
     out.write("\n")
-print(f"eco: wrote {output} from {frozen} with the sources in {source}")
+print(f"eco: wrote {output} from {patched} with the sources in {source}")

@@ -15,7 +15,7 @@ $(ECO1_BUILD)/design.json: $(ECO1_PATCHES) $(ECO1_SOURCES) eco/design.py
 	mkdir -p $(ECO1_SRC)
 	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	$(PYTHON) eco/design.py design.json $(ECO1_SRC) $@
+	$(PYTHON) eco/design.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
 
 # Synthesize the patched copy with the frozen settings
 # The frozen flow's own rule builds it, so that the ECO's netlist comes from the same script and digest.
