@@ -1,0 +1,123 @@
+# Tralee-ICS ECO 1 sign-off configuration
+# The frozen design's limits, unchanged, for the block after ECO 1 (adaptation hold per receive antenna).
+
+include = "signoff/tralee_ics.limits.toml"
+design = "$design_file"
+
+# A flat block of 60,000 cells with eight macros takes several times a small block's time in each tool
+patience = 4
+
+[vars]
+build = "build/eco1"
+src = "build/eco1/src"
+design_file = "build/eco1/design.json"
+frozen = "build/tralee_ics"
+
+# The synthesis of the patched RTL, and the ECO's layout
+[files]
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+# The ECO starts from the frozen block's routed and repaired database, before fill
+[frozen]
+start = "$frozen/eco_close.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 changes the logic of the registers that the hold bits reach, and nothing else"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tralee_ics_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tralee_ics_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL only declares the scan ports"
+
+# Extra benches: they count for coverage and mutants (not at a release, and not in the bench check)
+# The design's own bench may not look inside the design, so the checks of the error stage's
+# registered deadline and entry flags and of the output stage's fill are bound in here, around
+# the same runs. +strict_output also holds est_data to the values of estimates while est_valid is
+# low, which the interface leaves open. The mutants check simulates a flattened netlist, in which
+# the bound checks find no instance and only the port checks act.
+[[extra_bench]]
+top = "tralee_ics_tb"
+files = ["$src/tb/tralee_ics_model_pkg.sv", "$src/tb/tralee_ics_tb.sv", "$src/tests/error_stage_check.sv", "$src/tests/output_stage_check.sv"]
+plusargs = ["+test=saturated +seed=2 +strict_output", "+test=deadline +seed=4 +strict_output", "+test=framing +seed=5 +strict_output", "+test=backpressure +seed=3 +strict_output", "+test=mute +seed=8 +strict_output", "+test=core_reset +seed=6 +strict_output"]
+
+# scan_en and test_mode open every mute gate; the design's own bench must hold both low, since
+# gate-level runs of it see scan flip-flops
+[[extra_bench]]
+top = "tralee_ics_gate_tb"
+files = ["$src/tests/clock_gate_scan_tb.sv"]
+plusargs = ["+test=gate"]
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_end.request"]
+reason = "The ring node's request of the four-phase settings and snapshot handshake enters the core end through a two-stage sync_bit on the free core_clk branch."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge"]
+reason = "The core end's acknowledge of the four-phase handshake enters the ring node through a two-stage sync_bit on ring_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_end.running", "u_ring.core_end.settings_missing"]
+reason = "The core's out-of-reset and settings-missing levels enter the ring node through two-stage sync_bit instances on ring_clk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_end.request_settings", "u_ring.core_end.request_register", "u_ring.core_end.request_adapt", "u_ring.core_end.request_hold", "u_ring.core_end.request_mu", "u_ring.core_end.request_beta", "u_ring.core_end.request_delta"]
+reason = "The ring node loads the request words, the hold bits of ECO 1 among them, in the cycle that request rises and holds them until the handshake is idle again, and the core end takes them only in the first cycle of the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_end.snapshot"]
+reason = "The core end loads the snapshot with the rise of acknowledge and holds it until the next request, and the ring node takes it only once the acknowledge is synchronized."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two-stage reset_sync on the free core_clk branch."
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the two-stage reset_sync on ring_clk."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In test mode reset_sync passes each reset straight from its port to the registers, and the tester holds both resets inactive while shifting."
