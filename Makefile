@@ -14,7 +14,7 @@ include eco/eco.mk
 .PHONY: ci check model-test activ-fill-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-scripts
 
 # Run what CI runs
-ci: model-test activ-fill-test schedule-check reset-x bench variants coverage mutants mutant-proof mutant-proof-fault flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed
+ci: model-test activ-fill-test schedule-check reset-x bench variants coverage mutants mutant-proof mutant-proof-fault flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed eco1-bench
 
 # Check the reference model
 model-test:
@@ -53,10 +53,12 @@ early: build/tralee_ics/placed.odb
 # The own checks run even when sign-off fails, and read the parasitics that it extracted.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_RECORD ?=
+# The frozen design is signed off first, and then ECO 1, which starts from its database.
 signoff: final views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out build/signoff/tralee_ics $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks-place checks-final views-check-fault || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 signoff-scripts: checks-place checks-final

@@ -1,0 +1,200 @@
+# ECO 1 round on the routed block
+# ECO1_FROM names the database that a round reads and ECO1_TO the stage that it writes in the build folder.
+# ECO1_PATCH names the derived functional patch, which only the first round applies. ECO1_SPEF_SLOW and
+# ECO1_SPEF_FAST are the extraction that the round times, and ECO1_FROZEN lists the frozen block's cells and nets,
+# which the round may not change.
+source flow/open.tcl
+source eco/apply_patch.tcl
+
+set eco_to $::env(ECO1_TO)
+set frozen_list $::env(ECO1_FROZEN)
+set patch [expr {[info exists ::env(ECO1_PATCH)] ? $::env(ECO1_PATCH) : ""}]
+set hold_margin [expr {[info exists ::env(ECO1_HOLD_MARGIN)] ? $::env(ECO1_HOLD_MARGIN) : 0.12}]
+set setup_margin [expr {[info exists ::env(ECO1_SETUP_MARGIN)] ? $::env(ECO1_SETUP_MARGIN) : 0.05}]
+set slew_margin 25
+
+read_views
+read_db $::env(ECO1_FROM)
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+unset_dont_use sg13g2_antennanp
+set block [ord::get_db_block]
+
+proc read_round_parasitics {} {
+    read_spef -corner slow $::env(ECO1_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO1_SPEF_FAST)
+}
+read_round_parasitics
+report_stage ${eco_to}_start
+
+# List the frozen cells and nets, in the first round
+if {$patch ne ""} {
+    set handle [open $frozen_list w]
+    foreach inst [$block getInsts] {
+        puts $handle "cell [$inst getName]"
+    }
+    foreach net [$block getNets] {
+        puts $handle "net [$net getName]"
+    }
+    close $handle
+}
+set frozen_cells {}
+set frozen_nets {}
+set changed_nets {}
+set handle [open $frozen_list]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^cell (.+)$} $line -> name]} { dict set frozen_cells $name 1 }
+    if {[regexp {^net (.+)$} $line -> name]} { dict set frozen_nets $name 1 }
+    if {[regexp {^changed (.+)$} $line -> name]} { dict set changed_nets $name 1 }
+}
+close $handle
+puts "$eco_to: [dict size $frozen_cells] frozen cells and [dict size $frozen_nets] frozen nets"
+
+# Record the cells and connections before the round
+proc net_signature {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+}
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
+}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Apply the functional patch
+if {$patch ne ""} {
+    eco_apply_patch $patch $build_dir/${eco_to}_patch.rpt
+}
+
+# Hold the frozen block
+# Frozen cells keep their size and place. Repair may buffer only the nets that the patch changed or made, and
+# never a clock net. The first round adds the frozen nets that the patch changed to the list, for later rounds.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]
+        || ![dict exists $frozen_nets $name]} {
+        dict set changed_nets $name 1
+    }
+}
+if {$patch ne ""} {
+    set handle [open $frozen_list a]
+    foreach name [dict keys $changed_nets] {
+        if {[dict exists $frozen_nets $name]} { puts $handle "changed $name" }
+    }
+    close $handle
+}
+set held {}
+proc hold_object {object} {
+    if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend ::held $object
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]]} { hold_object $inst }
+}
+set held_cells [llength $held]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock || ([dict exists $frozen_nets $name] && ![dict exists $changed_nets $name])} { hold_object $net }
+}
+set held_nets [expr {[llength $held] - $held_cells}]
+puts "$eco_to: holding $held_cells cells and $held_nets nets, [dict size $changed_nets] nets changed by the patch"
+
+# Legalize the new cells
+proc legalize_new_cells {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::masters $name]} continue
+        if {[dict get $::masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+legalize_new_cells
+
+# Repair the changed nets
+estimate_parasitics -placement
+read_round_parasitics
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+estimate_parasitics -placement
+read_round_parasitics
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+legalize_new_cells
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        dict set touched $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "$eco_to: [llength [$block getInsts]] cells, [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $build_dir/${eco_to}_congestion.rpt
+global_connect
+
+# Route the touched nets
+detailed_route -output_drc $build_dir/${eco_to}_drc.rpt -verbose 1
+
+# Repair the antennas of the new wires
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp
+    global_connect
+    detailed_route -output_drc $build_dir/${eco_to}_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build_dir/${eco_to}_antennas.rpt
+
+# Release the holds, which the database would otherwise keep
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# Save before extraction, which drops the router's patches from the database
+save_stage $eco_to
+read_extracted $eco_to
+report_stage $eco_to
