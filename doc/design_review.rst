@@ -294,3 +294,242 @@ hold at fast on the return paths kept +0.038 to +0.066 ns after the clock
 stage's repair; the spine adds about 1.3% of full load to muted power; the
 six inverting stages keep the clock's sense, and the high phase stays 4.27
 to 4.38 ns of the 4.34 ns half period.
+
+ECO 1 review
+------------
+
+The ECO 1 plan, the two "Adaptation hold (ECO 1)" sections of the interface
+and the block specification, and ``eco/rtl.patch`` were reviewed by a
+reviewer who had no part in them. The cases were worked through the patched
+RTL and checked in a directed simulation of the copy that ``make eco1-src``
+builds, at 3, 4 and 5 lanes. That simulation is not part of the repository.
+The patched copy was also synthesized (``make eco1-synth``). Slack was
+measured with ``eco/touched_paths.tcl`` on the frozen block's release
+database with sign-off's extraction, at the slow corner for setup and the
+fast corner for hold. Cycle figures below are ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 32 24
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - M
+     - A write of 0x001F to ``CONTROL`` is captured by the core during bin
+       62 of block 4, and ``ring_rst_n`` is asserted in the same cycle and
+       released 15 cycles later. The reset drops the write's answer and
+       ``CONTROL`` reads 0x0001, but block 5 runs with all four antennas
+       held (banks 0 and 2 take no write, banks 1 and 3 only their four
+       pending words). The defaults reach the core 37 cycles after the
+       release, 5 cycles after the bin 0 slot started, and apply from block
+       6.
+       ``APPLIED_BLOCK`` moves twice, so a single poll gives block 5 for the
+       defaults. A ring reset released 23 cycles before the bin 0 slot of a
+       held block likewise leaves that whole block held. The "Ring reset"
+       row says that every antenna adapts from the next bin 0 slot.
+     - The row is corrected. Settings that the core captured before the ring
+       reset still apply at the next bin 0 slot, even when the reset dropped
+       the write's answer. The defaults reach the core 35 to 38 cycles after
+       the release and apply from the first bin 0 slot after that.
+       ``APPLIED_BLOCK`` gives the block once it has moved past the block in
+       progress at the release. The hardware is unchanged.
+     - ``test=hold_ring_reset`` (new): a ring reset between the capture and
+       the answer of a ``CONTROL`` write near bin 63, and a release within
+       40 cycles of a bin 0 slot, each checked against the model through
+       ``APPLIED_BLOCK``
+   * - E2
+     - M
+     - No planned run simulates the patched RTL at 4 or 5 lanes.
+       ``eco/design.py`` rewrites only ``design.json``, and
+       ``designs/tralee_ics_lanes4.json`` and ``tralee_ics_lanes5.json``
+       still list the frozen ``rtl/``. The lane gate picks its hold bit by
+       ``HOME_BANK`` in the one-bank lanes and by ``command.bank`` in the
+       others, so these variants take the other branch. A patch that gave
+       lane 4 at 5 lanes its first bank (bank 2) would let ``HOLD_RX2``
+       stop its partition-0 update of bank 3 and pass every planned run.
+     - ``eco/design.py`` also writes patched copies of both variant design
+       files, and the new hold tests run on them.
+     - ``make variants`` on the patched copy, with ``test=hold_switch``
+       (new: each hold bit alone, then all four, set and cleared
+       mid-traffic)
+   * - E3
+     - S
+     - The 16 added registers are plain flip-flops on no chain, which breaks
+       the requirement of full scan and the specification's rule that every
+       flip-flop is a scan flip-flop. ``applied_hold`` is cleared by
+       ``core_rst_n``, which test mode passes straight from the port, so
+       every scan pattern sees it at 0. A stuck-at-0 on
+       ``u_bank_port[2].port.hold`` leaves ``HOLD_RX2`` without effect and
+       escapes production test. No check flags it, since the chain checks
+       count only scan cells. The reason given does not hold either. A
+       register spliced into a chain beside a neighbour keeps the order of
+       every frozen register and both ends of the chain, and scan order is
+       not in the ECO's frozen table.
+     - The 16 registers are synthesized as scan cells and spliced in beside
+       registers of their own domain. ``u_ring.node.hold`` and
+       ``u_ring.core_end.request_hold`` go next to ``u_ring.node.adapt`` in
+       chain 0, ``settings_hold`` next to ``settings_adapt`` and
+       ``applied_hold`` next to ``u_sequencer.applied_adapt`` in their core
+       chains. No chain end, port register or scan port moves.
+     - The chain trace (``scripts/scan_chains.tcl``) and the scan shift
+       simulation (``make scan-shift``) on the ECO's database, which must
+       find 6,367 scan flops
+   * - E4
+     - M
+     - The plan says that both gates feed registers on paths with several
+       nanoseconds of slack. The worst register-to-register setup slack into
+       the bank ports' enable and write registers is +1.438 ns
+       (``u_bank_2.write``), +1.629 ns (``u_bank_1.enable``) and +1.642 ns
+       (``u_bank_2.enable``) at the slow corner. Only the lanes'
+       ``stage_1[9]`` have several (+5.307 to +6.089 ns).
+     - The plan quotes the measured figures. The gate still has room (see
+       below).
+     - ``eco/touched_paths.tcl`` at the slow corner, on the frozen block and
+       on the ECO's block
+   * - E5
+     - M
+     - ``eco/touched_paths.tcl`` takes the 100 worst paths to an endpoint
+       and then drops those that start at a port. At the fast corner all
+       100 hold paths into each of ``ring_out_data[1]`` to
+       ``ring_out_data[3]`` start at ``ring_in_data``, so the script reports
+       these three touched registers as untimed. Their register-to-register
+       hold slack is +0.276, +0.365 and +0.371 ns.
+     - The script asks only for paths between registers
+       (``-from [all_registers -clock_pins]`` into a register,
+       ``-to [all_registers -data_pins]`` out of it) instead of filtering
+       the first 100.
+     - ``eco/touched_paths.tcl`` at the fast corner, which must time all
+       four bits
+   * - E6
+     - M
+     - ``eco/eco.mk`` takes ``eco/bench.patch`` through ``$(wildcard)``, and
+       the file does not exist. ``make eco1-src`` therefore succeeds with
+       the frozen bench, which writes only bit 0 of ``CONTROL``, so the
+       ECO's bench, coverage and mutant runs never set a hold bit. A mutant
+       that loads ``hold`` with zero instead of ``in_data[4:1]`` survives.
+     - ``eco/bench.patch`` becomes a plain prerequisite, so the copy cannot
+       be built without it, and the patch adds the hold tests to the copy's
+       bench list.
+     - ``make eco1-src``; the mutants on the patched copy, with
+       ``test=hold_switch`` and ``test=hold_ring_reset``
+
+The table gives the touched paths on the frozen block in ns, with setup at
+the slow corner and hold at the fast corner. The ``slot_apply`` columns give
+the path from ``slot_apply``, the input that the new hold input joins at
+each gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Register
+     - Setup in
+     - Setup out
+     - Hold in
+     - Hold out
+     - ``slot_apply`` setup
+     - ``slot_apply`` hold
+   * - ``u_lane[0].unit.stage_1[9]``
+     - +5.307
+     - +7.694
+     - +0.380
+     - +0.173
+     - +6.057
+     - +0.380
+   * - ``u_lane[1].unit.stage_1[9]``
+     - +6.050
+     - +7.664
+     - +0.370
+     - +0.164
+     - +6.194
+     - +0.376
+   * - ``u_lane[2].unit.stage_1[9]``
+     - +6.089
+     - +7.606
+     - +0.299
+     - +0.154
+     - +6.232
+     - +0.360
+   * - ``u_bank_0.enable``, ``u_bank_0.write``
+     - +3.787, +2.554
+     - +6.843, +6.390
+     - +0.703, +0.702
+     - +0.152, +0.162
+     - +5.178, +4.657
+     - +0.761, +0.842
+   * - ``u_bank_1.enable``, ``u_bank_1.write``
+     - +1.629, +1.948
+     - +6.414, +6.012
+     - +0.799, +0.829
+     - +0.176, +0.182
+     - +3.795, +3.983
+     - +1.115, +1.037
+   * - ``u_bank_2.enable``, ``u_bank_2.write``
+     - +1.642, +1.438
+     - +6.370, +6.433
+     - +0.802, +0.805
+     - +0.188, +0.184
+     - +3.258, +3.054
+     - +1.238, +1.390
+   * - ``u_bank_3.enable``, ``u_bank_3.write``
+     - +2.464, +2.241
+     - +6.070, +6.452
+     - +0.709, +0.808
+     - +0.178, +0.187
+     - +4.235, +3.921
+     - +1.066, +1.062
+   * - ``ring_out_data[1]`` to ``[4]``
+     - +7.566 to +7.689
+     - +47.957 to +48.078
+     - +0.276 to +0.371
+     - +0.209 to +0.258
+     -
+     -
+   * - ``u_sequencer.applied_adapt``
+     - +2.424
+     - +7.018
+     - +0.262
+     - +0.162
+     -
+     -
+
+The setup figures into ``ring_out_data`` are the snapshot crossings from
+``core_clk``, which are bounded to one ``core_clk`` period. The ring's own
+path from ``u_ring.node.adapt`` into ``ring_out_data[0]``, which the new
+``hold`` bits copy, has +47.089 ns of setup and +0.558 ns of hold.
+
+The new logic has room. The gate adds one input beside ``slot_apply``, and
+``slot_apply``'s own paths into the changed registers keep at least
++3.054 ns of setup and +0.360 ns of hold. The worst existing setup into a
+changed register is +1.438 ns (``u_bank_2.write``), against one more gate
+input. The new ``applied_hold`` registers copy ``applied_adapt``'s load
+enable, which has +2.424 ns. The fast corner is the tightest, with hold
+into ``u_lane[2].unit.stage_1[9]`` at +0.299 ns. The gate only adds delay
+there, and the new paths from the sequencer are as long as those from
+``slot_apply``.
+
+These cases held. A hold bit written at bin 20 of block 4 was captured
+before the write was answered, and first acted in the bin 0 slot of block 5.
+``applied_hold`` and ``slot_apply`` change on the same edge at a slot start,
+so every slot of a block sees one value. At 3 lanes the first held slot of
+bank 1 or bank 3 still wrote its four pending words from bin 63 of the block
+before, and the first slot after its hold was cleared wrote only its direct
+group, since the held bin 63 had left nothing pending. At 3, 4 and 5 lanes
+every held bank had no lane result, no update read and no write, and kept
+its eight estimate reads per slot, while the other banks kept their eight
+writes. Lane 4 at 5 lanes follows ``HOLD_RX3`` for its partition-0 group
+and ``HOLD_RX2`` for its partition-1 group. A held group raises no clamp,
+so ``COEF_SAT_COUNT`` counts only antennas that adapt, and ``SKIP_COUNT``
+does not see the hold bits. A core reset in mid-traffic with ``HOLD_RX0``
+set made the ring send its settings again, and block 0 ran with
+``HOLD_RX0``. The request words are loaded only as ``request`` rises, have
+no reset, and change again only after the ring has seen the acknowledge
+fall, or after a ring reset once two settling cycles have passed and the
+acknowledge is low. The core therefore never captures a mix of old and new
+words, and a capture that a ring reset interrupts takes the old words whole.
+The patched synthesis has 6,367 flip-flops, with the register names that
+the plan and the sign-off configuration use.
