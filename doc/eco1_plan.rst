@@ -41,8 +41,11 @@ used where the update of a bank is already switched on and off by
        decode
      - Chosen. Both gates feed registers that already decode
        ``slot_apply`` (the lane's first pipeline stage, and the bank port's
-       enable and write registers), on paths with several nanoseconds of
-       slack
+       enable and write registers). On the frozen block the worst setup
+       slack into them is +5.3 ns for the lanes and +1.44 ns for the bank
+       ports (``u_bank_2.write``), and ``slot_apply``'s own paths, which
+       the new input joins, keep +3.05 ns (Tralee-ICS design review,
+       section "ECO 1 review")
 
 A held group is never issued, so the lane's pipeline stays empty for it.
 It writes nothing back, fills no pending-write register and raises no

@@ -322,7 +322,8 @@ The settings that your ring master writes are:
    * - Register
      - Setting
    * - ``CONTROL``
-     - ``ADAPT``, adaptation on or off
+     - ``ADAPT``, adaptation on or off, and from ECO 1 on ``HOLD_RX0`` to
+       ``HOLD_RX3``, which hold the adaptation of one receive antenna each
    * - ``MU``
      - step size
    * - ``BETA``
@@ -336,6 +337,15 @@ to learn from which block a write applies. After a core reset the ring node
 sends all settings to the core again by itself. Addresses, reset values and
 the flit format are in the interface document (Tralee-ICS interface,
 sections "Register ring" and "Settings").
+
+To calibrate or service one receive path while the others keep cancelling,
+set its hold bit in the same write of ``CONTROL`` that keeps ``ADAPT`` set,
+wait until ``APPLIED_BLOCK`` changes, and clear the bit again when the path
+is back. The held antenna's coefficients stay as they were and its estimates
+continue with them. A ring reset clears the hold bits. A release of the
+block before ECO 1 reads bits 4:1 of ``CONTROL`` as 0 and ignores them, so
+a ring master can tell the two apart by writing a hold bit and reading it
+back (Tralee-ICS interface, section "Adaptation hold (ECO 1)").
 
 Scan
 ----

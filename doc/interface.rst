@@ -489,8 +489,15 @@ it did before the ECO.
        still be written once per pending word, with the update of bin 63 of
        the block before, which was not held
    * - Ring reset
-     - The bits read 0 again, and the ring sends its default settings, so
-       every antenna adapts from the next bin 0 slot on
+     - The bits read 0 again, and the ring sends its default settings to
+       the core, which captures them within about 40 ``core_clk`` cycles of
+       the release. They apply from the first bin 0 slot after that, so
+       every antenna adapts again from then on. Settings that the core
+       captured before the reset still apply at the next bin 0 slot, even
+       when the reset dropped the answer to their write, so
+       ``APPLIED_BLOCK`` can change twice. The block from which the
+       defaults apply is the value of ``APPLIED_BLOCK`` once it has moved
+       past the block in progress at the release
    * - Core reset
      - The core forgets its captured bits, and the ring sends its current
        settings, hold bits included, after the reset. They apply from block

@@ -14,7 +14,7 @@ ECO1_CHECKS := build/checks_eco1
 ECO1_SPEF_DIR := build/signoff/tralee_ics_eco1/parasitics
 ECO1_VIEWS := $(ECO1_BUILD)/views
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-views eco1-bench eco1-paths eco1-signoff eco1-checks
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-checks
 
 eco1-src: $(ECO1_BUILD)/design.json
 eco1-patch: $(ECO1_BUILD)/patch.json
@@ -50,6 +50,9 @@ $(ECO1_BUILD)/design.json: $(ECO1_PATCHES) $(ECO1_SOURCES) eco/design.py
 	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
 	$(PYTHON) eco/design.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+	for lanes in 4 5; do \
+	    $(PYTHON) eco/design.py $(ECO1_SRC)/designs/tralee_ics_lanes$$lanes.json $(ECO1_SRC) $(ECO1_BUILD)/design_lanes$$lanes.json || exit 1; \
+	done
 
 # Synthesize the patched copy with the frozen settings
 # The frozen flow's own rule builds it, so that the ECO's netlist comes from the same script and digest.
@@ -114,6 +117,13 @@ $(ECO1_VIEWS)/tralee_ics.lef: $(ECO1_BUILD)/views.digest
 eco1-bench: $(ECO1_BUILD)/design.json
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1_bench
 
+# The same checks at four and five lanes, whose lanes pick their hold bit by another branch
+eco1-variants: $(ECO1_BUILD)/design.json
+	for lanes in 4 5; do \
+	    $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) -D design_file=$(ECO1_BUILD)/design_lanes$$lanes.json --only design,bench \
+	        --out build/signoff/eco1_lanes$$lanes || exit 1; \
+	done
+
 # Slack into and out of every touched register, on the frozen block and on the ECO's, from sign-off's extraction
 eco1-paths: $(ECO1_BUILD)/patch.json
 	@mkdir -p $(ECO1_BUILD)/paths
@@ -143,6 +153,7 @@ eco1-signoff: $(ECO1_BUILD)/final.gds $(ECO1_VIEWS)/tralee_ics.lef
 eco1-checks: $(ECO1_BUILD)/final.gds
 	status=0; \
 	(cd $(ECO1_SRC) && $(CURDIR)/scripts/reset_x.sh $(CURDIR)/$(ECO1_CHECKS)/reset_x) || status=1; \
+	$(MAKE) eco1-variants || status=1; \
 	$(MAKE) -k checks-final current-check FINAL_DB=$(ECO1_BUILD)/final.odb FINAL_GDS=$(ECO1_BUILD)/final.gds \
 	    CHECKS_BUILD=$(ECO1_CHECKS) CHECKS_SPEF_DIR=$(ECO1_SPEF_DIR) || status=1; \
 	$(MAKE) eco1-paths || status=1; \

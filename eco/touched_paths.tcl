@@ -37,18 +37,17 @@ set registers [lsearch -all -inline -not [split [read $handle] "\n"] ""]
 close $handle
 if {[llength $registers] == 0} { fail "no registers in $::env(PATHS_REGISTERS)" }
 
-# Find the worst path between registers through a pin
-# Port paths are left out: sign-off judges them against the port budgets, which follow the tree.
+# Find the worst path between registers into or out of a pin
+# Port paths are left out, since sign-off judges them against the port budgets, which follow the tree. Macros
+# count as registers.
 proc register_slack {direction pin} {
-    set paths [find_timing_paths $direction $pin -path_delay $::path_delay -group_path_count 100 -endpoint_path_count 100]
-    foreach path $paths {
-        set start [get_property $path startpoint]
-        if {[get_property $start is_port]} continue
-        set end [get_property $path endpoint]
-        if {[get_property $end is_port]} continue
-        return [get_property $path slack]
+    if {$direction eq "-to"} {
+        set paths [find_timing_paths -from $::register_clocks -to $pin -path_delay $::path_delay]
+    } else {
+        set paths [find_timing_paths -from $pin -to $::register_data -path_delay $::path_delay]
     }
-    return "untimed"
+    if {[llength $paths] == 0} { return "untimed" }
+    return [get_property [lindex $paths 0] slack]
 }
 set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
 
@@ -58,6 +57,9 @@ proc worst {slacks} {
     if {[llength $timed] == 0} { return "untimed" }
     return [format %.3f [tcl::mathfunc::min {*}$timed]]
 }
+
+set register_clocks [all_registers -clock_pins]
+set register_data [all_registers -data_pins]
 
 # Report the worst slack into and out of each register
 # Setup is judged at the slow corner and hold at the fast one, as sign-off does.
