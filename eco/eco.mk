@@ -6,7 +6,7 @@ ECO1_BUILD := build/eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_LOGS := $(ECO1_BUILD)/logs
 ECO1_CONFIG := signoff/tralee_ics_eco1.toml
-ECO1_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO1_PATCHES := eco/rtl.patch eco/bench.patch
 ECO1_SOURCES := design.json $(shell git ls-files rtl tb tests model designs 2>/dev/null)
 ECO1_ENV := BUILD_DIR=$(ECO1_BUILD)
 ECO1_ROUTE_ENV := $(ECO1_ENV) FLOW_THREADS=12
