@@ -14,7 +14,7 @@ ECO1_CHECKS := build/checks_eco1
 ECO1_SPEF_DIR := build/signoff/tralee_ics_eco1/parasitics
 ECO1_VIEWS := $(ECO1_BUILD)/views
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-checks
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-checks eco1-apply-check eco-patch-test
 
 eco1-src: $(ECO1_BUILD)/design.json
 eco1-patch: $(ECO1_BUILD)/patch.json
@@ -34,7 +34,7 @@ $(ECO1_BUILD)/%.digest: FORCE
 	@sha256sum $(ECO1_INPUTS_$*) > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: $* inputs changed"; fi
 
-$(ECO1_BUILD)/patch.digest: $(FLOW_BUILD)/synth.v $(ECO1_BUILD)/synth.v
+$(ECO1_BUILD)/patch.digest: $(FLOW_BUILD)/synth.v eco1-synth
 $(ECO1_BUILD)/eco1_routed.digest: $(ECO1_BUILD)/patch.json $(FLOW_BUILD)/eco_close.odb
 $(ECO1_BUILD)/eco1_close.digest: $(ECO1_BUILD)/eco1_routed.odb
 $(ECO1_BUILD)/final.digest: $(ECO1_BUILD)/eco1_close.odb
@@ -55,11 +55,11 @@ $(ECO1_BUILD)/design.json: $(ECO1_PATCHES) $(ECO1_SOURCES) eco/design.py
 	done
 
 # Synthesize the patched copy with the frozen settings
-# The frozen flow's own rule builds it, so that the ECO's netlist comes from the same script and digest.
+# The frozen flow's own rule builds it, so that the ECO's netlist comes from the same script and digest. The
+# sub-make reads the flow alone, whose stage rules would otherwise meet the ECO's for the same folder.
 eco1-synth: $(ECO1_BUILD)/design.json
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) FLOW_DESIGN_JSON=$(ECO1_BUILD)/design.json $(ECO1_BUILD)/synth.v
-
-$(ECO1_BUILD)/synth.v: eco1-synth
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(ECO1_BUILD) FLOW_DESIGN_JSON=$(ECO1_BUILD)/design.json \
+	    $(ECO1_BUILD)/synth.v
 
 # Derive the functional patch from the fan-in cones of the changed registers
 $(ECO1_BUILD)/patch.json: $(ECO1_BUILD)/patch.digest
@@ -158,3 +158,15 @@ eco1-checks: $(ECO1_BUILD)/final.gds
 	    CHECKS_BUILD=$(ECO1_CHECKS) CHECKS_SPEF_DIR=$(ECO1_SPEF_DIR) || status=1; \
 	$(MAKE) eco1-paths || status=1; \
 	exit $$status
+
+# Apply the patch to the repaired block, after two bad patches that must be rejected
+# ECO1_START_BUILD names the folder that holds eco_close.odb. Not part of CI, since it needs the routed block.
+ECO1_START_BUILD ?= $(FLOW_BUILD)
+eco1-apply-check: SHELL := /bin/bash
+eco1-apply-check: .SHELLFLAGS := -o pipefail -ec
+eco1-apply-check: eco1-patch
+	BUILD_DIR=$(ECO1_START_BUILD) ECO_PATCH=$(ECO1_BUILD)/patch.json ECO_REPORT_DIR=$(ECO1_BUILD) $(OPENROAD) eco/tests/apply_check.tcl 2>&1 | tee $(ECO1_BUILD)/logs/apply_check.log
+
+# Check the patch derivation on small netlists, five of them bad inputs it must reject
+eco-patch-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider eco/tests

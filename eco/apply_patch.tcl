@@ -1,0 +1,491 @@
+# ECO patch on the routed database
+package require json
+
+namespace eval eco_patch {
+    variable cell_count 0
+    variable net_count 0
+    variable added {}
+    variable created_nets {}
+    variable ties {}
+}
+
+# Database name of a synthesized name
+# The database keeps the brackets of escaped Verilog names with a backslash before each.
+proc eco_patch_db_name {name} {
+    string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
+proc eco_patch_find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [eco_patch_db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    return $inst
+}
+
+proc eco_patch_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc eco_patch_is_placed {inst} {
+    expr {[lsearch -exact {PLACED LOCKED FIRM FIXED COVER} [$inst getPlacementStatus]] >= 0}
+}
+
+# Loads of a net that count for the sweep and the fanout limit: signal inputs of every cell but antenna diodes
+proc eco_patch_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+# Placed cells on the signal nets of an instance, itself left out
+proc eco_patch_neighbours {inst placed} {
+    set result {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} continue
+            if {[dict exists $placed $other_inst]} { dict set result $other_inst [dict get $placed $other_inst] }
+        }
+    }
+    return $result
+}
+
+# Only plain logic may go in the sweep
+proc eco_patch_sweepable {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$master isBlock]} { return 0 }
+    if {[string match {clk*} [$inst getName]] || [string match {clock_*} [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+    }
+    return 1
+}
+
+# Connect a pin to a patch net, tying a constant with a cell of its own
+proc eco_patch_connect {iterm id patch_nets nets} {
+    set entry [dict get $patch_nets $id]
+    if {[dict get $entry kind] ne "constant"} {
+        $iterm connect [dict get $nets $id]
+        return
+    }
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set master [$db findMaster [expr {[dict get $entry value] ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+    set tie [odb::dbInst_create $block $master eco1_cell_[incr eco_patch::cell_count]]
+    set net [odb::dbNet_create $block eco1_net_[incr eco_patch::net_count]]
+    foreach tie_iterm [$tie getITerms] {
+        if {[$tie_iterm isOutputSignal]} { $tie_iterm connect $net }
+    }
+    $iterm connect $net
+    lappend eco_patch::ties [list $tie [$iterm getInst]]
+    lappend eco_patch::added $tie
+    lappend eco_patch::created_nets $net
+}
+
+# Location at the centroid of the placed cells on its nets, kept inside the core
+proc eco_patch_locate {inst placed core} {
+    set neighbours [eco_patch_neighbours $inst $placed]
+    if {[dict size $neighbours] == 0} { return "" }
+    set x 0.0
+    set y 0.0
+    dict for {other centre} $neighbours {
+        set x [expr {$x + [lindex $centre 0]}]
+        set y [expr {$y + [lindex $centre 1]}]
+    }
+    set count [dict size $neighbours]
+    eco_patch_clamp $inst [expr {$x / $count}] [expr {$y / $count}] $core
+}
+
+proc eco_patch_clamp {inst x y core} {
+    set master [$inst getMaster]
+    set x [expr {round($x - [$master getWidth] / 2.0)}]
+    set y [expr {round($y - [$master getHeight] / 2.0)}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    list $x $y
+}
+
+proc eco_patch_place {inst location placed_name} {
+    upvar $placed_name placed
+    lassign $location x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed $inst [eco_patch_centre $inst]
+}
+
+proc eco_apply_patch {patch_json report_file} {
+    set started [clock milliseconds]
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set fanout_limit 8
+    set handle [open $patch_json]
+    set patch [json::json2dict [read $handle]]
+    close $handle
+    puts "eco-patch: read $patch_json: [dict get $patch summary changed_registers] changed and\
+        [dict get $patch summary new_registers] new registers, [llength [dict get $patch cells]] cells"
+
+    # Check the masters
+    set masters {}
+    foreach cell [dict get $patch cells] {
+        dict set masters [dict get $cell master] 1
+    }
+    foreach register [dict get $patch registers] {
+        dict set masters [dict get $register master] 1
+    }
+    dict set masters sg13g2_tiehi 1
+    dict set masters sg13g2_tielo 1
+    foreach name [dict keys $masters] {
+        if {[$db findMaster $name] eq "NULL"} { error "eco-patch: FAIL master $name is not in the library" }
+    }
+
+    # Find every register that the patch changes, and check that new ones are free names
+    set new_names {}
+    foreach register [dict get $patch registers] {
+        set name [dict get $register name]
+        set inst [eco_patch_find_inst $name]
+        if {[dict get $register kind] eq "new"} {
+            if {$inst ne "NULL"} { error "eco-patch: FAIL new register $name is already in the database" }
+            dict set new_names $name 1
+            continue
+        }
+        if {$inst eq "NULL"} { error "eco-patch: FAIL register $name is missing from the database" }
+        dict for {pin id} [dict get $register pins] {
+            if {[$inst findITerm $pin] eq "NULL"} { error "eco-patch: FAIL register $name has no pin $pin" }
+        }
+    }
+
+    # Find every boundary object of the cones
+    set boundary {}
+    dict for {id entry} [dict get $patch nets] {
+        switch -- [dict get $entry kind] {
+            register {
+                set name [dict get $entry instance]
+                set pin [dict get $entry pin]
+                if {[dict exists $new_names $name]} continue
+                set inst [eco_patch_find_inst $name]
+                if {$inst eq "NULL"} { error "eco-patch: FAIL source register $name is missing from the database" }
+                if {[$inst findITerm $pin] eq "NULL"} { error "eco-patch: FAIL source register $name has no pin $pin" }
+                dict set boundary $id [$inst findITerm $pin]
+            }
+            port {
+                set bterm [$block findBTerm [dict get $entry name]]
+                if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                    error "eco-patch: FAIL port [dict get $entry name] is missing from the database"
+                }
+                dict set boundary $id [$bterm getNet]
+            }
+            macro {
+                set inst [eco_patch_find_inst [dict get $entry instance]]
+                if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+                    error "eco-patch: FAIL macro [dict get $entry instance] is missing from the database"
+                }
+                set iterm [$inst findITerm [dict get $entry pin]]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "eco-patch: FAIL macro pin [dict get $entry instance]/[dict get $entry pin] is missing from the database"
+                }
+                dict set boundary $id [$iterm getNet]
+            }
+            sibling {
+                set inst [eco_patch_find_inst [dict get $entry instance]]
+                if {$inst eq "NULL"} { error "eco-patch: FAIL sibling register [dict get $entry instance] is missing from the database" }
+                set iterm [$inst findITerm [dict get $entry pin]]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "eco-patch: FAIL sibling pin [dict get $entry instance]/[dict get $entry pin] has no net"
+                }
+                dict set boundary $id [$iterm getNet]
+            }
+            constant - cell {}
+            default { error "eco-patch: FAIL net $id has unknown kind [dict get $entry kind]" }
+        }
+    }
+    puts "eco-patch: found [dict size $boundary] boundary objects in the database"
+
+    # Record what was placed before the edit
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[eco_patch_is_placed $inst]} { dict set placed $inst [eco_patch_centre $inst] }
+    }
+    set eco_patch::cell_count 0
+    set eco_patch::net_count 0
+    set eco_patch::added {}
+    set eco_patch::created_nets {}
+    set eco_patch::ties {}
+
+    # Create the new registers under their synthesized names
+    set insts {}
+    foreach register [dict get $patch registers] {
+        if {[dict get $register kind] ne "new"} continue
+        set name [dict get $register name]
+        set inst [odb::dbInst_create $block [$db findMaster [dict get $register master]] [eco_patch_db_name $name]]
+        dict set insts $name $inst
+        lappend eco_patch::added $inst
+    }
+
+    # Create the cone cells
+    set cone_cells {}
+    foreach cell [dict get $patch cells] {
+        set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] eco1_cell_[incr eco_patch::cell_count]]
+        dict set cone_cells [dict get $cell name] $inst
+        lappend eco_patch::added $inst
+    }
+
+    # Create the nets that cone cells and new registers drive
+    set nets $boundary
+    dict for {id entry} [dict get $patch nets] {
+        set kind [dict get $entry kind]
+        if {$kind eq "cell"} {
+            set iterm [[dict get $cone_cells [dict get $entry cell]] findITerm [dict get $entry pin]]
+        } elseif {$kind eq "register" && [dict exists $insts [dict get $entry instance]]} {
+            set iterm [[dict get $insts [dict get $entry instance]] findITerm [dict get $entry pin]]
+        } elseif {$kind eq "register"} {
+            set iterm [dict get $boundary $id]
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets $id [$iterm getNet]
+                continue
+            }
+        } else {
+            continue
+        }
+        if {[$iterm getNet] ne "NULL"} {
+            dict set nets $id [$iterm getNet]
+            continue
+        }
+        set net [odb::dbNet_create $block eco1_net_[incr eco_patch::net_count]]
+        $iterm connect $net
+        dict set nets $id $net
+        lappend eco_patch::created_nets $net
+    }
+
+    set patch_nets [dict get $patch nets]
+
+    # Connect the cone cell inputs
+    foreach cell [dict get $patch cells] {
+        set inst [dict get $cone_cells [dict get $cell name]]
+        dict for {pin id} [dict get $cell pins] {
+            set iterm [$inst findITerm $pin]
+            if {[$iterm isOutputSignal]} continue
+            eco_patch_connect $iterm $id $patch_nets $nets
+        }
+    }
+
+    # Connect the new registers, all but their clocks
+    set clocks {}
+    foreach register [dict get $patch registers] {
+        if {[dict get $register kind] ne "new"} continue
+        set inst [dict get $insts [dict get $register name]]
+        set clock_pin [dict get $register clock clock_pin]
+        dict for {pin id} [dict get $register pins] {
+            if {$pin eq $clock_pin} continue
+            eco_patch_connect [$inst findITerm $pin] $id $patch_nets $nets
+        }
+    }
+
+    # Reconnect the changed registers
+    # The clock stage copied each synthesized gate down to its leaves, so a changed gate takes its copies along:
+    # every gate named after it, or on the same enable net.
+    set swept_nets {}
+    set reconnected {}
+    foreach register [dict get $patch registers] {
+        if {[dict get $register kind] ne "changed"} continue
+        set inst [eco_patch_find_inst [dict get $register name]]
+        set targets [list $inst]
+        if {[string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]} {
+            set enable [[$inst findITerm GATE] getNet]
+            foreach other [$block getInsts] {
+                if {$other eq $inst || ![string match {sg13g2_*lgcp_*} [[$other getMaster] getName]]} continue
+                if {[string match "[$inst getName]_copy_*" [$other getName]] \
+                        || ($enable ne "NULL" && [[$other findITerm GATE] getNet] eq $enable)} {
+                    lappend targets $other
+                }
+            }
+        }
+        foreach target $targets {
+            dict for {pin id} [dict get $register pins] {
+                set iterm [$target findITerm $pin]
+                set old [$iterm getNet]
+                if {$old ne "NULL"} {
+                    $iterm disconnect
+                    dict set swept_nets $old 1
+                }
+                eco_patch_connect $iterm $id $patch_nets $nets
+                lappend reconnected [list [$target getName] $pin [expr {$old eq "NULL" ? "none" : [$old getName]}] \
+                    [[$iterm getNet] getName]]
+            }
+        }
+    }
+
+    # Sweep the old cones
+    # A cell goes only when no load or port remains on any of its outputs.
+    set removed {}
+    set diode_nets {}
+    set work [dict keys $swept_nets]
+    while {[llength $work] > 0} {
+        set net [lindex $work 0]
+        set work [lrange $work 1 end]
+        if {[llength [$net getBTerms]] > 0 || [llength [eco_patch_loads $net]] > 0} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![eco_patch_sweepable $driver]} continue
+        set busy 0
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net eq "NULL" || [$pin_net isSpecial] || [$pin_net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isOutputSignal]} {
+                if {[llength [$pin_net getBTerms]] > 0 || [llength [eco_patch_loads $pin_net]] > 0} { set busy 1 }
+            } elseif {[$iterm isInputSignal]} {
+                lappend inputs $pin_net
+            }
+        }
+        if {$busy} continue
+        set outputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+        }
+        lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+        dict unset placed $driver
+        odb::dbInst_destroy $driver
+        foreach output $outputs {
+            if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+                odb::dbNet_destroy $output
+            } else {
+                # Antenna diodes stay, and so does their net, for the router to clear
+                lappend diode_nets [$output getName]
+            }
+        }
+        foreach input $inputs {
+            if {[lsearch -exact $work $input] < 0} { lappend work $input }
+        }
+    }
+
+    # Place each new cell at the centroid of the placed cells it connects to
+    set core [$block getCoreArea]
+    set tie_insts [lmap tie $eco_patch::ties {lindex $tie 0}]
+    set pending [lmap inst $eco_patch::added {expr {[lsearch -exact $tie_insts $inst] >= 0 ? [continue] : $inst}}]
+    while {[llength $pending] > 0} {
+        set located {}
+        set waiting {}
+        foreach inst $pending {
+            set location [eco_patch_locate $inst $placed $core]
+            if {$location eq ""} { lappend waiting $inst } else { lappend located [list $inst $location] }
+        }
+        if {[llength $located] == 0} {
+            error "eco-patch: FAIL [llength $waiting] new cells connect to no placed cell"
+        }
+        foreach item $located { eco_patch_place {*}$item placed }
+        set pending $waiting
+    }
+
+    # Give each new register the clock leaf of its sibling, or of the nearest sibling with room
+    set clock_report {}
+    foreach register [dict get $patch registers] {
+        if {[dict get $register kind] ne "new"} continue
+        set name [dict get $register name]
+        set inst [dict get $insts $name]
+        set clock_pin [dict get $register clock clock_pin]
+        set sibling [dict get $register clock sibling]
+        lassign [dict get $placed $inst] x y
+        set choice ""
+        set best ""
+        foreach candidate [concat [list $sibling] [dict get $register clock candidates]] {
+            set other [eco_patch_find_inst $candidate]
+            if {$other eq "NULL" || [$other findITerm $clock_pin] eq "NULL"} continue
+            set net [[$other findITerm $clock_pin] getNet]
+            if {$net eq "NULL" || [llength [eco_patch_loads $net]] >= $fanout_limit} continue
+            if {$candidate eq $sibling} {
+                set choice [list $net $candidate]
+                break
+            }
+            lassign [eco_patch_centre $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set choice [list $net $candidate]
+            }
+        }
+        if {$choice eq ""} {
+            error "eco-patch: FAIL new register $name: no sibling's clock leaf has room under $fanout_limit sinks"
+        }
+        lassign $choice net candidate
+        [$inst findITerm $clock_pin] connect $net
+        lappend clock_report [list [$inst getName] [$net getName] $candidate [llength [eco_patch_loads $net]]]
+    }
+
+    # Settle the new cells among each other, then put each tie beside its load
+    foreach pass {1 2 3} {
+        foreach inst $eco_patch::added {
+            if {[lsearch -exact $tie_insts $inst] >= 0} continue
+            eco_patch_place $inst [eco_patch_locate $inst $placed $core] placed
+        }
+    }
+    foreach tie $eco_patch::ties {
+        lassign $tie tie_inst load
+        eco_patch_place $tie_inst [eco_patch_clamp $tie_inst {*}[eco_patch_centre $load] $core] placed
+    }
+
+    # Write the report
+    set added $eco_patch::added
+    set created_nets $eco_patch::created_nets
+    set by_master {}
+    foreach inst $added {
+        dict incr by_master [[$inst getMaster] getName]
+    }
+    set removed_by_master {}
+    foreach item $removed {
+        dict incr removed_by_master [lindex $item 1]
+    }
+    set out [open $report_file w]
+    puts $out "ECO patch $patch_json"
+    puts $out ""
+    puts $out "Cells added: [llength $added]"
+    foreach master [lsort [dict keys $by_master]] {
+        puts $out [format "  %-32s %5d" $master [dict get $by_master $master]]
+    }
+    puts $out ""
+    puts $out "Cells removed: [llength $removed]"
+    foreach master [lsort [dict keys $removed_by_master]] {
+        puts $out [format "  %-32s %5d" $master [dict get $removed_by_master $master]]
+    }
+    foreach item [lsort -index 0 $removed] {
+        puts $out [format "  %-48s %s" {*}$item]
+    }
+    puts $out ""
+    puts $out "Registers reconnected: [llength $reconnected]"
+    foreach item $reconnected {
+        lassign $item name pin old new
+        puts $out "  $name/$pin: $old -> $new"
+    }
+    puts $out ""
+    puts $out "New registers: [llength $clock_report]"
+    foreach item $clock_report {
+        lassign $item name net sibling sinks
+        puts $out "  $name: clock $net ($sinks sinks), beside $sibling"
+    }
+    puts $out ""
+    puts $out "Nets created: [llength $created_nets]"
+    foreach net $created_nets {
+        puts $out "  [$net getName]"
+    }
+    if {[llength $diode_nets] > 0} {
+        puts $out ""
+        puts $out "Nets left with antenna diodes only: [llength $diode_nets]"
+        foreach name $diode_nets { puts $out "  $name" }
+    }
+    close $out
+    set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+    puts "eco-patch: [llength $added] cells added ([llength $eco_patch::ties] ties), [llength $removed] removed,\
+        [llength $reconnected] register pins reconnected, [llength $clock_report] new registers,\
+        [llength $created_nets] nets created in $seconds s, report $report_file"
+}

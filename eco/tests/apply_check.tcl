@@ -1,0 +1,85 @@
+# Patch application on the routed database
+source flow/open.tcl
+set patch_file [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : "build/eco1/patch.json"}]
+foreach file [list $build_dir/eco_close.odb $patch_file] {
+    if {![file exists $file]} { error "apply-check: $file is missing, so the check cannot run" }
+}
+set report_dir [expr {[info exists ::env(ECO_REPORT_DIR)] ? $::env(ECO_REPORT_DIR) : $build_dir}]
+file mkdir $report_dir
+open_stage eco_close 1
+set block [ord::get_db_block]
+global_route -start_incremental
+source eco/apply_patch.tcl
+set passed 0
+set failed 0
+
+proc verdict {ok message} {
+    if {$ok} { incr ::passed } else { incr ::failed }
+    puts "apply-check: [expr {$ok ? "pass" : "FAIL"}] $message"
+}
+
+# Reject patches that name a register missing from the database, before any edit
+foreach case {missing_register missing_source} {
+    set cells [llength [$block getInsts]]
+    set nets [llength [$block getNets]]
+    set status [catch {eco_apply_patch eco/tests/cases/$case.json $report_dir/apply_check_$case.rpt} message]
+    puts "apply-check: $case: $message"
+    set unchanged [expr {[llength [$block getInsts]] == $cells && [llength [$block getNets]] == $nets}]
+    verdict [expr {$status == 1 && [string match "eco-patch: FAIL *missing from the database" $message] && $unchanged}] \
+        "$case is rejected and leaves the database unchanged"
+}
+
+# Apply the derived patch
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+set status [catch {eco_apply_patch $patch_file $report_dir/apply_check.rpt} message]
+verdict [expr {$status == 0}] "the derived patch applies[expr {$status ? ": $message" : ""}]"
+set handle [open $patch_file]
+set patch [json::json2dict [read $handle]]
+close $handle
+
+# Check the new registers and the reconnected pins
+set problems {}
+foreach register [dict get $patch registers] {
+    set inst [eco_patch_find_inst [dict get $register name]]
+    if {$inst eq "NULL"} {
+        lappend problems "[dict get $register name] is missing"
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in [dict keys [dict get $register pins]] \
+                && [$iterm getNet] eq "NULL"} {
+            lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+    if {[dict get $register kind] eq "new"} {
+        set clock [[$inst findITerm [dict get $register clock clock_pin]] getNet]
+        if {$clock eq "NULL" || [$clock getSigType] ne "CLOCK" || [llength [eco_patch_loads $clock]] > 8} {
+            lappend problems "[$inst getName] has no clock leaf within the fanout limit"
+        }
+    }
+}
+verdict [expr {[llength $problems] == 0}] "every patched register is connected[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+
+# Legalize the new cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set status [catch {check_placement} message]
+verdict [expr {$status == 0}] "the new cells legalize[expr {$status ? ": $message" : ""}]"
+if {[info exists ::env(ECO_WRITE)] && $::env(ECO_WRITE)} {
+    write_db $report_dir/eco1_patched.odb
+}
+
+puts "apply-check: $passed passed, $failed failed"
+if {$failed > 0} { exit 1 }

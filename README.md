@@ -218,6 +218,10 @@ and scan checks, and `signoff run --early` on the placed database.
 | `make clock-check-cts` | the skew plan's limits read on the clock stage's own estimate |
 | `make clock-routes` | the clock stage's estimate of every `core_clk` net against its routed wires and extraction: lengths, layers, detours, RC per layer and the causes of growth in skew |
 | `make mutant-proof` | the proof that the mutants check's survivor changes no output at three lanes, and `make mutant-proof-fault` shows it failing on a mutant that differs and on a time limit |
+| `make eco1-synth` | ECO 1's patched RTL (`eco/rtl.patch` on a copy of the frozen sources) synthesized with the frozen script into `build/eco1/synth.v` |
+| `make eco1-patch` | the functional patch `build/eco1/patch.json`: registers whose fan-in changed or that are new, with their cones copied from the patched netlist (`eco/derive_patch.py`) |
+| `make eco1-apply-check` | `eco/apply_patch.tcl` on the repaired block (`ECO1_START_BUILD` holds `eco_close.odb`): two bad patches rejected, the derived one applied and legalized |
+| `make eco-patch-test` | the patch derivation on small netlists, five of them bad inputs it must reject |
 | `make signoff` | every stage from a clean checkout, the whole sign-off and the project's own checks |
 
 `build/` is scratch and is never committed.
