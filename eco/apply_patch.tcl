@@ -148,6 +148,11 @@ proc eco_apply_patch {patch_json report_file} {
         if {[$db findMaster $name] eq "NULL"} { error "eco-patch: FAIL master $name is not in the library" }
     }
 
+    # Refuse a database that a patch has already changed, since the new names would repeat
+    if {[$block findInst eco1_cell_1] ne "NULL" || [$block findNet eco1_net_1] ne "NULL"} {
+        error "eco-patch: FAIL the database already holds eco1_cell_1 or eco1_net_1 from an earlier patch"
+    }
+
     # Find every register that the patch changes, and check that new ones are free names
     set new_names {}
     foreach register [dict get $patch registers] {
@@ -420,7 +425,7 @@ proc eco_apply_patch {patch_json report_file} {
         }
         lassign $choice net candidate
         [$inst findITerm $clock_pin] connect $net
-        lappend clock_report [list [$inst getName] [$net getName] $candidate [llength [eco_patch_loads $net]]]
+        lappend clock_report [list [$inst getName] [$net getName] [eco_patch_db_name $candidate] [llength [eco_patch_loads $net]]]
     }
 
     # Settle the new cells among each other, then put each tie beside its load

@@ -399,3 +399,13 @@ cause and the change that followed.
      - 0
      - 1.0093
      - 60.7%
+   * - 23c, ECO 1 patch
+     - Trial 23c: ECO 1 patch on the repaired block
+     - ECO 1 patch applied and legalized on run 23's repaired block, not routed
+     - 0.066
+     - 0.00
+     - -0.074 (flow estimate, fast)
+     - not routed
+     - not routed
+     - 1.0127
+     - 60.8%
