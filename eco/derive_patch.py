@@ -894,15 +894,17 @@ def main():
     parser.add_argument("--yosys", default="yosys")
     arguments = parser.parse_args()
     try:
-        cells, macros = (arguments.liberty, arguments.macro_liberty or []) if arguments.liberty else default_libraries()
-        if arguments.macro_liberty is not None and not arguments.liberty:
-            macros = arguments.macro_liberty
+        if arguments.liberty:
+            cells, macros = arguments.liberty, arguments.macro_liberty or []
+        else:
+            cells, macros = default_libraries()
+            macros = arguments.macro_liberty or macros
         for path in [cells] + macros:
             if not os.path.exists(path):
                 raise PatchError(f"no Liberty file {path}")
         derive(arguments.frozen, arguments.patched, arguments.output,
                [(cells, False)] + [(path, True) for path in macros], arguments.yosys)
-    except PatchError as error:
+    except (PatchError, OSError) as error:
         print(f"eco-patch: FAIL {error}", flush=True)
         return 1
     return 0
