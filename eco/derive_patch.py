@@ -793,7 +793,7 @@ def derive(frozen_path, patched_path, output_path, library_paths, yosys):
                 continue
             if patched.clock_pins(other) != [load[2]]:
                 continue
-            # Rank by kind, then by module, then by shared data sources
+            # Rank by kind, then by module, then by common data sources
             other_support = set()
             for pin in library.data_pins(patched.cells[other]["type"]):
                 other_support |= evaluators["patched"].support_of(patched.cells[other]["pins"][pin])

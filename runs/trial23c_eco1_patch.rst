@@ -27,7 +27,7 @@ that drives that sibling. The 23 changed registers fall into four groups.
 Registers                                                                               Count  Cause
 ======================================================================================  =====  ===================================================
 ``u_bank_0`` to ``u_bank_3`` enable and write                                           8      the hold bit gates the bank's update access
-``u_lane[0]`` to ``u_lane[2]`` ``stage_1[9]``                                           3      the hold bit of the bank gates the update issue
+``u_lane[0]`` to ``u_lane[2]`` ``stage_1[9]``                                           3      the hold bit of the bank gates the lane's update
 ``ring_out_data[1]`` to ``[4]``                                                         4      CONTROL reads back the hold bits
 ``bank_address[29]``, ``channel_state[1]``, three ``tail_filled``, three ``step_word``  8      synthesis restructured the cone, with no new source
 ======================================================================================  =====  ===================================================
