@@ -59,6 +59,30 @@ proc eco_patch_neighbours {inst placed} {
     return $result
 }
 
+# The one scan input that a scan output reaches through buffers, or nothing
+proc eco_patch_next_scan_input {net} {
+    set scan_inputs {}
+    set work [list $net]
+    for {set depth 0} {$depth < 8 && [llength $work] > 0} {incr depth} {
+        set next_work {}
+        foreach net $work {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend scan_inputs $iterm
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                    set output [[[$iterm getInst] findITerm X] getNet]
+                    if {$output ne "NULL"} { lappend next_work $output }
+                }
+            }
+        }
+        set work $next_work
+    }
+    if {[llength $scan_inputs] != 1} { return "" }
+    return [lindex $scan_inputs 0]
+}
+
 # Only plain logic may go in the sweep
 proc eco_patch_sweepable {inst} {
     set master [$inst getMaster]
@@ -231,7 +255,11 @@ proc eco_apply_patch {patch_json report_file} {
     foreach register [dict get $patch registers] {
         if {[dict get $register kind] ne "new"} continue
         set name [dict get $register name]
-        set inst [odb::dbInst_create $block [$db findMaster [dict get $register master]] [eco_patch_db_name $name]]
+        set master [dict get $register master]
+        if {[info exists ::scan_twin] && [dict exists $::scan_twin $master]} {
+            set master [dict get $::scan_twin $master]
+        }
+        set inst [odb::dbInst_create $block [$db findMaster $master] [eco_patch_db_name $name]]
         dict set insts $name $inst
         lappend eco_patch::added $inst
     }
@@ -428,6 +456,39 @@ proc eco_apply_patch {patch_json report_file} {
         lappend clock_report [list [$inst getName] [$net getName] [eco_patch_db_name $candidate] [llength [eco_patch_loads $net]]]
     }
 
+    # Splice each new scan register into its sibling's chain, right after the sibling
+    # The sibling's scan output may pass hold buffers on its way to the next scan input, so the walk follows
+    # buffers and splices at that scan input. Scan enable comes from the sibling's own scan enable net.
+    set scan_report {}
+    foreach register [dict get $patch registers] {
+        if {[dict get $register kind] ne "new"} continue
+        set name [dict get $register name]
+        set inst [dict get $insts $name]
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        set next ""
+        foreach candidate [concat [list [dict get $register clock sibling]] [dict get $register clock candidates]] {
+            set sibling [eco_patch_find_inst $candidate]
+            if {$sibling eq "NULL" || [$sibling findITerm SCD] eq "NULL"} continue
+            set next [eco_patch_next_scan_input [[$sibling findITerm Q] getNet]]
+            if {$next ne ""} break
+        }
+        if {$next eq ""} {
+            error "eco-patch: FAIL new register $name: no sibling's scan output leads to one scan input"
+        }
+        set chain_net [$next getNet]
+        $next disconnect
+        [$inst findITerm SCD] connect $chain_net
+        set output [[$inst findITerm Q] getNet]
+        if {$output eq "NULL"} {
+            set output [odb::dbNet_create $block eco1_net_[incr eco_patch::net_count]]
+            [$inst findITerm Q] connect $output
+            lappend eco_patch::created_nets $output
+        }
+        $next connect $output
+        [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
+        lappend scan_report [list [$inst getName] [$sibling getName] "[[$next getInst] getName]/[[$next getMTerm] getName]"]
+    }
+
     # Settle the new cells among each other, then put each tie beside its load
     foreach pass {1 2 3} {
         foreach inst $eco_patch::added {
@@ -477,6 +538,12 @@ proc eco_apply_patch {patch_json report_file} {
     foreach item $clock_report {
         lassign $item name net sibling sinks
         puts $out "  $name: clock $net ($sinks sinks), beside $sibling"
+    }
+    puts $out ""
+    puts $out "Scan splices: [llength $scan_report]"
+    foreach item $scan_report {
+        lassign $item name sibling next
+        puts $out "  $name: after $sibling, before $next"
     }
     puts $out ""
     puts $out "Nets created: [llength $created_nets]"
