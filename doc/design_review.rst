@@ -353,9 +353,9 @@ fast corner for hold. Cycle figures below are ``core_clk`` cycles.
        stop its partition-0 update of bank 3 and pass every planned run.
      - ``eco/design.py`` also writes patched copies of both variant design
        files, and the new hold tests run on them.
-     - ``make variants`` on the patched copy, with ``test=hold_switch``
-       (new: each hold bit alone, then all four, set and cleared
-       mid-traffic)
+     - ``make eco1-variants``: every run at four and five lanes, among them
+       ``test=deadline,hold_antennas`` (each hold bit alone, then all four)
+       and ``test=ring,hold_change`` (set and cleared mid-block)
    * - E3
      - S
      - The 16 added registers are plain flip-flops on no chain, which breaks
@@ -369,12 +369,12 @@ fast corner for hold. Cycle figures below are ``core_clk`` cycles.
        register spliced into a chain beside a neighbour keeps the order of
        every frozen register and both ends of the chain, and scan order is
        not in the ECO's frozen table.
-     - The 16 registers are synthesized as scan cells and spliced in beside
-       registers of their own domain. ``u_ring.node.hold`` and
-       ``u_ring.core_end.request_hold`` go next to ``u_ring.node.adapt`` in
-       chain 0, ``settings_hold`` next to ``settings_adapt`` and
-       ``applied_hold`` next to ``u_sequencer.applied_adapt`` in their core
-       chains. No chain end, port register or scan port moves.
+     - The ECO stage builds the 16 registers as scan cells and splices each
+       into the chain of its clock sibling, right after it, with the
+       sibling's scan enable (for example ``settings_hold`` after
+       ``settings_adapt``, ``applied_hold`` after ``applied_beta[0]``,
+       ``request_hold`` after ``request_adapt``). No chain end, port
+       register or scan port moves.
      - The chain trace (``scripts/scan_chains.tcl``) and the scan shift
        simulation (``make scan-shift``) on the ECO's database, which must
        find 6,367 scan flops
@@ -415,7 +415,8 @@ fast corner for hold. Cycle figures below are ``core_clk`` cycles.
        be built without it, and the patch adds the hold tests to the copy's
        bench list.
      - ``make eco1-src``; the mutants on the patched copy, with
-       ``test=hold_switch`` and ``test=hold_ring_reset``
+       ``test=deadline,hold_antennas``, ``test=ring,hold_change`` and
+       ``test=ring_reset,hold_ring_reset``
 
 The table gives the touched paths on the frozen block in ns, with setup at
 the slow corner and hold at the fast corner. The ``slot_apply`` columns give

@@ -87,18 +87,43 @@ Registers added
      - By the sequencer with the other settings, at the slot of bin 0.
        Reset to 0 by ``core_rst_n``
 
-The sixteen registers are plain flip-flops of the synthesized netlist.
-They join no scan chain, because a chain is stitched at placement and
-rewiring one would move the frozen scan order. The stuck-at faults behind
-them are therefore not reachable by scan, which is listed as a weakness of
-the ECO.
+The sixteen registers are scan flip-flops (``sg13g2_sdfrbpq_1``), like every
+other flip-flop of the block. Each is clocked from the clock leaf of a
+register beside it in the same clock group (its sibling), and spliced into
+the sibling's scan chain right after the sibling, with the sibling's scan
+enable. The order of every frozen register in its chain and both ends of
+every chain stay as they were, and each affected chain grows by the number
+of registers spliced into it.
 
 The registers whose next state changes are the lanes' first pipeline
 stage (the ``update`` bit), the four bank ports' enable and write
 registers, and the ring node's flit register bits 4:1, which carry the read
 value of ``CONTROL``. The ECO stage finds them itself, by comparing the
-fan-in of every register of the frozen and the patched synthesis, and
-copies the fan-in cones of exactly those registers.
+structural fan-in of every register of the frozen and the patched
+synthesis, and copies the fan-in cones of exactly those registers from the
+patched synthesis. On the frozen netlist the comparison finds 23 changed
+registers: the 15 above, and 8 whose cones synthesis restructured without a
+change of function (``bank_address[29]``, three ``tail_filled`` bits, three
+``step_word`` bits and ``channel_state[1]``). Their cones are copied too,
+which costs cells but no risk, since sign-off's ``equiv`` proves every
+register against the patched synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Patch, derived on the frozen netlist
+     - Count
+   * - Changed registers, reconnected at D
+     - 23
+   * - New registers
+     - 16
+   * - Cone cells copied from the patched synthesis
+     - 404
+   * - Tie cells for constants
+     - 4
+   * - Cells of the old cones left without a load and removed
+     - 94
 
 Crossing
 --------
@@ -123,11 +148,19 @@ figures are recorded with the run that made them (see runs/).
 Test plan
 ---------
 
-- The bench, patched, runs every existing test unchanged and new tests for
-  each hold bit alone and all four together, a hold set and cleared
-  mid-traffic, a hold with ``ADAPT`` clear, a core reset and a ring reset
-  during a hold with the first access after each, and an explicit write of
-  zero hold bits. Every estimate is checked against the reference model.
+- The bench, patched, keeps its twelve runs, which is the most that
+  sign-off's bench check allows. Each new test runs in one of them after a
+  frozen test, from a core and ring reset, with the models and checkers
+  cleared: ``hold_antennas`` (each hold bit alone, then all four),
+  ``hold_change`` (set and cleared mid-block), ``hold_adapt`` (bits with
+  ``ADAPT`` clear), ``hold_core_reset`` and ``hold_ring_reset`` (a reset
+  during a hold, and the first access after it), ``hold_register``
+  (``CONTROL`` reads bits 4:0), ``hold_counters`` (``COEF_SAT_COUNT`` and
+  ``SKIP_COUNT`` in held slots) and ``hold_clear`` (bits written to 0, then
+  release 1.1's vectors bit for bit). The frozen test of each run is first
+  and unchanged, except that the ``ring`` test expects ``CONTROL`` to read
+  back bits 4:0, which ECO 1 defines. Every estimate is checked against the
+  reference model. The same runs are made at four and five lanes.
 - The Python and SystemVerilog reference models get the bits. With all four
   clear they give release 1.1's results.
 - Sign-off's ``equiv`` compares the ECO's netlist with the patched RTL's

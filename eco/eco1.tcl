@@ -10,7 +10,8 @@ set eco_to $::env(ECO1_TO)
 set frozen_list $::env(ECO1_FROZEN)
 set patch [expr {[info exists ::env(ECO1_PATCH)] ? $::env(ECO1_PATCH) : ""}]
 set hold_margin [expr {[info exists ::env(ECO1_HOLD_MARGIN)] ? $::env(ECO1_HOLD_MARGIN) : 0.12}]
-set setup_margin [expr {[info exists ::env(ECO1_SETUP_MARGIN)] ? $::env(ECO1_SETUP_MARGIN) : 0.05}]
+# Setup is repaired only where the change made it negative: the frozen block keeps its own margin.
+set setup_margin [expr {[info exists ::env(ECO1_SETUP_MARGIN)] ? $::env(ECO1_SETUP_MARGIN) : 0.0}]
 set slew_margin 25
 
 read_views
@@ -80,8 +81,10 @@ if {$patch ne ""} {
 }
 
 # Hold the frozen block
-# Frozen cells keep their size and place. Repair may buffer only the nets that the patch changed or made, and
-# never a clock net. The first round adds the frozen nets that the patch changed to the list, for later rounds.
+# Repair may buffer only the nets that the patch changed or made, and never a clock net. The first round adds the
+# frozen nets that the patch changed to the list, for later rounds. A frozen cell on a changed net is left free,
+# since the resizer cannot buffer a net in front of a held cell (RSZ-3006), but repair may only swap it for a
+# cell of the same footprint, and legalization locks it, so that it keeps its place.
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -105,7 +108,13 @@ proc hold_object {object} {
     }
 }
 foreach inst [$block getInsts] {
-    if {[dict exists $frozen_cells [$inst getName]]} { hold_object $inst }
+    if {![dict exists $frozen_cells [$inst getName]]} continue
+    set boundary 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $changed_nets [$net getName]]} { set boundary 1 }
+    }
+    if {!$boundary} { hold_object $inst }
 }
 set held_cells [llength $held]
 foreach net [$block getNets] {
@@ -121,12 +130,12 @@ set held_nets [expr {[llength $held] - $held_cells}]
 puts "$eco_to: holding $held_cells cells and $held_nets nets, [dict size $changed_nets] nets changed by the patch"
 
 # Legalize the new cells
+# Every cell of the round's start is locked, so that only cells the round adds move.
 proc legalize_new_cells {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::masters $name]} continue
-        if {[dict get $::masters $name] ne [[$inst getMaster] getName]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -140,12 +149,18 @@ legalize_new_cells
 # Repair the changed nets
 estimate_parasitics -placement
 read_round_parasitics
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -match_cell_footprint
 estimate_parasitics -placement
 read_round_parasitics
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set held_moves {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$held_moves
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 {*}$held_moves
 legalize_new_cells
+
+# Release the holds before routing, since antenna repair may add a diode to any net that it reroutes
+foreach object $held {
+    $object setDoNotTouch 0
+}
 
 # Take the wires off every net whose pins changed or moved
 set touched {}
@@ -188,11 +203,6 @@ while {[check_antennas] > 0 && $rounds < 3} {
     incr rounds
 }
 check_antennas -report_file $build_dir/${eco_to}_antennas.rpt
-
-# Release the holds, which the database would otherwise keep
-foreach object $held {
-    $object setDoNotTouch 0
-}
 
 # Save before extraction, which drops the router's patches from the database
 save_stage $eco_to
