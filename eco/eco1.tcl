@@ -147,11 +147,16 @@ proc legalize_new_cells {} {
 legalize_new_cells
 
 # Repair the changed nets
-estimate_parasitics -placement
-read_round_parasitics
+# The round that applies the patch repairs on placement estimates, since its new nets are not in the extraction
+# and a net that a SPEF leaves out has no wire at all for the timer: trial 23d's first round saw none of the
+# slew of cone cells placed 1 mm from their register, and read -3.64 ns once they were routed.
+proc repair_parasitics {} {
+    estimate_parasitics -placement
+    if {$::patch eq ""} { read_round_parasitics }
+}
+repair_parasitics
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -match_cell_footprint
-estimate_parasitics -placement
-read_round_parasitics
+repair_parasitics
 set held_moves {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$held_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 {*}$held_moves
