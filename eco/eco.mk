@@ -14,7 +14,7 @@ ECO1_CHECKS := build/checks_eco1
 ECO1_SPEF_DIR := build/signoff/tralee_ics_eco1/parasitics
 ECO1_VIEWS := $(ECO1_BUILD)/views
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-checks eco1-apply-check eco-patch-test
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-checks eco1-apply-check eco-patch-test eco1-except
 
 eco1-src: $(ECO1_BUILD)/design.json
 eco1-patch: $(ECO1_BUILD)/patch.json
@@ -153,6 +153,7 @@ eco1-signoff: $(ECO1_BUILD)/final.gds $(ECO1_VIEWS)/tralee_ics.lef
 eco1-checks: $(ECO1_BUILD)/final.gds
 	status=0; \
 	(cd $(ECO1_SRC) && $(CURDIR)/scripts/reset_x.sh $(CURDIR)/$(ECO1_CHECKS)/reset_x) || status=1; \
+	$(MAKE) eco1-except || status=1; \
 	$(MAKE) eco1-variants || status=1; \
 	$(MAKE) -k checks-final current-check FINAL_DB=$(ECO1_BUILD)/final.odb FINAL_GDS=$(ECO1_BUILD)/final.gds \
 	    CHECKS_BUILD=$(ECO1_CHECKS) CHECKS_SPEF_DIR=$(ECO1_SPEF_DIR) || status=1; \
@@ -166,6 +167,13 @@ eco1-apply-check: SHELL := /bin/bash
 eco1-apply-check: .SHELLFLAGS := -o pipefail -ec
 eco1-apply-check: eco1-patch
 	BUILD_DIR=$(ECO1_START_BUILD) ECO_PATCH=$(ECO1_BUILD)/patch.json ECO_REPORT_DIR=$(ECO1_BUILD) $(OPENROAD) eco/tests/apply_check.tcl 2>&1 | tee $(ECO1_BUILD)/logs/apply_check.log
+
+# Write the frozen table's exceptions again from the first round's patch report, and compare the committed list
+eco1-except: $(ECO1_BUILD)/eco1_routed.odb
+	$(PYTHON) eco/frozen_except.py $(ECO1_BUILD)/eco1_routed_patch.rpt $(ECO1_BUILD)/frozen_except.toml
+	@cmp -s $(ECO1_BUILD)/frozen_except.toml signoff/tralee_ics_eco1_except.toml \
+	    || { echo "eco1-except: FAIL, signoff/tralee_ics_eco1_except.toml differs from $(ECO1_BUILD)/frozen_except.toml"; exit 1; }
+	@echo "eco1-except: PASS, the committed exceptions match the patch report"
 
 # Check the patch derivation on small netlists, five of them bad inputs it must reject
 eco-patch-test:

@@ -1,7 +1,8 @@
 # Tralee-ICS ECO 1 sign-off configuration
 # The frozen design's limits, unchanged, for the block after ECO 1 (adaptation hold per receive antenna).
 
-include = "signoff/tralee_ics.limits.toml"
+# The cells that the patch removes and the registers that it adds are listed in a generated file.
+include = ["signoff/tralee_ics.limits.toml", "signoff/tralee_ics_eco1_except.toml"]
 design = "$design_file"
 
 # A flat block of 60,000 cells with eight macros takes several times a small block's time in each tool
@@ -23,7 +24,21 @@ gds = "$build/final.gds"
 [frozen]
 start = "$frozen/eco_close.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 changes the logic of the registers that the hold bits reach, and nothing else"
+reason = "ECO 1 adds the sixteen hold registers, each a new clock sink and scan cell, and removes the cells of the old cones that the patched cones replace"
+
+# Goals of the ECO plan: the derived patch (424 cells added, 94 removed) with room for the repair, and the nets
+# of the first round's patch and repair with room for the router's neighbours
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_removed"
+max = 94
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
