@@ -83,6 +83,35 @@ proc eco_patch_next_scan_input {net} {
     return [lindex $scan_inputs 0]
 }
 
+# The nets that carry the signal of a net through plain buffers, with the place of each net's driver
+# Repair trees of the frozen block are plain buffers; delay cells are left out, since they serve one hold path.
+proc eco_patch_buffer_tree {net} {
+    set tree {}
+    set work [list $net]
+    for {set depth 0} {$depth < 12 && [llength $work] > 0} {incr depth} {
+        set next_work {}
+        foreach net $work {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} continue
+            lappend tree [list $net [eco_patch_centre $driver]]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+                if {[$inst isDoNotTouch] || [[$inst findITerm X] getNet] eq "NULL"} continue
+                set output [[$inst findITerm X] getNet]
+                if {[$output getSigType] eq "CLOCK"} continue
+                lappend next_work $output
+            }
+        }
+        set work $next_work
+    }
+    return $tree
+}
+
 # Only plain logic may go in the sweep
 proc eco_patch_sweepable {inst} {
     set master [$inst getMaster]
@@ -489,13 +518,59 @@ proc eco_apply_patch {patch_json report_file} {
         lappend scan_report [list [$inst getName] [$sibling getName] "[[$next getInst] getName]/[[$next getMTerm] getName]"]
     }
 
-    # Settle the new cells among each other, then put each tie beside its load
+    # Settle the new cells among each other
     foreach pass {1 2 3} {
         foreach inst $eco_patch::added {
             if {[lsearch -exact $tie_insts $inst] >= 0} continue
             eco_patch_place $inst [eco_patch_locate $inst $placed $core] placed
         }
     }
+
+    # Take each cone input from the nearest copy of its signal
+    # A source register's own output net is the root of a buffer tree that the frozen block built for its loads,
+    # and a cone cell far from the root would load it with a long wire (run 24's first ECO trial: 0.30 pF on
+    # slot_apply). Each cone input moves to the net of that tree whose driver is nearest and has room.
+    set trees {}
+    dict for {id net} $nets {
+        if {![dict exists $patch_nets $id] || [dict get [dict get $patch_nets $id] kind] ni {register macro}} continue
+        dict set trees [$net getName] [eco_patch_buffer_tree $net]
+    }
+    set retapped 0
+    foreach inst $eco_patch::added {
+        if {[lsearch -exact $tie_insts $inst] >= 0 || ![dict exists $placed $inst]} continue
+        lassign [dict get $placed $inst] x y
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {![dict exists $trees [$net getName]]} continue
+            set best ""
+            set best_net ""
+            foreach item [dict get $trees [$net getName]] {
+                lassign $item candidate location
+                if {$candidate ne $net && [llength [eco_patch_loads $candidate]] >= $fanout_limit} continue
+                lassign $location other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set best_net $candidate
+                }
+            }
+            if {$best_net ne "" && $best_net ne $net} {
+                $iterm disconnect
+                $iterm connect $best_net
+                incr retapped
+            }
+        }
+    }
+    puts "eco-patch: $retapped cone inputs taken from a nearer copy of their signal"
+    foreach pass {1 2} {
+        foreach inst $eco_patch::added {
+            if {[lsearch -exact $tie_insts $inst] >= 0} continue
+            eco_patch_place $inst [eco_patch_locate $inst $placed $core] placed
+        }
+    }
+
+    # Put each tie beside its load
     foreach tie $eco_patch::ties {
         lassign $tie tie_inst load
         eco_patch_place $tie_inst [eco_patch_clamp $tie_inst {*}[eco_patch_centre $load] $core] placed

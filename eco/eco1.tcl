@@ -147,14 +147,21 @@ proc legalize_new_cells {} {
 legalize_new_cells
 
 # Repair the changed nets
-# The round that applies the patch repairs on placement estimates, since its new nets are not in the extraction
-# and a net that a SPEF leaves out has no wire at all for the timer: trial 23d's first round saw none of the
-# slew of cone cells placed 1 mm from their register, and read -3.64 ns once they were routed.
+# The round that applies the patch routes its new nets globally first and repairs slew and capacitance on those
+# routes, since the frozen extraction leaves the new nets without wire for the timer and placement estimates miss
+# their detours: run 24's first ECO round, on placement estimates, read -2.39 ns once routed, behind a cone net of
+# 300 um bounding box that took 0.27 pF. Timing repair then reads placement estimates for its own changes.
 proc repair_parasitics {} {
     estimate_parasitics -placement
     if {$::patch eq ""} { read_round_parasitics }
 }
-repair_parasitics
+if {$patch ne ""} {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+} else {
+    repair_parasitics
+}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -match_cell_footprint
 repair_parasitics
 set held_moves {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
