@@ -409,3 +409,13 @@ cause and the change that followed.
      - not routed
      - 1.0127
      - 60.8%
+   * - 24, frozen design of ECO 1
+     - Run 24: the frozen design of ECO 1
+     - sign-off, SIGNOFF PASS, every own check passing
+     - 0.082
+     - 0.00
+     - 0.118 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0093
+     - 60.7%
