@@ -143,7 +143,9 @@ eco1-paths: $(ECO1_BUILD)/patch.json
 	    | tee $(ECO1_BUILD)/paths/touched_paths.tsv
 
 # Sign off the ECO's block and run the own checks on it
-# The checks read the ECO's databases and sign-off's extraction of it; reset-x runs on the patched RTL.
+# The checks read the ECO's databases and sign-off's extraction of it; reset-x runs on the patched RTL. The ECO
+# keeps the frozen floorplan, so the starting utilization is the frozen grid database's, and the muted-power
+# check runs the frozen bench's workload, which the patched bench runs unchanged, on the ECO's netlist.
 eco1-signoff: $(ECO1_BUILD)/final.gds $(ECO1_VIEWS)/tralee_ics.lef
 	status=0; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tralee_ics_eco1 $(SIGNOFF_RECORD) || status=1; \
@@ -155,7 +157,7 @@ eco1-checks: $(ECO1_BUILD)/final.gds
 	(cd $(ECO1_SRC) && $(CURDIR)/scripts/reset_x.sh $(CURDIR)/$(ECO1_CHECKS)/reset_x) || status=1; \
 	$(MAKE) eco1-except || status=1; \
 	$(MAKE) eco1-variants || status=1; \
-	$(MAKE) -k checks-final current-check FINAL_DB=$(ECO1_BUILD)/final.odb FINAL_GDS=$(ECO1_BUILD)/final.gds \
+	$(MAKE) -k checks-final current-check utilization-check FINAL_DB=$(ECO1_BUILD)/final.odb FINAL_GDS=$(ECO1_BUILD)/final.gds \
 	    CHECKS_BUILD=$(ECO1_CHECKS) CHECKS_SPEF_DIR=$(ECO1_SPEF_DIR) || status=1; \
 	$(MAKE) eco1-paths || status=1; \
 	exit $$status
