@@ -337,10 +337,11 @@ fast corner for hold. Cycle figures below are ``core_clk`` cycles.
        the release and apply from the first bin 0 slot after that.
        ``APPLIED_BLOCK`` gives the block once it has moved past the block in
        progress at the release. The hardware is unchanged.
-     - ``test=hold_ring_reset`` (new): a ring reset between the capture and
-       the answer of a ``CONTROL`` write near bin 63, and a release within
-       40 cycles of a bin 0 slot, each checked against the model through
-       ``APPLIED_BLOCK``
+     - ``test=ring_reset,hold_ring_reset``: a ring reset between the core's
+       capture of a ``CONTROL`` write of 0x001F in bin 62 and the ring's
+       answer, and a ring reset released 22 cycles before the bin 0 slot of
+       a held block, each checked against the model through
+       ``APPLIED_BLOCK`` and every estimate
    * - E2
      - M
      - No planned run simulates the patched RTL at 4 or 5 lanes.
