@@ -167,6 +167,46 @@ repair_parasitics
 set held_moves {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$held_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 {*}$held_moves
+
+# Undo each resize of a frozen cell that no longer fits its place, and repair again without it
+# Legalization keeps every frozen cell where it is, and run 24's ECO saw a frozen nor2_1 sized up to a nor2_2
+# that overlapped its neighbour. The cell is held at its own size for the second repair.
+proc undo_unfitting_resizes {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore] || ![dict exists $::masters [$inst getName]]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set undone 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::frozen_cells $name] || ![dict exists $::masters $name]} continue
+        set original [dict get $::masters $name]
+        if {[[$inst getMaster] getName] eq $original} continue
+        set box [$inst getBBox]
+        set overlaps 0
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach item [dict get $rows [$box yMin]] {
+            lassign $item x_min x_max other
+            if {$other ne $inst && $x_min < [$box xMax] && $x_max > [$box xMin]} { set overlaps 1 }
+        }
+        if {!$overlaps} continue
+        $inst swapMaster [[ord::get_db] findMaster $original]
+        hold_object $inst
+        puts "$::eco_to: $name keeps $original, since its new size overlaps a neighbour"
+        incr undone
+    }
+    return $undone
+}
+if {[undo_unfitting_resizes] > 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$held_moves
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 {*}$held_moves
+    if {[undo_unfitting_resizes] > 0} {
+        puts "$eco_to: the second repair sized a frozen cell past its place again, and that size is undone"
+    }
+}
 legalize_new_cells
 
 # Release the holds before routing, since antenna repair may add a diode to any net that it reroutes
