@@ -25,7 +25,8 @@ eco1-views: $(ECO1_BUILD)/views/tralee_ics.lef
 ECO1_INPUTS_patch := eco/derive_patch.py $(FLOW_BUILD)/synth.v $(ECO1_BUILD)/synth.v
 ECO1_INPUTS_eco1_routed := $(FLOW_COMMON) eco/eco1.tcl eco/apply_patch.tcl $(ECO1_BUILD)/patch.json $(FLOW_BUILD)/eco_close.odb
 ECO1_INPUTS_eco1_close := $(FLOW_COMMON) eco/eco1.tcl flow/final.tcl flow/fill.json $(ECO1_CONFIG) $(ECO1_BUILD)/eco1_routed.odb
-ECO1_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/fill.json flow/picture.tcl scripts/activ_fill.py $(ECO1_BUILD)/eco1_close.odb
+ECO1_INPUTS_eco1_fix := $(FLOW_COMMON) eco/eco1.tcl flow/final.tcl flow/fill.json $(ECO1_CONFIG) $(ECO1_BUILD)/eco1_close.odb
+ECO1_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/fill.json flow/picture.tcl scripts/activ_fill.py $(ECO1_BUILD)/eco1_fix.odb
 ECO1_INPUTS_views := flow/setup.tcl flow/open.tcl flow/views.tcl scripts/check_views.tcl scripts/check_views.py \
     constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds
 
@@ -37,7 +38,8 @@ $(ECO1_BUILD)/%.digest: FORCE
 $(ECO1_BUILD)/patch.digest: $(FLOW_BUILD)/synth.v eco1-synth
 $(ECO1_BUILD)/eco1_routed.digest: $(ECO1_BUILD)/patch.json $(FLOW_BUILD)/eco_close.odb
 $(ECO1_BUILD)/eco1_close.digest: $(ECO1_BUILD)/eco1_routed.odb
-$(ECO1_BUILD)/final.digest: $(ECO1_BUILD)/eco1_close.odb
+$(ECO1_BUILD)/eco1_fix.digest: $(ECO1_BUILD)/eco1_close.odb
+$(ECO1_BUILD)/final.digest: $(ECO1_BUILD)/eco1_fix.odb
 $(ECO1_BUILD)/views.digest: $(ECO1_BUILD)/final.gds
 
 $(ECO1_BUILD)/%.odb $(ECO1_BUILD)/%.json $(ECO1_BUILD)/final.gds $(ECO1_VIEWS)/tralee_ics.lef: SHELL := /bin/bash
@@ -82,9 +84,22 @@ $(ECO1_BUILD)/eco1_close.odb: $(ECO1_BUILD)/eco1_close.digest
 	    ECO1_HOLD_MARGIN=0.15 ECO1_SPEF_SLOW=$$(ls build/signoff/eco1_filled/parasitics/slow*.spef) \
 	    ECO1_SPEF_FAST=$$(ls build/signoff/eco1_filled/parasitics/fast*.spef) $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_close.log
 
+# Fix the last setup misses on sign-off's extraction of the second round, filled, with a setup margin of 0.03 ns
+# Run 24's ECO missed setup by 0.004 ns after its second round, on a frozen path whose buffer tree feeds the new
+# cones; the round can buffer only the changed nets, which that tree's nets are.
+$(ECO1_BUILD)/eco1_fix.odb: $(ECO1_BUILD)/eco1_fix.digest
+	rm -rf $(ECO1_BUILD)/eco1_filled_close build/signoff/eco1_filled_close
+	mkdir -p $(ECO1_BUILD)/eco1_filled_close
+	$(ECO1_ENV) FINAL_FROM=eco1_close FINAL_TO=eco1_filled_close/final $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_filled_close.log
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(ECO1_BUILD)/eco1_filled_close --only parasitics \
+	    --out build/signoff/eco1_filled_close 2>&1 | tee $(ECO1_LOGS)/eco1_filled_close_extract.log
+	$(ECO1_ROUTE_ENV) ECO1_FROM=$(ECO1_BUILD)/eco1_close.odb ECO1_TO=eco1_fix ECO1_FROZEN=$(ECO1_BUILD)/frozen.txt \
+	    ECO1_HOLD_MARGIN=0.15 ECO1_SETUP_MARGIN=0.03 ECO1_SPEF_SLOW=$$(ls build/signoff/eco1_filled_close/parasitics/slow*.spef) \
+	    ECO1_SPEF_FAST=$$(ls build/signoff/eco1_filled_close/parasitics/fast*.spef) $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_fix.log
+
 # Fill, picture, stream out and fill Activ, with the frozen scripts
 $(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/final.digest
-	$(ECO1_ENV) FINAL_FROM=eco1_close FINAL_TO=final $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO1_LOGS)/final.log
+	$(ECO1_ENV) FINAL_FROM=eco1_fix FINAL_TO=final $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO1_LOGS)/final.log
 	$(ECO1_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(ECO1_LOGS)/picture_final.log
 
 $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.odb
