@@ -85,8 +85,8 @@ $(ECO1_BUILD)/eco1_close.odb: $(ECO1_BUILD)/eco1_close.digest
 	    ECO1_SPEF_FAST=$$(ls build/signoff/eco1_filled/parasitics/fast*.spef) $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_close.log
 
 # Fix the last setup misses on sign-off's extraction of the second round, filled, with a setup margin of 0.03 ns
-# Run 24's ECO missed setup by 0.004 ns after its second round, on a frozen path whose buffer tree feeds the new
-# cones; the round can buffer only the changed nets, which that tree's nets are.
+# Run 24's ECO missed setup by 0.004 ns after its second round, on a frozen path that the first round's fanout
+# repair had put behind a new buffer. The round gives such a net its frozen loads back (ECO1_ISOLATE=1).
 $(ECO1_BUILD)/eco1_fix.odb: $(ECO1_BUILD)/eco1_fix.digest
 	rm -rf $(ECO1_BUILD)/eco1_filled_close build/signoff/eco1_filled_close
 	mkdir -p $(ECO1_BUILD)/eco1_filled_close
@@ -94,7 +94,7 @@ $(ECO1_BUILD)/eco1_fix.odb: $(ECO1_BUILD)/eco1_fix.digest
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(ECO1_BUILD)/eco1_filled_close --only parasitics \
 	    --out build/signoff/eco1_filled_close 2>&1 | tee $(ECO1_LOGS)/eco1_filled_close_extract.log
 	$(ECO1_ROUTE_ENV) ECO1_FROM=$(ECO1_BUILD)/eco1_close.odb ECO1_TO=eco1_fix ECO1_FROZEN=$(ECO1_BUILD)/frozen.txt \
-	    ECO1_HOLD_MARGIN=0.15 ECO1_SETUP_MARGIN=0.03 ECO1_SPEF_SLOW=$$(ls build/signoff/eco1_filled_close/parasitics/slow*.spef) \
+	    ECO1_ISOLATE=1 ECO1_HOLD_MARGIN=0.15 ECO1_SETUP_MARGIN=0.03 ECO1_SPEF_SLOW=$$(ls build/signoff/eco1_filled_close/parasitics/slow*.spef) \
 	    ECO1_SPEF_FAST=$$(ls build/signoff/eco1_filled_close/parasitics/fast*.spef) $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_fix.log
 
 # Fill, picture, stream out and fill Activ, with the frozen scripts

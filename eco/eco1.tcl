@@ -165,6 +165,48 @@ if {$patch ne ""} {
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -match_cell_footprint
 repair_parasitics
 set held_moves {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
+set fanout_limit 8
+
+# Give a critical frozen net its own loads back in front of a repair buffer
+# The last round (ECO1_ISOLATE=1) looks at every path under the setup margin. Where the path passes a buffer that
+# an ECO round added between a frozen driver and frozen loads, those loads go back onto the driver's net, and the
+# patch's loads on that net go behind the buffer instead, within the fanout limit. Run 24's first ECO round gave
+# slot_cycle[2] three cone inputs, and the fanout repair then put seven frozen loads behind a new buffer, which
+# cost a frozen path 0.33 ns and left it 0.004 ns short.
+proc frozen_iterm {iterm} {
+    dict exists $::frozen_cells [[$iterm getInst] getName]
+}
+if {[info exists ::env(ECO1_ISOLATE)] && $::env(ECO1_ISOLATE)} {
+    set swapped {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+            if {$inst eq "NULL" || [dict exists $frozen_cells [$inst getName]] || [dict exists $swapped [$inst getName]]} continue
+            if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm X] getNet]
+            if {$input eq "NULL" || $output eq "NULL"} continue
+            set driver [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+            if {[llength $driver] != 1 || ![frozen_iterm [lindex $driver 0]]} continue
+            set frozen_out [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] && [frozen_iterm $iterm] ? $iterm : [continue]}}]
+            set patch_in [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] && ![frozen_iterm $iterm] && [$iterm getInst] ne $inst ? $iterm : [continue]}}]
+            set frozen_in [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] && [frozen_iterm $iterm] ? $iterm : [continue]}}]
+            if {[llength $frozen_out] == 0 || [llength $frozen_in] + [llength $frozen_out] + 1 > $fanout_limit} continue
+            foreach iterm $frozen_out {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            foreach iterm $patch_in {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            dict set swapped [$inst getName] 1
+            puts "$eco_to: [llength $frozen_out] frozen loads back on [$input getName], [llength $patch_in] patch loads behind [$inst getName]"
+        }
+    }
+    puts "$eco_to: gave [dict size $swapped] critical frozen nets their loads back"
+    repair_parasitics
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$held_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 {*}$held_moves
 
