@@ -7,6 +7,7 @@ namespace eval eco_patch {
     variable added {}
     variable created_nets {}
     variable ties {}
+    variable split_leaves {}
 }
 
 # Database name of a synthesized name
@@ -110,6 +111,45 @@ proc eco_patch_buffer_tree {net} {
         set work $next_work
     }
     return $tree
+}
+
+# A new clock leaf beside a full one: a copy of the full leaf's driver on the same inputs, placed at the register
+# The copy is a new cell of the clock tree, with the delay of the leaf it copies. Later new registers of the same
+# group take its net while it has room.
+proc eco_patch_split_leaf {sibling clock_pin x y leaf_limit fanout_limit} {
+    set block [ord::get_db_block]
+    set other [eco_patch_find_inst $sibling]
+    set leaf [[$other findITerm $clock_pin] getNet]
+    if {[info exists ::eco_patch::split_leaves] && [dict exists $::eco_patch::split_leaves [$leaf getName]]} {
+        set copy_net [dict get $::eco_patch::split_leaves [$leaf getName]]
+        if {[llength [eco_patch_loads $copy_net]] < $leaf_limit} { return [list $copy_net $sibling] }
+    }
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "eco-patch: FAIL the clock leaf [$leaf getName] of $sibling has no driver to copy" }
+    set copy [odb::dbInst_create $block [$driver getMaster] eco1_clock_[incr ::eco_patch::cell_count]]
+    foreach iterm [$driver getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} continue
+        if {[$iterm isInputSignal] && [llength [eco_patch_loads $net]] >= $fanout_limit && [$net getSigType] eq "CLOCK"} {
+            error "eco-patch: FAIL the clock net [$net getName] above leaf [$leaf getName] has no room for a copy of its driver"
+        }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]}}] 0]
+    set copy_net [odb::dbNet_create $block eco1_clock_net_[incr ::eco_patch::net_count]]
+    $copy_net setSigType CLOCK
+    [$copy findITerm $output] connect $copy_net
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    lappend ::eco_patch::added $copy
+    lappend ::eco_patch::created_nets $copy_net
+    dict set ::eco_patch::split_leaves [$leaf getName] $copy_net
+    puts "eco-patch: clock leaf [$leaf getName] is full, so [$copy getName] copies its driver [$driver getName]"
+    return [list $copy_net $sibling]
 }
 
 # Only plain logic may go in the sweep
@@ -240,7 +280,13 @@ proc eco_apply_patch {patch_json report_file} {
                 if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
                     error "eco-patch: FAIL port [dict get $entry name] is missing from the database"
                 }
-                dict set boundary $id [$bterm getNet]
+                # Take an input port after its port buffer, since sign-off wants a buffer between a port and logic
+                set net [$bterm getNet]
+                set loads [eco_patch_loads $net]
+                if {[llength $loads] == 1 && [regexp {^sg13g2_buf_[0-9]+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+                }
+                dict set boundary $id $net
             }
             macro {
                 set inst [eco_patch_find_inst [dict get $entry instance]]
@@ -278,6 +324,7 @@ proc eco_apply_patch {patch_json report_file} {
     set eco_patch::added {}
     set eco_patch::created_nets {}
     set eco_patch::ties {}
+    set eco_patch::split_leaves {}
 
     # Create the new registers under their synthesized names
     set insts {}
@@ -450,7 +497,10 @@ proc eco_apply_patch {patch_json report_file} {
         set pending $waiting
     }
 
-    # Give each new register the clock leaf of its sibling, or of the nearest sibling with room
+    # Give each new register the nearest of its siblings' clock leaves that drive fewer than six registers
+    # The clock stage drives at most six registers from a leaf, since eight gave clock-pin slews over 150 ps at the
+    # typical corner, and run 24's ECO, which filled its siblings' leaves up to eight, read 224.5 ps there.
+    set leaf_limit 6
     set clock_report {}
     foreach register [dict get $patch registers] {
         if {[dict get $register kind] ne "new"} continue
@@ -465,11 +515,9 @@ proc eco_apply_patch {patch_json report_file} {
             set other [eco_patch_find_inst $candidate]
             if {$other eq "NULL" || [$other findITerm $clock_pin] eq "NULL"} continue
             set net [[$other findITerm $clock_pin] getNet]
-            if {$net eq "NULL" || [llength [eco_patch_loads $net]] >= $fanout_limit} continue
-            if {$candidate eq $sibling} {
-                set choice [list $net $candidate]
-                break
-            }
+            if {$net eq "NULL"} continue
+            set sinks [llength [eco_patch_loads $net]]
+            if {$sinks >= $leaf_limit} continue
             lassign [eco_patch_centre $other] other_x other_y
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
             if {$best eq "" || $distance < $best} {
@@ -478,7 +526,7 @@ proc eco_apply_patch {patch_json report_file} {
             }
         }
         if {$choice eq ""} {
-            error "eco-patch: FAIL new register $name: no sibling's clock leaf has room under $fanout_limit sinks"
+            set choice [eco_patch_split_leaf $sibling $clock_pin $x $y $leaf_limit $fanout_limit]
         }
         lassign $choice net candidate
         [$inst findITerm $clock_pin] connect $net
@@ -532,7 +580,7 @@ proc eco_apply_patch {patch_json report_file} {
     # slot_apply). Each cone input moves to the net of that tree whose driver is nearest and has room.
     set trees {}
     dict for {id net} $nets {
-        if {![dict exists $patch_nets $id] || [dict get [dict get $patch_nets $id] kind] ni {register macro}} continue
+        if {![dict exists $patch_nets $id] || [dict get [dict get $patch_nets $id] kind] ni {register macro port}} continue
         dict set trees [$net getName] [eco_patch_buffer_tree $net]
     }
     set retapped 0
@@ -613,6 +661,12 @@ proc eco_apply_patch {patch_json report_file} {
     foreach item $clock_report {
         lassign $item name net sibling sinks
         puts $out "  $name: clock $net ($sinks sinks), beside $sibling"
+    }
+    puts $out ""
+    puts $out "Clock leaf copies: [dict size $eco_patch::split_leaves]"
+    dict for {leaf copy_net} $eco_patch::split_leaves {
+        set copy [lindex [lmap iterm [$copy_net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}] 0]
+        puts $out "  $copy: beside the driver of $leaf"
     }
     puts $out ""
     puts $out "Scan splices: [llength $scan_report]"
