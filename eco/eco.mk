@@ -142,7 +142,7 @@ eco1-variants: $(ECO1_BUILD)/design.json
 # Slack into and out of every touched register, on the frozen block and on the ECO's, from sign-off's extraction
 eco1-paths: $(ECO1_BUILD)/patch.json
 	@mkdir -p $(ECO1_BUILD)/paths
-	$(PYTHON) -c 'import json, sys; patch = json.load(open(sys.argv[1])); print("\n".join(patch["touched_registers"]))' \
+	$(PYTHON) -c 'import json, sys; patch = json.load(open(sys.argv[1])); print("\n".join(record["name"] for record in patch["registers"]))' \
 	    $(ECO1_BUILD)/patch.json > $(ECO1_BUILD)/paths/registers.txt
 	for corner in slow fast; do \
 	    $(ECO1_ENV) PATHS_DB=$(FLOW_BUILD)/final.odb PATHS_SPEF_DIR=build/signoff/tralee_ics/parasitics PATHS_CORNER=$$corner \
