@@ -14,11 +14,12 @@ ECO1_CHECKS := build/checks_eco1
 ECO1_SPEF_DIR := build/signoff/tralee_ics_eco1/parasitics
 ECO1_VIEWS := $(ECO1_BUILD)/views
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-checks eco1-apply-check eco-patch-test eco1-except
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-build eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-checks eco1-apply-check eco-patch-test eco1-except
 
 eco1-src: $(ECO1_BUILD)/design.json
 eco1-patch: $(ECO1_BUILD)/patch.json
 eco1: $(ECO1_BUILD)/final.gds
+eco1-build: eco1 eco1-views
 eco1-views: $(ECO1_BUILD)/views/tralee_ics.lef
 
 # Stage inputs, digested as the frozen flow does

@@ -419,3 +419,13 @@ cause and the change that followed.
      - 0
      - 1.0093
      - 60.7%
+   * - 25, ECO 1 on run 24
+     - Run 25: ECO 1 on the frozen block
+     - ECO 1 rounds on run 24's repaired block and sign-off, SIGNOFF FAIL (port buffers, clock-pin slew at typ); DRC and own checks not finished
+     - +0.096 (flow, slow); sign-off slack passed
+     - 0.00
+     - sign-off slack passed; figure not recorded
+     - 0
+     - sign-off routing passed
+     - not recorded
+     - not recorded
