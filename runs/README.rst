@@ -429,3 +429,23 @@ cause and the change that followed.
      - sign-off routing passed
      - not recorded
      - not recorded
+   * - 26, frozen design rebuilt
+     - Run 26: the frozen design rebuilt from a clean checkout
+     - sign-off, SIGNOFF PASS, every own check passing; stopped at the start of ECO 1
+     - 0.082
+     - 0.00
+     - 0.118 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0093
+     - 60.7%
+   * - 27, ECO 1 on run 26
+     - Run 27: ECO 1 on run 26's database
+     - ECO 1 rounds and sign-off, SIGNOFF FAIL (clock-pin slew at typ, port buffers, record); own checks not run
+     - 0.052 (sign-off, slow)
+     - 0.00
+     - 0.086 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0140
+     - 60.9%

@@ -17,6 +17,23 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
+ECO 1 (the adaptation hold bits `HOLD_RX0` to `HOLD_RX3` of `CONTROL`, "Tralee-ICS ECO 1 plan") is
+built but not signed off, and release 1.2 is not yet made:
+
+- Run 26, a clean checkout of 1d15cff built by `make signoff SIGNOFF_RECORD=--record`, rebuilt the
+  frozen design and gave `SIGNOFF PASS tralee_ics: 29 passed` with every own check passing, with the
+  same figures as run 24. It was stopped at the start of ECO 1, since on its build machine the whole
+  build would have ended after the session. `make signoff` now runs ECO 1's rounds beside the frozen
+  sign-off.
+- Run 27 built ECO 1 on run 26's database. Sign-off gave `SIGNOFF FAIL`: clock-pin slew at typ
+  174.6 ps on 6 pins against 150 ps (a new register's leaf), 10 `ring_in_data` ports meeting the
+  patch's logic with no buffer, and no `runs/signoff.csv` row for the ECO configuration. Every other
+  check passed, among them frozen, slack (setup +0.052 ns, hold +0.086 ns), equiv, rtl, DRC and LVS.
+  The project's own checks on the ECO (`make eco1-checks`) were not run. The three items are in
+  `signoff/pending`.
+
+The figures below are those of release 1.1 and the frozen design.
+
 Release 1.1 is signed off. Run 23, a clean checkout of 210a2cc with an empty
 build folder (`make signoff SIGNOFF_RECORD=--record`, 2 h 26 min beside a
 second build), gave `SIGNOFF PASS tralee_ics: 29 passed`, and the same build
