@@ -37,6 +37,7 @@ antenna, DRC, LVS, power (79.71 mW) and IR drop (0.117% on VSS)::
     error record: runs/signoff.csv has no row for tralee_ics_eco1
 
 The fixes after run 25 halved both misses but did not remove them
-(clock-pin slew 224.5 ps on 14 pins in run 25; 17 ports). Their causes
-are listed in ``signoff/pending`` and have not yet been read on the routed
-database.
+(clock-pin slew 224.5 ps on 14 pins in run 25; 17 ports). On run 27's database the ten ports' one frozen
+load is a hold delay cell (``sg13g2_dlygate4sd3_1``) rather than a buffer,
+which the patch's port rule does not recognize, so the cone was tied to the
+port's own net. The clock-pin slew's cause has not yet been read.
