@@ -54,12 +54,13 @@ early: build/tralee_ics/placed.odb
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_RECORD ?=
 # The frozen design is built to its repaired database first. Its fill, views, sign-off and own checks then run
-# beside ECO 1's rounds, fill and views, which start from that database, two recipes at a time; ECO 1 is signed
-# off last, since its path report reads the frozen sign-off's extraction. The frozen checks run one at a time.
+# beside ECO 1's rounds, fill, views and sign-off, which start from that database, two recipes at a time. ECO 1's
+# own checks run last, since its path report reads the frozen sign-off's extraction. The frozen checks run one at
+# a time.
 signoff: $(FLOW_BUILD)/eco_close.odb
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-frozen eco1-build || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-frozen eco1-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	exit $$status
 
 # Sign off the frozen design and run the own checks on it

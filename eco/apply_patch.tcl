@@ -113,6 +113,23 @@ proc eco_patch_buffer_tree {net} {
     return $tree
 }
 
+# The net at which a cone takes an input port: after the cells that the frozen flow put between the port and its logic
+# Sign-off wants a buffer between a port and logic. The frozen flow's port buffer may stand behind a hold delay cell
+# (run 27: ten ring_in_data ports whose one load is sg13g2_dlygate4sd3_1, which drives the port buffer), so the walk
+# follows each net whose one load is a plain buffer or a delay cell, and stops at the first net that reaches logic.
+proc eco_patch_after_port_buffer {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set loads [eco_patch_loads $net]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_[0-9]+)$} [[$inst getMaster] getName]]} break
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} break
+        set net $output
+    }
+    return $net
+}
+
 # A new clock leaf beside a full one: a copy of the full leaf's driver on the same inputs, placed at the register
 # The copy is a new cell of the clock tree, with the delay of the leaf it copies. Later new registers of the same
 # group take its net while it has room.
@@ -150,6 +167,30 @@ proc eco_patch_split_leaf {sibling clock_pin x y leaf_limit fanout_limit} {
     dict set ::eco_patch::split_leaves [$leaf getName] $copy_net
     puts "eco-patch: clock leaf [$leaf getName] is full, so [$copy getName] copies its driver [$driver getName]"
     return [list $copy_net $sibling]
+}
+
+# A register's location pulled to within reach of its clock leaf's driver, measured centre to centre
+# Run 27 clocked u_bank_port[0].port.hold from a clock gate's leaf (sg13g2_slgcp_1) 115 um away, at the centroid of
+# its data neighbours, and the leaf's six clock pins read 174.6 ps of slew at typ against 150; the same gate's
+# sibling leaf, five pins within 30 um, read 107 ps. The register moves along the line to the driver.
+proc eco_patch_reach {inst location clock_pin reach} {
+    set net [[$inst findITerm $clock_pin] getNet]
+    if {$net eq "NULL"} { return $location }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return $location }
+    set master [$inst getMaster]
+    set x [expr {[lindex $location 0] + [$master getWidth] / 2.0}]
+    set y [expr {[lindex $location 1] + [$master getHeight] / 2.0}]
+    lassign [eco_patch_centre $driver] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} { return $location }
+    set scale [expr {double($reach) / $distance}]
+    set x [expr {round($driver_x + ($x - $driver_x) * $scale - [$master getWidth] / 2.0)}]
+    set y [expr {round($driver_y + ($y - $driver_y) * $scale - [$master getHeight] / 2.0)}]
+    list $x $y
 }
 
 # Only plain logic may go in the sweep
@@ -280,13 +321,7 @@ proc eco_apply_patch {patch_json report_file} {
                 if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
                     error "eco-patch: FAIL port [dict get $entry name] is missing from the database"
                 }
-                # Take an input port after its port buffer, since sign-off wants a buffer between a port and logic
-                set net [$bterm getNet]
-                set loads [eco_patch_loads $net]
-                if {[llength $loads] == 1 && [regexp {^sg13g2_buf_[0-9]+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-                    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
-                }
-                dict set boundary $id $net
+                dict set boundary $id [eco_patch_after_port_buffer [$bterm getNet]]
             }
             macro {
                 set inst [eco_patch_find_inst [dict get $entry instance]]
@@ -497,10 +532,13 @@ proc eco_apply_patch {patch_json report_file} {
         set pending $waiting
     }
 
-    # Give each new register the nearest of its siblings' clock leaves that drive fewer than six registers
+    # Give each new register the nearest of its siblings' clock leaves that drive fewer than five registers
     # The clock stage drives at most six registers from a leaf, since eight gave clock-pin slews over 150 ps at the
-    # typical corner, and run 24's ECO, which filled its siblings' leaves up to eight, read 224.5 ps there.
-    set leaf_limit 6
+    # typical corner, and run 24's ECO, which filled its siblings' leaves up to eight, read 224.5 ps there. Many leaves
+    # hang on a clock gate of drive 1 (sg13g2_slgcp_1): run 27 put a sixth register on such a leaf of five, which
+    # read 96 ps on the frozen block, and read 148.2 ps there, so a new register takes a leaf of at most four.
+    set leaf_limit 5
+    set leaf_reach [expr {round([info exists ::env(ECO1_LEAF_REACH)] ? $::env(ECO1_LEAF_REACH) : 30.0) * [$block getDbUnitsPerMicron]}]
     set clock_report {}
     foreach register [dict get $patch registers] {
         if {[dict get $register kind] ne "new"} continue
@@ -530,6 +568,7 @@ proc eco_apply_patch {patch_json report_file} {
         }
         lassign $choice net candidate
         [$inst findITerm $clock_pin] connect $net
+        eco_patch_place $inst [eco_patch_reach $inst [$inst getLocation] $clock_pin $leaf_reach] placed
         lappend clock_report [list [$inst getName] [$net getName] [eco_patch_db_name $candidate] [llength [eco_patch_loads $net]]]
     }
 
@@ -566,11 +605,23 @@ proc eco_apply_patch {patch_json report_file} {
         lappend scan_report [list [$inst getName] [$sibling getName] "[[$next getInst] getName]/[[$next getMTerm] getName]"]
     }
 
-    # Settle the new cells among each other
+    # Settle the new cells among each other, each new register within reach of its clock leaf's driver
+    set register_pins {}
+    foreach register [dict get $patch registers] {
+        if {[dict get $register kind] ne "new"} continue
+        dict set register_pins [dict get $insts [dict get $register name]] [dict get $register clock clock_pin]
+    }
+    # Registers settle last in each pass, after the clock leaf copies that may drive them
+    set settle_order [concat [lmap inst $eco_patch::added {expr {[dict exists $register_pins $inst] ? [continue] : $inst}}] \
+        [dict keys $register_pins]]
     foreach pass {1 2 3} {
-        foreach inst $eco_patch::added {
+        foreach inst $settle_order {
             if {[lsearch -exact $tie_insts $inst] >= 0} continue
-            eco_patch_place $inst [eco_patch_locate $inst $placed $core] placed
+            set location [eco_patch_locate $inst $placed $core]
+            if {[dict exists $register_pins $inst]} {
+                set location [eco_patch_reach $inst $location [dict get $register_pins $inst] $leaf_reach]
+            }
+            eco_patch_place $inst $location placed
         }
     }
 
@@ -612,9 +663,13 @@ proc eco_apply_patch {patch_json report_file} {
     }
     puts "eco-patch: $retapped cone inputs taken from a nearer copy of their signal"
     foreach pass {1 2} {
-        foreach inst $eco_patch::added {
+        foreach inst $settle_order {
             if {[lsearch -exact $tie_insts $inst] >= 0} continue
-            eco_patch_place $inst [eco_patch_locate $inst $placed $core] placed
+            set location [eco_patch_locate $inst $placed $core]
+            if {[dict exists $register_pins $inst]} {
+                set location [eco_patch_reach $inst $location [dict get $register_pins $inst] $leaf_reach]
+            }
+            eco_patch_place $inst $location placed
         }
     }
 

@@ -9,12 +9,12 @@ ECO1_CONFIG := signoff/tralee_ics_eco1.toml
 ECO1_PATCHES := eco/rtl.patch eco/bench.patch
 ECO1_SOURCES := design.json $(shell git ls-files rtl tb tests model designs 2>/dev/null)
 ECO1_ENV := BUILD_DIR=$(ECO1_BUILD)
-ECO1_ROUTE_ENV := $(ECO1_ENV) FLOW_THREADS=12
+ECO1_ROUTE_ENV := $(ECO1_ENV) FLOW_THREADS=8
 ECO1_CHECKS := build/checks_eco1
 ECO1_SPEF_DIR := build/signoff/tralee_ics_eco1/parasitics
 ECO1_VIEWS := $(ECO1_BUILD)/views
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-build eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-checks eco1-apply-check eco-patch-test eco1-except
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-build eco1-views eco1-bench eco1-variants eco1-paths eco1-signoff eco1-signoff-run eco1-checks eco1-apply-check eco-patch-test eco1-except
 
 eco1-src: $(ECO1_BUILD)/design.json
 eco1-patch: $(ECO1_BUILD)/patch.json
@@ -162,11 +162,14 @@ eco1-paths: $(ECO1_BUILD)/patch.json
 # The checks read the ECO's databases and sign-off's extraction of it; reset-x runs on the patched RTL. The ECO
 # keeps the frozen floorplan, so the starting utilization is the frozen grid database's, and the muted-power
 # check runs the frozen bench's workload, which the patched bench runs unchanged, on the ECO's netlist.
-eco1-signoff: $(ECO1_BUILD)/final.gds $(ECO1_VIEWS)/tralee_ics.lef
+eco1-signoff:
 	status=0; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tralee_ics_eco1 $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	exit $$status
+
+eco1-signoff-run: $(ECO1_BUILD)/final.gds $(ECO1_VIEWS)/tralee_ics.lef
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tralee_ics_eco1 $(SIGNOFF_RECORD)
 
 eco1-checks: $(ECO1_BUILD)/final.gds
 	status=0; \

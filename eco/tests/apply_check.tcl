@@ -63,6 +63,30 @@ foreach register [dict get $patch registers] {
 }
 verdict [expr {[llength $problems] == 0}] "every patched register is connected[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
 
+# Check that each new register lies within 30 um of its clock leaf's driver, centre to centre, before legalization
+# Run 27's ECO clocked a register 115 um from its leaf's driver and failed sign-off's clock-pin slew at typ.
+set far {}
+foreach register [dict get $patch registers] {
+    if {[dict get $register kind] ne "new"} continue
+    set inst [eco_patch_find_inst [dict get $register name]]
+    if {$inst eq "NULL"} continue
+    set clock [[$inst findITerm [dict get $register clock clock_pin]] getNet]
+    if {$clock eq "NULL"} continue
+    set driver ""
+    foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+        lappend far "[$inst getName] has an undriven clock leaf"
+        continue
+    }
+    lassign [eco_patch_centre $inst] x y
+    lassign [eco_patch_centre $driver] driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > 30.01} { lappend far "[$inst getName] at [format %.1f $distance] um from [$driver getName]" }
+}
+verdict [expr {[llength $far] == 0}] "every new register lies within 30 um of its clock leaf's driver[expr {[llength $far] ? ": [join $far {, }]" : ""}]"
+
 # Legalize the new cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {

@@ -247,6 +247,6 @@ copy (`make eco1-bench`).
 | `make eco1` | ECO 1 on the frozen block: the patch applied to the frozen repaired database and repaired in three rounds (`eco/eco1.tcl`), then fill, GDS and Activ fill with the frozen scripts, in `build/eco1/` |
 | `make eco1-views`, `make eco1-paths`, `make eco1-except` | the ECO's hand-off views; the slack into and out of every touched register on the frozen and the ECO's block; the frozen table's exceptions written again and compared with `signoff/tralee_ics_eco1_except.toml` |
 | `make eco1-signoff` | sign-off of the ECO's block with `signoff/tralee_ics_eco1.toml` and every own check on it |
-| `make signoff` | every stage from a clean checkout, the whole sign-off and the project's own checks, for the frozen design and for ECO 1: the frozen flow to its repaired database, then the frozen fill, views, sign-off and own checks beside ECO 1's rounds, fill and views (two recipes at a time, `make signoff-frozen` and `make eco1-build`), then ECO 1's sign-off and own checks |
+| `make signoff` | every stage from a clean checkout, the whole sign-off and the project's own checks, for the frozen design and for ECO 1: the frozen flow to its repaired database, then the frozen fill, views, sign-off and own checks beside ECO 1's rounds, fill, views and sign-off (two recipes at a time, `make signoff-frozen` and `make eco1-signoff-run`), then ECO 1's own checks (`make eco1-checks`), whose path report reads the frozen sign-off's extraction |
 
 `build/` is scratch and is never committed.
