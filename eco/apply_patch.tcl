@@ -8,6 +8,9 @@ namespace eval eco_patch {
     variable created_nets {}
     variable ties {}
     variable split_leaves {}
+    variable sited {}
+    variable site_rows {}
+    variable site_spans {}
 }
 
 # Database name of a synthesized name
@@ -169,28 +172,110 @@ proc eco_patch_split_leaf {sibling clock_pin x y leaf_limit fanout_limit} {
     return [list $copy_net $sibling]
 }
 
-# A register's location pulled to within reach of its clock leaf's driver, measured centre to centre
-# Run 27 clocked u_bank_port[0].port.hold from a clock gate's leaf (sg13g2_slgcp_1) 115 um away, at the centroid of
-# its data neighbours, and the leaf's six clock pins read 174.6 ps of slew at typ against 150; the same gate's
-# sibling leaf, five pins within 30 um, read 107 ps. The register moves along the line to the driver.
-proc eco_patch_reach {inst location clock_pin reach} {
-    set net [[$inst findITerm $clock_pin] getNet]
-    if {$net eq "NULL"} { return $location }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# Free sites for new registers, beside their clock leaf's driver
+# Run 27 and run 28 clocked new registers from clock gates of drive 1 (sg13g2_slgcp_1), and legalization then put
+# them up to 117 um from the gate, since no row near it had room for a scan flip-flop (16.8 um): the leaves read
+# 174.6 ps (run 27) and 166.8 ps (run 28) of clock-pin slew at typ against 150. A leaf of five pins within 30 um
+# read 107 ps. So each new register takes a free span of sites within reach of its leaf's driver, chosen before
+# legalization, which keeps it there. The map holds the free spans of each row among the cells placed before the
+# patch and the hard blockages; a span that a register takes is removed.
+proc eco_patch_site_map {placed} {
+    set block [ord::get_db_block]
+    set rows {}
+    set by_y {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+        dict lappend by_y [$box yMin] [expr {[llength $rows] - 1}]
     }
-    if {$driver eq ""} { return $location }
-    set master [$inst getMaster]
-    set x [expr {[lindex $location 0] + [$master getWidth] / 2.0}]
-    set y [expr {[lindex $location 1] + [$master getHeight] / 2.0}]
-    lassign [eco_patch_centre $driver] driver_x driver_y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance <= $reach} { return $location }
-    set scale [expr {double($reach) / $distance}]
-    set x [expr {round($driver_x + ($x - $driver_x) * $scale - [$master getWidth] / 2.0)}]
-    set y [expr {round($driver_y + ($y - $driver_y) * $scale - [$master getHeight] / 2.0)}]
-    list $x $y
+    set height [expr {[lindex $rows 0 4] - [lindex $rows 0 2]}]
+    set taken {}
+    set boxes {}
+    dict for {inst centre} $placed {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        dict for {y indices} $by_y {
+            if {$y >= $y1 || $y + $height <= $y0} continue
+            foreach index $indices { dict lappend taken $index [list $x0 $x1] }
+        }
+    }
+    set spans {}
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        lassign [lindex $rows $index] row x0 y0 x1 y1
+        set free {}
+        set cursor $x0
+        set occupied [expr {[dict exists $taken $index] ? [lsort -integer -index 0 [dict get $taken $index]] : {}}]
+        foreach interval $occupied {
+            lassign $interval a b
+            if {$b <= $x0 || $a >= $x1} continue
+            if {$a > $cursor} { lappend free [list $cursor $a] }
+            set cursor [expr {max($cursor, $b)}]
+        }
+        if {$cursor < $x1} { lappend free [list $cursor $x1] }
+        dict set spans $index $free
+    }
+    set ::eco_patch::site_rows $rows
+    set ::eco_patch::site_spans $spans
+}
+
+# The nearest free place to a point for a master, within reach (Manhattan, centre to centre), or nothing
+proc eco_patch_find_site {master x y reach} {
+    set width [$master getWidth]
+    set best ""
+    dict for {index free} $::eco_patch::site_spans {
+        lassign [lindex $::eco_patch::site_rows $index] row x0 y0 x1 y1 site orient
+        set dy [expr {abs(($y0 + $y1) / 2.0 - $y)}]
+        if {$dy > $reach} continue
+        set span_index 0
+        foreach span $free {
+            lassign $span a b
+            set low [expr {$x0 + int(ceil(($a - $x0) / double($site))) * $site}]
+            set high [expr {$x0 + int(floor(($b - $width - $x0) / double($site))) * $site}]
+            if {$low <= $high} {
+                set want [expr {$x0 + int(round(($x - $width / 2.0 - $x0) / double($site))) * $site}]
+                set at [expr {min(max($want, $low), $high)}]
+                set distance [expr {abs($at + $width / 2.0 - $x) + $dy}]
+                if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+                    set best [list $distance $index $span_index $at $y0 $orient]
+                }
+            }
+            incr span_index
+        }
+    }
+    return $best
+}
+
+# Put an instance on a place that eco_patch_find_site gave, and take that place from the map
+proc eco_patch_take_site {inst site placed_name} {
+    upvar $placed_name placed
+    lassign $site distance index span_index x y orient
+    set free [dict get $::eco_patch::site_spans $index]
+    lassign [lindex $free $span_index] a b
+    set width [[$inst getMaster] getWidth]
+    set rest {}
+    if {$x > $a} { lappend rest [list $a $x] }
+    if {$x + $width < $b} { lappend rest [list [expr {$x + $width}] $b] }
+    dict set ::eco_patch::site_spans $index [lreplace $free $span_index $span_index {*}$rest]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lassign [$inst getLocation] actual_x actual_y
+    $inst setLocation [expr {2 * $x - $actual_x}] [expr {2 * $y - $actual_y}]
+    $inst setPlacementStatus PLACED
+    dict set placed $inst [eco_patch_centre $inst]
+    dict set ::eco_patch::sited $inst 1
+}
+
+# Whether the patch sited an instance, which legalization then keeps in place
+proc eco_patch_is_sited {inst} {
+    expr {[info exists ::eco_patch::sited] && [dict exists $::eco_patch::sited $inst]}
 }
 
 # Only plain logic may go in the sweep
@@ -360,6 +445,7 @@ proc eco_apply_patch {patch_json report_file} {
     set eco_patch::created_nets {}
     set eco_patch::ties {}
     set eco_patch::split_leaves {}
+    set eco_patch::sited {}
 
     # Create the new registers under their synthesized names
     set insts {}
@@ -532,13 +618,19 @@ proc eco_apply_patch {patch_json report_file} {
         set pending $waiting
     }
 
-    # Give each new register the nearest of its siblings' clock leaves that drive fewer than five registers
+    # Give each new register a clock leaf of its siblings that drives fewer than five registers, and a free place
+    # within reach of that leaf's driver
     # The clock stage drives at most six registers from a leaf, since eight gave clock-pin slews over 150 ps at the
     # typical corner, and run 24's ECO, which filled its siblings' leaves up to eight, read 224.5 ps there. Many leaves
     # hang on a clock gate of drive 1 (sg13g2_slgcp_1): run 27 put a sixth register on such a leaf of five, which
-    # read 96 ps on the frozen block, and read 148.2 ps there, so a new register takes a leaf of at most four.
+    # read 96 ps on the frozen block, and read 148.2 ps there, so a new register takes a leaf of at most four. Of the
+    # leaves with room and a free place within reach, the register takes the one whose place is nearest to it. With
+    # none, a full leaf's driver is copied beside the register, if it is a buffer, and the register sits beside the
+    # copy.
     set leaf_limit 5
     set leaf_reach [expr {round([info exists ::env(ECO1_LEAF_REACH)] ? $::env(ECO1_LEAF_REACH) : 30.0) * [$block getDbUnitsPerMicron]}]
+    set site_registers [expr {[info exists ::env(ECO1_SITE_REGISTERS)] ? $::env(ECO1_SITE_REGISTERS) : 1}]
+    eco_patch_site_map [dict filter $placed script {inst centre} {expr {[lsearch -exact $eco_patch::added $inst] < 0}}]
     set clock_report {}
     foreach register [dict get $patch registers] {
         if {[dict get $register kind] ne "new"} continue
@@ -549,26 +641,74 @@ proc eco_apply_patch {patch_json report_file} {
         lassign [dict get $placed $inst] x y
         set choice ""
         set best ""
+        set best_site ""
+        set fallback ""
+        set width [[$inst getMaster] getWidth]
+        set sibling_buffered 0
         foreach candidate [concat [list $sibling] [dict get $register clock candidates]] {
             set other [eco_patch_find_inst $candidate]
             if {$other eq "NULL" || [$other findITerm $clock_pin] eq "NULL"} continue
             set net [[$other findITerm $clock_pin] getNet]
             if {$net eq "NULL"} continue
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$candidate eq $sibling && $driver ne "" && [regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} {
+                set sibling_buffered 1
+            }
             set sinks [llength [eco_patch_loads $net]]
-            if {$sinks >= $leaf_limit} continue
-            lassign [eco_patch_centre $other] other_x other_y
-            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$sinks >= $leaf_limit || $driver eq ""} continue
+            if {$site_registers} {
+                set site [eco_patch_find_site [$inst getMaster] {*}[eco_patch_centre $driver] [expr {3 * $leaf_reach}]]
+                if {$site eq ""} continue
+                if {[lindex $site 0] > $leaf_reach} {
+                    # Beyond reach: kept only for a gate's leaf, which cannot be copied
+                    if {$fallback eq "" || [lindex $site 0] < [lindex $fallback 0]} {
+                        set fallback [list [lindex $site 0] $site [list $net $candidate]]
+                    }
+                    continue
+                }
+                set distance [expr {abs([lindex $site 3] + $width / 2.0 - $x) + abs([lindex $site 4] - $y)}]
+            } else {
+                set site ""
+                lassign [eco_patch_centre $other] other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            }
             if {$best eq "" || $distance < $best} {
                 set best $distance
+                set best_site $site
                 set choice [list $net $candidate]
             }
         }
+        if {$choice eq "" && $fallback ne "" && !$sibling_buffered} {
+            lassign $fallback distance best_site choice
+            puts "eco-patch: no leaf with room has a free place within reach for $name; it sits [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
+        }
         if {$choice eq ""} {
             set choice [eco_patch_split_leaf $sibling $clock_pin $x $y $leaf_limit $fanout_limit]
+            set copy_net [lindex $choice 0]
+            set copy ""
+            foreach iterm [$copy_net getITerms] {
+                if {[$iterm isOutputSignal]} { set copy [$iterm getInst] }
+            }
+            # A new copy takes the free place nearest to the register's, and the register the nearest beside it
+            if {$site_registers && ![eco_patch_is_sited $copy]} {
+                set best_site [eco_patch_find_site [$inst getMaster] $x $y [expr {10 * $leaf_reach}]]
+                if {$best_site eq ""} { error "eco-patch: FAIL no free place for $name" }
+                eco_patch_take_site $inst $best_site placed
+                set site [eco_patch_find_site [$copy getMaster] {*}[eco_patch_centre $inst] [expr {3 * $leaf_reach}]]
+                if {$site eq ""} { error "eco-patch: FAIL no free place for the clock leaf copy [$copy getName] near $name" }
+                eco_patch_take_site $copy $site placed
+                set best_site ""
+            } elseif {$site_registers} {
+                set best_site [eco_patch_find_site [$inst getMaster] {*}[eco_patch_centre $copy] [expr {3 * $leaf_reach}]]
+                if {$best_site eq ""} { error "eco-patch: FAIL no free place for $name near [$copy getName]" }
+            }
         }
         lassign $choice net candidate
         [$inst findITerm $clock_pin] connect $net
-        eco_patch_place $inst [eco_patch_reach $inst [$inst getLocation] $clock_pin $leaf_reach] placed
+        if {$site_registers && $best_site ne ""} { eco_patch_take_site $inst $best_site placed }
         lappend clock_report [list [$inst getName] [$net getName] [eco_patch_db_name $candidate] [llength [eco_patch_loads $net]]]
     }
 
@@ -605,23 +745,11 @@ proc eco_apply_patch {patch_json report_file} {
         lappend scan_report [list [$inst getName] [$sibling getName] "[[$next getInst] getName]/[[$next getMTerm] getName]"]
     }
 
-    # Settle the new cells among each other, each new register within reach of its clock leaf's driver
-    set register_pins {}
-    foreach register [dict get $patch registers] {
-        if {[dict get $register kind] ne "new"} continue
-        dict set register_pins [dict get $insts [dict get $register name]] [dict get $register clock clock_pin]
-    }
-    # Registers settle last in each pass, after the clock leaf copies that may drive them
-    set settle_order [concat [lmap inst $eco_patch::added {expr {[dict exists $register_pins $inst] ? [continue] : $inst}}] \
-        [dict keys $register_pins]]
+    # Settle the new cells among each other; the sited ones stay
     foreach pass {1 2 3} {
-        foreach inst $settle_order {
-            if {[lsearch -exact $tie_insts $inst] >= 0} continue
-            set location [eco_patch_locate $inst $placed $core]
-            if {[dict exists $register_pins $inst]} {
-                set location [eco_patch_reach $inst $location [dict get $register_pins $inst] $leaf_reach]
-            }
-            eco_patch_place $inst $location placed
+        foreach inst $eco_patch::added {
+            if {[lsearch -exact $tie_insts $inst] >= 0 || [eco_patch_is_sited $inst]} continue
+            eco_patch_place $inst [eco_patch_locate $inst $placed $core] placed
         }
     }
 
@@ -663,13 +791,9 @@ proc eco_apply_patch {patch_json report_file} {
     }
     puts "eco-patch: $retapped cone inputs taken from a nearer copy of their signal"
     foreach pass {1 2} {
-        foreach inst $settle_order {
-            if {[lsearch -exact $tie_insts $inst] >= 0} continue
-            set location [eco_patch_locate $inst $placed $core]
-            if {[dict exists $register_pins $inst]} {
-                set location [eco_patch_reach $inst $location [dict get $register_pins $inst] $leaf_reach]
-            }
-            eco_patch_place $inst $location placed
+        foreach inst $eco_patch::added {
+            if {[lsearch -exact $tie_insts $inst] >= 0 || [eco_patch_is_sited $inst]} continue
+            eco_patch_place $inst [eco_patch_locate $inst $placed $core] placed
         }
     }
 

@@ -130,12 +130,13 @@ set held_nets [expr {[llength $held] - $held_cells}]
 puts "$eco_to: holding $held_cells cells and $held_nets nets, [dict size $changed_nets] nets changed by the patch"
 
 # Legalize the new cells
-# Every cell of the round's start is locked, so that only cells the round adds move.
+# Every cell of the round's start is locked, so that only cells the round adds move, and so is each new register
+# that the patch sited beside its clock leaf's driver.
 proc legalize_new_cells {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::masters $name]} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || (![dict exists $::masters $name] && ![eco_patch_is_sited $inst])} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

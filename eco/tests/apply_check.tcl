@@ -63,8 +63,26 @@ foreach register [dict get $patch registers] {
 }
 verdict [expr {[llength $problems] == 0}] "every patched register is connected[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
 
-# Check that each new register lies within 30 um of its clock leaf's driver, centre to centre, before legalization
-# Run 27's ECO clocked a register 115 um from its leaf's driver and failed sign-off's clock-pin slew at typ.
+# Legalize the new cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {([dict exists $before [$inst getName]] || [eco_patch_is_sited $inst]) && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set status [catch {check_placement} message]
+verdict [expr {$status == 0}] "the new cells legalize[expr {$status ? ": $message" : ""}]"
+
+# Check that each new register lies within 30 um of its clock leaf's driver, centre to centre, once legalized, or
+# within 90 um of a new copy of a leaf driver (sg13g2_buf_16, which drove two pins 144 and 153 um away at 24 ps of
+# slew at typ in run 28)
+# Runs 27 and 28 legalized new registers up to 117 um from clock gates of drive 1 and failed sign-off's clock-pin
+# slew at typ.
 set far {}
 foreach register [dict get $patch registers] {
     if {[dict get $register kind] ne "new"} continue
@@ -83,24 +101,11 @@ foreach register [dict get $patch registers] {
     lassign [eco_patch_centre $inst] x y
     lassign [eco_patch_centre $driver] driver_x driver_y
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
-    if {$distance > 30.01} { lappend far "[$inst getName] at [format %.1f $distance] um from [$driver getName]" }
+    set limit [expr {[string match eco1_clock_* [$driver getName]] ? 90.01 : 30.01}]
+    if {$distance > $limit} { lappend far "[$inst getName] at [format %.1f $distance] um from [$driver getName]" }
 }
-verdict [expr {[llength $far] == 0}] "every new register lies within 30 um of its clock leaf's driver[expr {[llength $far] ? ": [join $far {, }]" : ""}]"
+verdict [expr {[llength $far] == 0}] "every new register lies within 30 um of its clock leaf's driver, or 90 um of a new copy[expr {[llength $far] ? ": [join $far {, }]" : ""}]"
 
-# Legalize the new cells with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set status [catch {check_placement} message]
-verdict [expr {$status == 0}] "the new cells legalize[expr {$status ? ": $message" : ""}]"
 if {[info exists ::env(ECO_WRITE)] && $::env(ECO_WRITE)} {
     write_db $report_dir/eco1_patched.odb
 }
