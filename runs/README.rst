@@ -449,3 +449,23 @@ cause and the change that followed.
      - 0
      - 1.0140
      - 60.9%
+   * - 28, ECO 1 beside the frozen sign-off
+     - Run 28: ECO 1 beside the frozen sign-off
+     - frozen sign-off PASS with every own check passing; ECO 1 sign-off FAIL (clock-pin slew at typ; electrical and record only for stale pending rows)
+     - 0.044 (sign-off, slow)
+     - 0.00
+     - 0.085 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0139
+     - 60.9%
+   * - 29, ECO 1 with sited registers
+     - Run 29: ECO 1 with its registers sited beside their clock leaves
+     - ECO 1 sign-off, SIGNOFF PASS, every own check passing
+     - 0.092 (sign-off, slow)
+     - 0.00
+     - 0.130 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0139
+     - 60.9%

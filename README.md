@@ -18,19 +18,36 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 ## Status
 
 ECO 1 (the adaptation hold bits `HOLD_RX0` to `HOLD_RX3` of `CONTROL`, "Tralee-ICS ECO 1 plan") is
-built but not signed off, and release 1.2 is not yet made:
+built and signed off in run 29, with every own check passing, but release 1.2 is not yet made: its release build, one `make signoff` from
+a clean checkout with an empty build folder started at the beginning of a session, has not been run
+with the present scripts.
 
-- Run 26, a clean checkout of 1d15cff built by `make signoff SIGNOFF_RECORD=--record`, rebuilt the
-  frozen design and gave `SIGNOFF PASS tralee_ics: 29 passed` with every own check passing, with the
-  same figures as run 24. It was stopped at the start of ECO 1, since on its build machine the whole
-  build would have ended after the session. `make signoff` now runs ECO 1's rounds beside the frozen
-  sign-off.
-- Run 27 built ECO 1 on run 26's database. Sign-off gave `SIGNOFF FAIL`: clock-pin slew at typ
-  174.6 ps on 6 pins against 150 ps (a new register's leaf), 10 `ring_in_data` ports meeting the
-  patch's logic with no buffer, and no `runs/signoff.csv` row for the ECO configuration. Every other
-  check passed, among them frozen, slack (setup +0.052 ns, hold +0.086 ns), equiv, rtl, DRC and LVS.
-  The project's own checks on the ECO (`make eco1-checks`) were not run. The three items are in
-  `signoff/pending`.
+![ECO 1's block, run 29 (6076363)](doc/images/eco1.png)
+
+- Run 29 (6076363, signed off at 69b64d9, which changes only `signoff/pending`) built ECO 1 on run
+  26's frozen repaired database. Sign-off gave `SIGNOFF PASS tralee_ics_eco1: 30 passed`:
+  setup +0.092 ns at slow, hold +0.130 ns at fast, clock-pin slew at typ 142.8 ps (the frozen block's
+  own worst; the new registers at most 124.7 ps), power 79.71 mW, IR drop 0.117%, 496 cells added
+  and 1,087 nets rerouted against the frozen block. Every own check on the ECO passed (`make
+  eco1-checks`: clock-check skew 0.40 ns at slow, 1,760 hold cells or 2.84%, muted power 2.2%,
+  density, current, scan shift, reset-x, utilization). It is recorded in "Run 29: ECO 1 with its
+  registers sited beside their clock leaves", and `signoff/pending` is empty.
+- Run 28 (1de9cdc) ran `make signoff SIGNOFF_RECORD=--record` on run 26's frozen databases, with ECO 1
+  beside the frozen sign-off as `make signoff` now orders them. The frozen design gave `SIGNOFF PASS
+  tralee_ics: 29 passed` again with every own check passing. ECO 1's sign-off failed only on clock-pin
+  slew at typ (166.8 ps on 10 pins against 150 ps), with port buffers passing, and every own check on
+  the ECO passed. The slew's cause, read on its database: legalization had put two new registers
+  about 115 um from their clock gates (`sg13g2_slgcp_1`), since no row near the gates had room for a
+  scan flip-flop. Since 6076363 the patch gives each new register a free span of sites beside its
+  leaf's driver before legalization.
+- Runs 26 and 27 are recorded in "Run 26: the frozen design rebuilt from a clean checkout" and "Run
+  27: ECO 1 on run 26's database".
+- `make signoff` orders the frozen flow, then the frozen sign-off and own checks beside ECO 1's rounds
+  and sign-off, then ECO 1's own checks. Run 28 ran that order from the frozen repaired database; it
+  has not yet run from a clean checkout. On the build machine of runs 26 to 29, about 1.8 times slower
+  than run 24's, the frozen flow to its repaired database took 2 h 32 min (run 26), ECO 1's rounds,
+  fill and views about 2 h, its sign-off about 1 h 27 min and its own checks about 1 h, so the whole
+  build takes about 7 h there, more than a session allows for landing work.
 
 The figures below are those of release 1.1 and the frozen design.
 
@@ -110,6 +127,19 @@ Listed weaknesses:
   (`clock_spine_row_2_net`, a spine net at minimum width on Metal4). The
   kit's LEF gives no RMS or peak limit, so neither is checked, and the check
   is not part of `make signoff`.
+- Sign-off's equivalence check is not a full proof on either block: 347 of
+  about 21,400 compare points (lane product registers such as
+  `u_lane[0].unit.product_ii[10]`) rest on 20,000 random cycles (runs 28
+  and 29).
+- ECO 1's patch copies the cones of 23 changed registers, 8 of which change
+  only in the structure of the patched synthesis, not in function. The
+  random simulation in `eco/derive_patch.py` that compares cones is weak;
+  sign-off's equivalence check is what proves the patched block.
+- ECO 1's first round repairs on placement estimates for the new nets before
+  they are routed; rounds two and three time sign-off's extraction.
+- In ECO 1's bench, the ring test holds receive antenna 0 during part of its
+  traffic, and the second case of `hold_ring_reset` accepts either block 13
+  or block 14 as the first one after the hold.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -242,7 +272,7 @@ copy (`make eco1-bench`).
 | `make eco1-src`, `make eco1-bench`, `make eco1-variants` | ECO 1's patched copy of the frozen sources in `build/eco1/src` (`eco/rtl.patch`, `eco/bench.patch`), and the ECO configuration's design and bench checks on it at three lanes, and at four and five |
 | `make eco1-synth` | ECO 1's patched RTL synthesized with the frozen script into `build/eco1/synth.v` |
 | `make eco1-patch` | the functional patch `build/eco1/patch.json`: registers whose fan-in changed or that are new, with their cones copied from the patched netlist (`eco/derive_patch.py`) |
-| `make eco1-apply-check` | `eco/apply_patch.tcl` on the repaired block (`ECO1_START_BUILD` holds `eco_close.odb`): two bad patches rejected, the derived one applied and legalized |
+| `make eco1-apply-check` | `eco/apply_patch.tcl` on the repaired block (`ECO1_START_BUILD` holds `eco_close.odb`): two bad patches rejected, the derived one applied and legalized, and each new register within 30 um of its clock leaf's driver once legalized (90 um of a new copy of a leaf driver); with `ECO1_SITE_REGISTERS=0` the patch leaves placement to legalization, and the distance check fails (twelve registers up to 170 um away, on run 26's database) |
 | `make eco-patch-test` | the patch derivation on small netlists, five of them bad inputs it must reject, and the frozen table's exception writer on two bad reports |
 | `make eco1` | ECO 1 on the frozen block: the patch applied to the frozen repaired database and repaired in three rounds (`eco/eco1.tcl`), then fill, GDS and Activ fill with the frozen scripts, in `build/eco1/` |
 | `make eco1-views`, `make eco1-paths`, `make eco1-except` | the ECO's hand-off views; the slack into and out of every touched register on the frozen and the ECO's block; the frozen table's exceptions written again and compared with `signoff/tralee_ics_eco1_except.toml` |
