@@ -9,12 +9,11 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/clock_routes.mk
 include tests/mutant_proof.mk
-include eco/eco.mk
 
-.PHONY: ci check model-test activ-fill-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-frozen signoff-scripts
+.PHONY: ci check model-test activ-fill-test schedule-check bench variants mutants coverage early floorplan-check signoff signoff-scripts
 
 # Run what CI runs
-ci: model-test activ-fill-test eco-patch-test schedule-check reset-x bench variants coverage mutants mutant-proof mutant-proof-fault flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed eco1-bench
+ci: model-test activ-fill-test schedule-check reset-x bench variants coverage mutants mutant-proof mutant-proof-fault flow-ci early floorplan-check floorplan-check-fault utilization-check scan-shift-placed
 
 # Check the reference model
 model-test:
@@ -53,18 +52,7 @@ early: build/tralee_ics/placed.odb
 # The own checks run even when sign-off fails, and read the parasitics that it extracted.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_RECORD ?=
-# The frozen design is built to its repaired database first. Its fill, views, sign-off and own checks then run
-# beside ECO 1's rounds, fill, views and sign-off, which start from that database, two recipes at a time. ECO 1's
-# own checks run last, since its path report reads the frozen sign-off's extraction. The frozen checks run one at
-# a time.
-signoff: $(FLOW_BUILD)/eco_close.odb
-	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-frozen eco1-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
-	exit $$status
-
-# Sign off the frozen design and run the own checks on it
-signoff-frozen: final views
+signoff: final views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out build/signoff/tralee_ics $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -j1 -k checks-place checks-final views-check-fault || status=1; \

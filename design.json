@@ -76,17 +76,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=saturated +seed=2",
+      "+test=saturated,hold_counters +seed=2 +seed2=18",
       "+test=backpressure +seed=3",
-      "+test=deadline +seed=4",
+      "+test=deadline,hold_antennas +seed=4 +seed2=12",
       "+test=framing +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=ring_reset +seed=7",
+      "+test=core_reset,hold_core_reset +seed=6 +seed2=15",
+      "+test=ring_reset,hold_ring_reset +seed=7 +seed2=16",
       "+test=mute +seed=8",
-      "+test=ring +seed=9",
-      "+test=fullscale +seed=10",
-      "+test=vectors",
-      "+test=ring +seed=11 +ring_phase_ns=37"
+      "+test=ring,hold_register +seed=9 +seed2=17",
+      "+test=fullscale,hold_adapt +seed=10 +seed2=14",
+      "+test=vectors,hold_clear",
+      "+test=ring,hold_change +seed=11 +ring_phase_ns=37 +seed2=13"
     ]
   },
   "spec": "doc/specification.rst",

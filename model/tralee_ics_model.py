@@ -13,6 +13,7 @@ COEFFICIENT_BITS = 32
 ACCUMULATOR_BITS = 32
 COUNTER_MAX = 0xFFFF
 STEP_ZERO = 31 << 7
+HOLD_ALL = (1 << ANTENNAS) - 1
 ZERO_BIN = ((0, 0),) * ANTENNAS
 HISTORY_BLOCKS = 4
 
@@ -280,6 +281,7 @@ class TraleeIcsModel:
 
     def __init__(self):
         self._written = DEFAULT_SETTINGS
+        self._written_hold = 0
         self.core_reset()
 
     # Events
@@ -296,8 +298,8 @@ class TraleeIcsModel:
         self._deferred = {}
         self._outbox = deque()
 
-        # Keep the ring's settings, which the core loads again for block 0
-        self._schedule = [(0, self._written)]
+        # Keep the ring's settings and hold bits, which the core loads again for block 0
+        self._schedule = [(0, self._written, self._written_hold)]
         self._flushed_block = -1
 
         self._block = -1
@@ -377,21 +379,28 @@ class TraleeIcsModel:
             self._err_discard = False
         return leaving
 
-    def settings(self, adapt, mu, beta, delta, block):
-        """Apply settings from transmit block `block` on (as read from APPLIED_BLOCK)."""
+    def settings(self, adapt, mu, beta, delta, block, hold=0):
+        """Apply settings from transmit block `block` on (as read from APPLIED_BLOCK).
+
+        `hold` is CONTROL[4:1]: bit r holds the coefficients of receive antenna r.
+        """
         values = Settings(int(adapt), int(mu), int(beta), int(delta))
+        hold = int(hold)
         if values.adapt not in (0, 1) or not 0 <= values.beta <= 7:
             raise ModelError(f"invalid settings {values}")
         if not 0 <= values.mu <= 0xFFFF or not 0 <= values.delta <= 0xFFFF:
             raise ModelError(f"invalid settings {values}")
+        if not 0 <= hold <= HOLD_ALL:
+            raise ModelError(f"invalid hold bits {hold:#x}")
         if block < self._schedule[-1][0]:
             raise ModelError(f"settings for block {block} after settings for block {self._schedule[-1][0]}")
 
         # Reject settings for a block whose update and power work is already done
         if block <= self._flushed_block:
             raise ModelError(f"settings for block {block} arrive after its slots were evaluated")
-        self._schedule.append((block, values))
+        self._schedule.append((block, values, hold))
         self._written = values
+        self._written_hold = hold
 
     def run(self, events):
         """Apply a list of event tuples and return every estimate produced."""
@@ -437,10 +446,11 @@ class TraleeIcsModel:
         self._counters[name] = min(self._counters[name] + 1, COUNTER_MAX)
 
     def _settings_for(self, block):
-        for start, values in reversed(self._schedule):
+        """Return the settings and hold bits that apply to a block."""
+        for start, values, hold in reversed(self._schedule):
             if start <= block:
-                return values
-        return self._schedule[0][1]
+                return values, hold
+        return self._schedule[0][1:]
 
     def _history_bin(self, block, k):
         return self._history[block % HISTORY_BLOCKS][k]
@@ -488,14 +498,16 @@ class TraleeIcsModel:
         if item is None:
             return
         n, x, error, delayed = item
-        values = self._settings_for(n)
+        values, hold = self._settings_for(n)
 
-        # Update the coefficients
+        # Update the coefficients of every receive antenna that is not held
         if error is not None and values.adapt:
             gains = [[gain(self.steps[t][k], delayed[p][t]) for t in range(ANTENNAS)] for p in range(PARTITIONS)]
             clamped = False
             for p in range(PARTITIONS):
                 for r in range(ANTENNAS):
+                    if (hold >> r) & 1:
+                        continue
                     for t in range(ANTENNAS):
                         w, hit = update(self.coefficients[p][r][t][k], gains[p][t], error[r])
                         self.coefficients[p][r][t][k] = w

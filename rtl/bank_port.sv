@@ -11,6 +11,7 @@ module bank_port #(
   input  logic [4:0]            slot_cycle,
   input  logic [5:0]            slot_bin,
   input  logic                  slot_apply,
+  input  logic                  hold,
 
   input  logic                  init_active,
   input  logic [8:0]            init_address,
@@ -58,13 +59,13 @@ module bank_port #(
     end
   end
 
-  // Skip update work in a slot without an update, and empty tails
+  // Skip update work in a slot without an update or with this bank held, and empty tails
   always_comb begin
     access = slot_active && command.access;
     if (command.tail) begin
       access = access && tail_filled[index];
     end else if (command.update) begin
-      access = access && slot_apply;
+      access = access && slot_apply && !hold;
     end
   end
 

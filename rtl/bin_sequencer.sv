@@ -17,6 +17,7 @@ module bin_sequencer #(
   input  logic             settings_seen,
   input  logic             settings_pending,
   input  logic             settings_adapt,
+  input  logic [3:0]       settings_hold,
   input  logic [15:0]      settings_mu,
   input  logic [2:0]       settings_beta,
   input  logic [15:0]      settings_delta,
@@ -35,6 +36,7 @@ module bin_sequencer #(
   output logic             any_slot,
 
   // Settings in force
+  output logic [3:0]       applied_hold,
   output logic [15:0]      applied_mu,
   output logic [2:0]       applied_beta,
   output logic [15:0]      applied_delta,
@@ -93,12 +95,14 @@ module bin_sequencer #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       applied_adapt <= 1'b0;
+      applied_hold <= '0;
       applied_mu <= '0;
       applied_beta <= '0;
       applied_delta <= '0;
       applied_block <= '0;
     end else if (settings_apply) begin
       applied_adapt <= settings_adapt;
+      applied_hold <= settings_hold;
       applied_mu <= settings_mu;
       applied_beta <= settings_beta;
       applied_delta <= settings_delta;

@@ -10,6 +10,7 @@ module lane #(
   input  logic                     slot_active,
   input  logic [4:0]               slot_cycle,
   input  logic                     slot_apply,
+  input  logic [3:0]               hold,
   input  logic                     slot_parity,
 
   // Operands
@@ -137,7 +138,7 @@ module lane #(
     issue = '0;
     if (slot_active) begin
       issue.estimate = command.estimate;
-      issue.update = command.update && slot_apply;
+      issue.update = command.update && slot_apply && !hold[ONE_BANK ? HOME_BANK : command.bank];
       issue.partition = command.partition;
       issue.bank = command.bank;
       issue.index = slot_cycle[1:0];

@@ -13,6 +13,7 @@ module register_ring (
     input  logic        core_reset_n,
     output logic        settings_strobe,
     output logic        settings_adapt,
+    output logic [3:0]  settings_hold,
     output logic [15:0] settings_mu,
     output logic [2:0]  settings_beta,
     output logic [15:0] settings_delta,
@@ -32,6 +33,7 @@ module register_ring (
     logic        request_settings;
     logic [3:0]  request_register;
     logic        request_adapt;
+    logic [3:0]  request_hold;
     logic [15:0] request_mu;
     logic [2:0]  request_beta;
     logic [15:0] request_delta;
@@ -53,6 +55,7 @@ module register_ring (
         .request_settings     (request_settings),
         .request_register     (request_register),
         .request_adapt        (request_adapt),
+        .request_hold         (request_hold),
         .request_mu           (request_mu),
         .request_beta         (request_beta),
         .request_delta        (request_delta),
@@ -69,6 +72,7 @@ module register_ring (
         .request_settings    (request_settings),
         .request_register    (request_register),
         .request_adapt       (request_adapt),
+        .request_hold        (request_hold),
         .request_mu          (request_mu),
         .request_beta        (request_beta),
         .request_delta       (request_delta),
@@ -78,6 +82,7 @@ module register_ring (
         .running             (core_running),
         .settings_strobe     (settings_strobe),
         .settings_adapt      (settings_adapt),
+        .settings_hold       (settings_hold),
         .settings_mu         (settings_mu),
         .settings_beta       (settings_beta),
         .settings_delta      (settings_delta),

@@ -7,6 +7,7 @@ module ring_core_end (
     input  logic        request_settings,
     input  logic [3:0]  request_register,
     input  logic        request_adapt,
+    input  logic [3:0]  request_hold,
     input  logic [15:0] request_mu,
     input  logic [2:0]  request_beta,
     input  logic [15:0] request_delta,
@@ -16,6 +17,7 @@ module ring_core_end (
     output logic        running,
     output logic        settings_strobe,
     output logic        settings_adapt,
+    output logic [3:0]  settings_hold,
     output logic [15:0] settings_mu,
     output logic [2:0]  settings_beta,
     output logic [15:0] settings_delta,
@@ -94,6 +96,7 @@ module ring_core_end (
             settings_strobe <= 1'b0;
             settings_missing <= 1'b1;
             settings_adapt <= 1'b0;
+            settings_hold <= 4'd0;
             settings_mu <= 16'd0;
             settings_beta <= 3'd0;
             settings_delta <= 16'd0;
@@ -102,6 +105,7 @@ module ring_core_end (
             if (settings_capture) begin
                 settings_missing <= 1'b0;
                 settings_adapt <= request_adapt;
+                settings_hold <= request_hold;
                 settings_mu <= request_mu;
                 settings_beta <= request_beta;
                 settings_delta <= request_delta;

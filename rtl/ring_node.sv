@@ -13,6 +13,7 @@ module ring_node (
     output logic        request_settings,
     output logic [3:0]  request_register,
     output logic        request_adapt,
+    output logic [3:0]  request_hold,
     output logic [15:0] request_mu,
     output logic [2:0]  request_beta,
     output logic [15:0] request_delta,
@@ -64,6 +65,7 @@ module ring_node (
     logic           settings_pending;
 
     logic           adapt;
+    logic [3:0]     hold;
     logic [15:0]    mu;
     logic [2:0]     beta;
     logic [15:0]    delta;
@@ -131,7 +133,7 @@ module ring_node (
     always_comb begin
         case (in_address)
             ID_ADDRESS: local_read_data = ID_VALUE;
-            CONTROL_ADDRESS: local_read_data = {15'd0, adapt};
+            CONTROL_ADDRESS: local_read_data = {11'd0, hold, adapt};
             MU_ADDRESS: local_read_data = mu;
             BETA_ADDRESS: local_read_data = {13'd0, beta};
             DELTA_ADDRESS: local_read_data = delta;
@@ -209,12 +211,16 @@ module ring_node (
     always_ff @(posedge ring_clock or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             adapt <= ADAPT_RESET;
+            hold <= 4'd0;
             mu <= MU_RESET;
             beta <= BETA_RESET;
             delta <= DELTA_RESET;
         end else if (settings_write) begin
             case (in_address)
-                CONTROL_ADDRESS: adapt <= in_data[0];
+                CONTROL_ADDRESS: begin
+                    adapt <= in_data[0];
+                    hold <= in_data[4:1];
+                end
                 MU_ADDRESS: mu <= in_data;
                 BETA_ADDRESS: beta <= in_data[2:0];
                 default: delta <= in_data;
@@ -280,6 +286,7 @@ module ring_node (
             request_settings <= settings_pending || settings_missing_synced;
             request_register <= flit[19:16];
             request_adapt <= adapt;
+            request_hold <= hold;
             request_mu <= mu;
             request_beta <= beta;
             request_delta <= delta;

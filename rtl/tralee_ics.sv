@@ -66,6 +66,7 @@ module tralee_ics #(
 
   logic              settings_strobe;
   logic              settings_adapt;
+  logic [3:0]        settings_hold;
   logic [15:0]       settings_mu;
   logic [2:0]        settings_beta;
   logic [15:0]       settings_delta;
@@ -84,6 +85,7 @@ module tralee_ics #(
   logic [15:0]       next_block;
   logic              slot_parity;
   logic              slot_apply;
+  logic [3:0]        applied_hold;
   logic              next_mature;
   logic              any_slot;
   logic              next_present;
@@ -217,6 +219,7 @@ module tralee_ics #(
     .core_reset_n        (core_reset_n),
     .settings_strobe     (settings_strobe),
     .settings_adapt      (settings_adapt),
+    .settings_hold       (settings_hold),
     .settings_mu         (settings_mu),
     .settings_beta       (settings_beta),
     .settings_delta      (settings_delta),
@@ -255,6 +258,7 @@ module tralee_ics #(
     .settings_seen   (settings_seen),
     .settings_pending(settings_pending),
     .settings_adapt  (settings_adapt),
+    .settings_hold   (settings_hold),
     .settings_mu     (settings_mu),
     .settings_beta   (settings_beta),
     .settings_delta  (settings_delta),
@@ -267,6 +271,7 @@ module tralee_ics #(
     .next_block      (next_block),
     .slot_parity     (slot_parity),
     .slot_apply      (slot_apply),
+    .applied_hold    (applied_hold),
     .next_mature     (next_mature),
     .any_slot        (any_slot),
     .applied_mu      (applied_mu),
@@ -309,6 +314,7 @@ module tralee_ics #(
       .slot_cycle       (slot_cycle),
       .slot_bin         (slot_bin),
       .slot_apply       (slot_apply),
+      .hold             (applied_hold[bank]),
       .init_active      (init_active),
       .init_address     (init_address),
       .result_valid     (result_valid),
@@ -493,6 +499,7 @@ module tralee_ics #(
       .slot_active      (slot_active),
       .slot_cycle       (slot_cycle),
       .slot_apply       (slot_apply),
+      .hold             (applied_hold),
       .slot_parity      (slot_parity),
       .bank_data        (bank_data),
       .transmit_samples (transmit_samples),

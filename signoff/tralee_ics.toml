@@ -87,8 +87,8 @@ reason = "The core's out-of-reset and settings-missing levels enter the ring nod
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.core_end.request_settings", "u_ring.core_end.request_register", "u_ring.core_end.request_adapt", "u_ring.core_end.request_mu", "u_ring.core_end.request_beta", "u_ring.core_end.request_delta"]
-reason = "The ring node loads the request words in the cycle that request rises and holds them until the handshake is idle again, and the core end takes them only in the first cycle of the synchronized request."
+from = ["u_ring.core_end.request_settings", "u_ring.core_end.request_register", "u_ring.core_end.request_adapt", "u_ring.core_end.request_hold", "u_ring.core_end.request_mu", "u_ring.core_end.request_beta", "u_ring.core_end.request_delta"]
+reason = "The ring node loads the request words, the hold bits among them, in the cycle that request rises and holds them until the handshake is idle again, and the core end takes them only in the first cycle of the synchronized request."
 
 [[crossing]]
 scheme = "qualified"

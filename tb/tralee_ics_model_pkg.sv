@@ -173,7 +173,7 @@ package tralee_ics_model_pkg;
 
   class tralee_ics_model;
 
-    // Settings
+    // Settings, with the hold bits of CONTROL[4:1] beside them
     settings_t written;
     settings_t current;
     bit pending;
@@ -181,6 +181,13 @@ package tralee_ics_model_pkg;
     longint pending_issued;
     int pending_block;
     settings_t pending_values;
+    logic [3:0] written_hold;
+    logic [3:0] current_hold;
+    logic [3:0] pending_hold;
+    bit queued;
+    longint queued_issued;
+    settings_t queued_values;
+    logic [3:0] queued_hold;
     int applied_block;
     string fault;
 
@@ -210,6 +217,11 @@ package tralee_ics_model_pkg;
     logic [127:0] expected[MAX_SLOTS];
     int adapted_slots;
 
+    // Held updates: slots per antenna whose update a hold bit removed, and slots in which only a held
+    // coefficient would have saturated
+    int held_slots[ANTENNAS];
+    int held_saturations;
+
     // Counter events with their earliest and latest cycle
     int events[COUNTERS];
     longint event_early[COUNTERS][MAX_EVENTS];
@@ -217,6 +229,7 @@ package tralee_ics_model_pkg;
 
     function new();
       written = DEFAULT_SETTINGS;
+      written_hold = 4'd0;
       fault = "";
       core_reset();
     endfunction
@@ -242,6 +255,8 @@ package tralee_ics_model_pkg;
       opened = 0;
       done = 0;
       adapted_slots = 0;
+      for (int r = 0; r < ANTENNAS; r++) held_slots[r] = 0;
+      held_saturations = 0;
       tx_expected = 0;
       tx_synced = 1'b0;
       err_block_now = -1;
@@ -250,7 +265,9 @@ package tralee_ics_model_pkg;
 
       // The core loads the ring's settings again for block 0
       current = written;
+      current_hold = written_hold;
       pending = 1'b0;
+      queued = 1'b0;
       applied_block = 0;
     endfunction
 
@@ -352,13 +369,15 @@ package tralee_ics_model_pkg;
 
     // Settings
 
-    function void settings_written(settings_t values, longint cycle, bit core_in_reset);
+    function void settings_written(settings_t values, logic [3:0] hold, longint cycle, bit core_in_reset);
       written = values;
+      written_hold = hold;
       if (core_in_reset) return;
 
       // Settings captured before the first slot apply from block 0
       if (opened == 0 && !pending) begin
         current = values;
+        current_hold = hold;
         return;
       end
       if (!pending) begin
@@ -367,6 +386,22 @@ package tralee_ics_model_pkg;
         pending_issued = cycle;
       end
       pending_values = values;
+      pending_hold = hold;
+    endfunction
+
+    // Queue settings sent after a change that the core has already captured. The bench queues them only where
+    // they reach the core after the bin 0 slot that applies that change, so they apply one block later.
+    function void settings_after(settings_t values, logic [3:0] hold, longint cycle);
+      if (!pending) begin
+        settings_written(values, hold, cycle, 1'b0);
+        return;
+      end
+      written = values;
+      written_hold = hold;
+      queued = 1'b1;
+      queued_issued = cycle;
+      queued_values = values;
+      queued_hold = hold;
     endfunction
 
     // Return the full block number of an APPLIED_BLOCK reading
@@ -406,7 +441,18 @@ package tralee_ics_model_pkg;
             note_fault($sformatf("settings applied from block %0d, after the model had passed it", pending_block));
           if (done / BINS >= pending_block) begin
             current = pending_values;
+            current_hold = pending_hold;
             pending = 1'b0;
+
+            // Open the queued change, whose block the bench resolves next
+            if (queued) begin
+              pending = 1'b1;
+              pending_known = 1'b0;
+              pending_issued = queued_issued;
+              pending_values = queued_values;
+              pending_hold = queued_hold;
+              queued = 1'b0;
+            end
           end
         end
         slot_work(done);
@@ -428,6 +474,7 @@ package tralee_ics_model_pkg;
       logic [95:0] e;
       logic [127:0] word;
       bit clamped;
+      bit held_clamped;
       bit have_error;
       longint total_i;
       longint total_q;
@@ -489,16 +536,27 @@ package tralee_ics_model_pkg;
               gain(step[t][k], sample_i(delayed[p], t), sample_q(delayed[p], t),
                    gain_i[p][t], gain_q[p][t], gain_exponent[p][t]);
           clamped = 1'b0;
+          held_clamped = 1'b0;
           for (int p = 0; p < 2; p++)
             for (int r = 0; r < ANTENNAS; r++)
               for (int t = 0; t < ANTENNAS; t++) begin
                 product_i = gain_i[p][t] * sample_i(e, r) - gain_q[p][t] * sample_q(e, r);
                 product_q = gain_i[p][t] * sample_q(e, r) + gain_q[p][t] * sample_i(e, r);
-                coef_i[p][r][t][k] = update_part(coef_i[p][r][t][k], product_i, gain_exponent[p][t], clamped);
-                coef_q[p][r][t][k] = update_part(coef_q[p][r][t][k], product_q, gain_exponent[p][t], clamped);
+
+                // Leave a held antenna's coefficients alone, but note whether its update would have clamped
+                if (current_hold[r]) begin
+                  void'(update_part(coef_i[p][r][t][k], product_i, gain_exponent[p][t], held_clamped));
+                  void'(update_part(coef_q[p][r][t][k], product_q, gain_exponent[p][t], held_clamped));
+                end else begin
+                  coef_i[p][r][t][k] = update_part(coef_i[p][r][t][k], product_i, gain_exponent[p][t], clamped);
+                  coef_q[p][r][t][k] = update_part(coef_q[p][r][t][k], product_q, gain_exponent[p][t], clamped);
+                end
               end
           if (clamped) count(COEF_SAT, slot_offer[s], slot_accept[s]);
-          adapted_slots++;
+          if (held_clamped && !clamped) held_saturations++;
+          for (int r = 0; r < ANTENNAS; r++)
+            if (current_hold[r]) held_slots[r]++;
+          if (current_hold != 4'hF) adapted_slots++;
         end
       end
 

@@ -25,9 +25,10 @@ module tralee_ics_tb;
     16'h1F00, 16'h2100, 16'h2300, 16'h2500, 16'h2700, 16'h2900, 16'h2B00, 16'h2D00, 16'h2F00
   };
 
-  // Error spectra: the closed loop, or full-scale random bins
+  // Error spectra: the closed loop, full-scale random bins, or full-scale bins on some receive antennas
   localparam int ERRORS_CLOSED_LOOP = 0;
   localparam int ERRORS_FULL_SCALE = 1;
+  localparam int ERRORS_MASKED = 2;
 
   // Transmit data patterns
   localparam int PATTERN_RANDOM = 0;
@@ -64,6 +65,7 @@ module tralee_ics_tb;
   localparam int ADDRESS_STATUS = 'h06;
   localparam int ADDRESS_BLOCK_COUNT = 'h07;
   localparam logic [15:0] BLOCK_ID = 16'h7A1C;
+  localparam logic [15:0] CONTROL_MASK = 16'h001F;
 
   // Ports
   logic core_clk;
@@ -127,8 +129,14 @@ module tralee_ics_tb;
   );
 
   // Run settings
+  string test_list;
   string test_name;
+  string second_name;
+  bit paired;
+  int test_number;
   int seed;
+  int second_seed;
+  longint first_latency;
   real period_ns;
   real ring_phase_ns;
   longint watchdog_cycles;
@@ -206,6 +214,7 @@ module tralee_ics_tb;
   int err_accept_outcomes[$];
   longint err_excused_edge;
   int err_pending_slot;
+  logic [3:0] err_masks[256];
 
   // Leakage channel, in the coefficient scale of 2^14
   longint channel_i[2][4][4][64];
@@ -275,6 +284,7 @@ module tralee_ics_tb;
   logic [31:0] ring_out_waiting_flit;
   bit ring_in_reset;
   bit ring_held_at_release;
+  bit ring_reset_after_capture;
   logic [15:0] ring_registers[5];
 
   // Reporting
@@ -550,6 +560,15 @@ module tralee_ics_tb;
     return word;
   endfunction
 
+  // Draw full-scale error samples for the receive antennas of the mask, zero for the others
+  function automatic logic [95:0] masked_error_bin(logic [3:0] mask);
+    logic [95:0] word;
+    word = '0;
+    for (int r = 0; r < 4; r++)
+      if (mask[r]) word = pack_sample(word, r, random_range(-2048, 2047), random_range(-2048, 2047));
+    return word;
+  endfunction
+
   function automatic void add_error_energy(logic [95:0] word);
     for (int r = 0; r < 4; r++)
       block_energy += sample_i(word, r) * sample_i(word, r) + sample_q(word, r) * sample_q(word, r);
@@ -599,7 +618,8 @@ module tralee_ics_tb;
     if (vector_mode) begin
       item = vector_err[s];
     end else begin
-      word = (err_pattern == ERRORS_FULL_SCALE) ? random_bin(2047) : closed_loop_error(error_block, error_bin);
+      if (err_pattern == ERRORS_MASKED) word = masked_error_bin(err_masks[error_block % 256]);
+      else word = (err_pattern == ERRORS_FULL_SCALE) ? random_bin(2047) : closed_loop_error(error_block, error_bin);
       add_error_energy(word);
       item = {error_bin == 0, word};
     end
@@ -674,6 +694,7 @@ module tralee_ics_tb;
     tx_ready_seen = 1'b0;
     tx_offer_seen = 1'b0;
     model.current = model.written;
+    model.current_hold = model.written_hold;
     if (trace)
       $display("TRACE settings %0d %0d %0d %0d 0", model.current.adapt, model.current.mu, model.current.beta,
                model.current.delta);
@@ -1000,6 +1021,10 @@ module tralee_ics_tb;
     return values;
   endfunction
 
+  function automatic logic [3:0] hold_of_registers();
+    return ring_registers[ADDRESS_CONTROL][4:1];
+  endfunction
+
   function automatic void default_ring_registers();
     ring_registers[ADDRESS_ID] = BLOCK_ID;
     ring_registers[ADDRESS_CONTROL] = 16'h0001;
@@ -1010,7 +1035,7 @@ module tralee_ics_tb;
 
   function automatic logic [15:0] register_mask(int address);
     case (address)
-      ADDRESS_CONTROL: return 16'h0001;
+      ADDRESS_CONTROL: return CONTROL_MASK;
       ADDRESS_BETA: return 16'h0007;
       default: return 16'hFFFF;
     endcase
@@ -1035,7 +1060,7 @@ module tralee_ics_tb;
     if (flit[31:30] == WRITE_REQUEST) begin
       if (address >= ADDRESS_CONTROL && address <= ADDRESS_DELTA) begin
         ring_registers[address] = flit[15:0] & register_mask(address);
-        model.settings_written(settings_of_registers(), edge_count, !core_rst_n);
+        model.settings_written(settings_of_registers(), hold_of_registers(), edge_count, !core_rst_n);
         if (trace && core_rst_n && model.opened == 0 && !model.pending)
           $display("TRACE settings %0d %0d %0d %0d 0", model.current.adapt, model.current.mu, model.current.beta,
                    model.current.delta);
@@ -1109,7 +1134,11 @@ module tralee_ics_tb;
         ring_paired = ring_accepted;
         ring_out_waiting = 1'b0;
         default_ring_registers();
-        model.settings_written(settings_of_registers(), edge_count, !core_rst_n);
+        if (ring_reset_after_capture)
+          model.settings_after(settings_of_registers(), hold_of_registers(), edge_count);
+        else
+          model.settings_written(settings_of_registers(), hold_of_registers(), edge_count, !core_rst_n);
+        ring_reset_after_capture = 1'b0;
       end
       return;
     end
@@ -1148,9 +1177,10 @@ module tralee_ics_tb;
     forever #20.0 scan_clk = ~scan_clk;
   endtask
 
-  task automatic watchdog();
+  // A second test starts a new watchdog, and the first test's watchdog then expires without effect
+  task automatic watchdog(int number);
     #(real'(watchdog_cycles) * period_ns);
-    bench_fail($sformatf("watchdog after %0d cycles", edge_count));
+    if (number == test_number) bench_fail($sformatf("watchdog after %0d cycles", edge_count));
   endtask
 
   // Waiting
@@ -1302,7 +1332,7 @@ module tralee_ics_tb;
     end
     last_response = -1;
     if (values.adapt != ring_registers[ADDRESS_CONTROL][0]) begin
-      ring_write(ADDRESS_CONTROL, {15'd0, values.adapt}, response);
+      ring_write(ADDRESS_CONTROL, {11'd0, hold_of_registers(), values.adapt}, response);
       last_response = response;
     end
     if (values.mu != ring_registers[ADDRESS_MU]) begin
@@ -1323,7 +1353,7 @@ module tralee_ics_tb;
 
   // Run steps
 
-  task automatic start_block(settings_t values);
+  task automatic start_block(settings_t values, logic [3:0] hold = 4'd0);
     longint response;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -1338,7 +1368,7 @@ module tralee_ics_tb;
     repeat (4) @(posedge ring_clk);
 
     // Settings written during core reset apply from block 0
-    if (values.adapt != 1'b1) ring_write(ADDRESS_CONTROL, {15'd0, values.adapt}, response);
+    if (values.adapt != 1'b1 || hold != 4'd0) ring_write(ADDRESS_CONTROL, {11'd0, hold, values.adapt}, response);
     if (values.mu != 16'h1000) ring_write(ADDRESS_MU, values.mu, response);
     if (values.beta != 3'd4) ring_write(ADDRESS_BETA, {13'd0, values.beta}, response);
     if (values.delta != 16'h0100) ring_write(ADDRESS_DELTA, values.delta, response);
@@ -1990,11 +2020,11 @@ module tralee_ics_tb;
 
     // Unused bits read as zero
     ring_write(ADDRESS_CONTROL, 16'hFFFE, response);
-    read_expect(ADDRESS_CONTROL, 16'h0000, "CONTROL");
+    read_expect(ADDRESS_CONTROL, 16'hFFFE & CONTROL_MASK, "CONTROL");
     ring_write(ADDRESS_BETA, 16'hFFF9, response);
     read_expect(ADDRESS_BETA, 16'h0001, "BETA");
     ring_write(ADDRESS_CONTROL, 16'h0003, response);
-    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL");
+    read_expect(ADDRESS_CONTROL, 16'h0003 & CONTROL_MASK, "CONTROL");
     ring_write(ADDRESS_BETA, 16'h0005, response);
     ring_write(ADDRESS_MU, 16'h0C00, response);
     write_latency = response - ring_in_edge[ring_accepted - 1];
@@ -2191,9 +2221,546 @@ module tralee_ics_tb;
     check_vector_counters({prefix, ".txt"});
   endtask
 
+  // Hold bits
+
+  function automatic void report_holds();
+    $display("%s: updates held per receive antenna %0d %0d %0d %0d, %0d slots in which only a held coefficient would have saturated",
+             test_name, model.held_slots[0], model.held_slots[1], model.held_slots[2], model.held_slots[3],
+             model.held_saturations);
+  endfunction
+
+  // Check a held update count that the stimulus was built to give
+  function automatic void expect_held(int antenna, int count);
+    if (model.held_slots[antenna] != count)
+      report($sformatf("stimulus held %0d updates of receive antenna %0d where %0d were planned",
+                       model.held_slots[antenna], antenna, count));
+  endfunction
+
+  // Write CONTROL, read it back and give the model the block from which it applies
+  task automatic write_control(logic [15:0] value, bit hold_traffic);
+    longint response;
+    if (hold_traffic) begin
+      tx_allow = tx_accepts + (tx_busy ? 1 : 0);
+      wait_transmit_idle();
+    end
+    ring_write(ADDRESS_CONTROL, value, response);
+    tx_allow = 64'h7FFF_FFFF_FFFF_FFFF;
+    read_expect(ADDRESS_CONTROL, value & CONTROL_MASK, "CONTROL");
+    if (core_rst_n) resolve_settings(response);
+  endtask
+
+  // Write CONTROL early in the block before the one from which it must apply
+  task automatic control_from_block(int block, logic [15:0] value);
+    wait_slots((block - 1) * BINS + 5);
+    $display("%s: CONTROL 0x%04h written in block %0d", test_name, value, block - 1);
+    write_control(value, 1'b1);
+    if (model.applied_block != block)
+      report($sformatf("CONTROL 0x%04h applies from block %0d, not from block %0d", value, model.applied_block,
+                       block));
+  endtask
+
+  // Write CONTROL with traffic running and check that it applies from the bin 0 after the block in progress
+  task automatic control_mid_block(logic [15:0] value, output longint latency);
+    longint response;
+    int block;
+    int first_bin;
+    int last_bin;
+    block = (model.opened - 1) / BINS;
+    first_bin = (model.opened - 1) % BINS;
+    ring_write(ADDRESS_CONTROL, value, response);
+    latency = response - ring_in_edge[ring_accepted - 1];
+    last_bin = model.opened - 1 - block * BINS;
+    $display("%s: CONTROL 0x%04h written from bin %0d to bin %0d of block %0d", test_name, value, first_bin,
+             last_bin, block);
+    if (first_bin < 2 || last_bin >= BINS - 2) bench_fail("the CONTROL write did not fall inside one block");
+    resolve_settings(response);
+    if (model.applied_block != block + 1)
+      report($sformatf("CONTROL 0x%04h written in block %0d applies from block %0d, not from the next block", value,
+                       block, model.applied_block));
+    read_expect(ADDRESS_CONTROL, value & CONTROL_MASK, "CONTROL");
+  endtask
+
+  task automatic run_hold_antennas();
+    logic [15:0] controls[6];
+    controls = '{16'h0003, 16'h0005, 16'h0009, 16'h0011, 16'h001F, 16'h0001};
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+    start_traffic(1);
+
+    // Hold each receive antenna alone for one block from block 3, then all four, then none
+    for (int j = 0; j < 6; j++) control_from_block(3 + j, controls[j]);
+    wait_slots(10 * BINS);
+    finish_run();
+    report_holds();
+    for (int r = 0; r < 4; r++) expect_held(r, 2 * BINS);
+    expect_events(SKIP, 0);
+    if (model.adapted_slots < 6 * BINS) report($sformatf("only %0d updates applied", model.adapted_slots));
+  endtask
+
+  task automatic run_hold_change();
+    longint write_latency;
+    longint interval;
+    longint target;
+    longint response;
+    int boundary_block;
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+    start_traffic(1);
+
+    // Hold receive antenna 3 from a write in the middle of block 4, and release it from one in block 6. Block 4 is
+    // the first whose partition 1 updates are not zero, so the held bank 3 still owes the write-back of bin 63.
+    wait_slots(4 * BINS + 16);
+    control_mid_block(16'h0011, write_latency);
+    wait_slots(6 * BINS + 30);
+    control_mid_block(16'h0001, write_latency);
+
+    // Hold antennas 0 and 1 with a write whose capture meets the start of block 8. Either block may take it.
+    wait_slots(8 * BINS - 3);
+    interval = (model.slot_accept[model.opened - 1] - model.slot_accept[model.opened - 11]) / 10;
+    target = model.slot_accept[model.opened - 1] + (8 * BINS - model.opened + 1) * interval - write_latency;
+    while (edge_count < target) @(posedge core_clk);
+    ring_write(ADDRESS_CONTROL, 16'h0007, response);
+    resolve_settings(response);
+    boundary_block = model.applied_block;
+    read_expect(ADDRESS_CONTROL, 16'h0007, "CONTROL");
+
+    // Release them in the middle of block 9
+    wait_slots(9 * BINS + 20);
+    control_mid_block(16'h0001, write_latency);
+    wait_slots(11 * BINS);
+    finish_run();
+    report_holds();
+    expect_held(0, (10 - boundary_block) * BINS);
+    expect_held(1, (10 - boundary_block) * BINS);
+    expect_held(2, 0);
+    expect_held(3, 2 * BINS);
+    expect_events(SKIP, 0);
+  endtask
+
+  task automatic run_hold_adapt();
+    settings_t values;
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+    start_traffic(1);
+
+    // Hold antennas 1 and 3 with ADAPT clear, so that nothing adapts in block 3
+    control_from_block(3, 16'h0014);
+
+    // Set ADAPT again: antennas 0 and 2 adapt in block 4
+    control_from_block(4, 16'h0015);
+
+    // Change MU alone, which carries the hold bits into block 5
+    wait_slots(4 * BINS + 5);
+    values = '{adapt: 1'b1, mu: 16'h1800, beta: 3'd4, delta: 16'h0100};
+    write_settings(values, 1'b1);
+    if (model.applied_block != 5) report($sformatf("MU applies from block %0d, not from block 5", model.applied_block));
+    read_expect(ADDRESS_CONTROL, 16'h0015, "CONTROL after a write of MU");
+
+    // Clear the hold bits, so that every antenna adapts from block 6
+    control_from_block(6, 16'h0001);
+    wait_slots(8 * BINS);
+    finish_run();
+    report_holds();
+    expect_held(0, 0);
+    expect_held(1, 2 * BINS);
+    expect_held(2, 0);
+    expect_held(3, 2 * BINS);
+    expect_events(SKIP, 0);
+    if (model.adapted_slots < 4 * BINS) report($sformatf("only %0d updates applied", model.adapted_slots));
+  endtask
+
+  task automatic run_hold_core_reset();
+    int ticket;
+    longint response;
+    start_block(DEFAULT_SETTINGS, 4'b0011);
+    read_expect(ADDRESS_CONTROL, 16'h0007, "CONTROL");
+    start_traffic(1);
+
+    // Reset the core alone in block 4, with an error bin offered, once block 3 has held antennas 0 and 1
+    wait_slots(4 * BINS + 40);
+    report_holds();
+    expect_held(0, BINS + 40);
+    expect_held(1, BINS + 40);
+    do begin
+      @(posedge core_clk);
+      #(DRIVE_NS * 1.5);
+    end while (!err_busy);
+    core_rst_n = 1'b0;
+    source_block = 0;
+    source_bin = 0;
+    core_cycles(20);
+
+    // Hold antennas 2 and 3 instead, written while the core is in reset
+    ring_write(ADDRESS_CONTROL, 16'h0019, response);
+    read_expect(ADDRESS_CONTROL, 16'h0019, "CONTROL during core reset");
+
+    // Read CONTROL as the first ring access after the release, with transfers offered from its first cycle
+    @(posedge core_clk);
+    #(DRIVE_NS / 2.0);
+    core_rst_n = 1'b1;
+    ticket = ring_push(READ_REQUEST, 0, ADDRESS_CONTROL, 16'h0000);
+    $display("%s: core reset released at cycle %0d", test_name, edge_count);
+    ring_wait(ticket);
+    if (ring_result[ticket][15:0] !== 16'h0019)
+      report($sformatf("CONTROL reads 0x%04h in the first access after core reset, expected 0x0019",
+                       ring_result[ticket][15:0]));
+    while (!tx_ready_seen) @(posedge core_clk);
+    read_expect(ADDRESS_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK after core reset");
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS after core reset");
+
+    // Let the ring's bits apply from block 0
+    wait_slots(6 * BINS);
+    finish_run();
+    report_holds();
+    expect_held(0, 0);
+    expect_held(1, 0);
+    if (model.held_slots[2] < 3 * BINS || model.held_slots[3] != model.held_slots[2])
+      report($sformatf("antennas 2 and 3 were held in %0d and %0d slots after the reset, planned %0d each",
+                       model.held_slots[2], model.held_slots[3], 3 * BINS));
+  endtask
+
+  // Return the slot in progress at a cycle, the last one whose transmit bin was accepted by then
+  function automatic int slot_at(longint cycle);
+    int s;
+    s = model.opened - 1;
+    while (s > 0 && model.slot_accept[s] > cycle) s--;
+    return s;
+  endfunction
+
+  function automatic string slot_name(longint cycle);
+    int s;
+    s = slot_at(cycle);
+    return $sformatf("bin %0d of block %0d", s % BINS, s / BINS);
+  endfunction
+
+  // Check the updates held per receive antenna since a snapshot, the same count for all four
+  function automatic void expect_held_since(int snapshot[4], int count, string stage);
+    for (int r = 0; r < 4; r++)
+      if (model.held_slots[r] - snapshot[r] != count)
+        report($sformatf("%s: %0d updates of receive antenna %0d held, planned %0d", stage,
+                         model.held_slots[r] - snapshot[r], r, count));
+  endfunction
+
+  task automatic wait_modelled(int slots);
+    longint start;
+    start = edge_count;
+    while (model.done < slots) begin
+      @(posedge core_clk);
+      if (edge_count - start > 6000)
+        bench_fail($sformatf("the bench model stopped at slot %0d of %0d", model.done, slots));
+    end
+  endtask
+
+  // Reset the ring after the core has captured a CONTROL write of every hold bit in bin 62 or 63 of a block, and
+  // before the ring answers it. The write still applies from the next block, and the defaults only from the block
+  // after, because they reach the core once that bin 0 slot has started.
+  task automatic hold_reset_after_capture(int block);
+    longint write_latency;
+    int latency;
+    int write_ticket;
+    int read_ticket;
+    longint reset_cycle;
+    longint release_cycle;
+    int held_at[4];
+    int adapted_at;
+
+    // Time a CONTROL write under traffic, in ring cycles from its acceptance to its answer
+    wait_slots((block - 1) * BINS + 10);
+    write_ticket = ring_tickets;
+    control_mid_block(16'h0001, write_latency);
+    latency = int'(ring_result_ring_edge[write_ticket] - ring_in_ring_edge[write_ticket]);
+    $display("%s: a CONTROL write is answered %0d ring cycles after the ring takes it", test_name, latency);
+    held_at = model.held_slots;
+
+    // Offer the write once bin 62 is accepted, and assert the reset in the ring cycle before its answer. The ring
+    // answers a write only once the core has captured it, so the reset falls between the two.
+    wait_slots(block * BINS + 63);
+    @(posedge ring_clk);
+    write_ticket = ring_push(WRITE_REQUEST, 0, ADDRESS_CONTROL, 16'h001F);
+    do begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end while (ring_accepted <= write_ticket || ring_edge < ring_in_ring_edge[write_ticket] + latency - 2);
+    ring_reset_after_capture = 1'b1;
+    ring_rst_n = 1'b0;
+    reset_cycle = edge_count;
+    $display("%s: CONTROL 0x001F taken by the ring at cycle %0d in %s, ring reset at cycle %0d in %s", test_name,
+             ring_in_edge[write_ticket], slot_name(ring_in_edge[write_ticket]), reset_cycle, slot_name(reset_cycle));
+    if (slot_at(ring_in_edge[write_ticket]) != block * BINS + 62 || slot_at(reset_cycle) > block * BINS + 63)
+      bench_fail("the CONTROL write and the ring reset missed bins 62 and 63");
+    repeat (3) @(posedge ring_clk);
+
+    // Read CONTROL in the first ring cycle after the reset
+    read_ticket = ring_push(READ_REQUEST, 0, ADDRESS_CONTROL, 16'h0000);
+    #(RING_DRIVE_NS / 2.0);
+    ring_rst_n = 1'b1;
+    release_cycle = edge_count;
+    $display("%s: ring reset released at cycle %0d, %0d cycles after it was asserted", test_name, release_cycle,
+             release_cycle - reset_cycle);
+    if (ring_result_valid[write_ticket]) bench_fail("the CONTROL write was answered before the ring reset");
+    ring_wait(read_ticket);
+    if (ring_result[read_ticket][15:0] !== 16'h0001)
+      report($sformatf("CONTROL reads 0x%04h in the first access after ring reset, expected 0x0001",
+                       ring_result[read_ticket][15:0]));
+
+    // Check that the captured write holds every antenna in the next block
+    resolve_settings(-1);
+    $display("%s: bin 0 of block %0d accepted %0d cycles after the release", test_name, block + 1,
+             model.slot_accept[(block + 1) * BINS] - release_cycle);
+    if (model.applied_block != block + 1)
+      report($sformatf("CONTROL 0x001F captured before the ring reset applies from block %0d, not from block %0d",
+                       model.applied_block, block + 1));
+    expect_held_since(held_at, 0, "before the captured write");
+    held_at = model.held_slots;
+    adapted_at = model.adapted_slots;
+    wait_modelled((block + 1) * BINS + 1);
+
+    // Check that the defaults follow one block later, so that APPLIED_BLOCK moves a second time
+    resolve_settings(-1);
+    if (model.applied_block != block + 2)
+      report($sformatf("defaults after the ring reset apply from block %0d, not from block %0d", model.applied_block,
+                       block + 2));
+    expect_held_since(held_at, BINS, $sformatf("block %0d", block + 1));
+    if (model.adapted_slots != adapted_at)
+      report($sformatf("%0d updates applied in block %0d, which is held", model.adapted_slots - adapted_at,
+                       block + 1));
+    held_at = model.held_slots;
+    adapted_at = model.adapted_slots;
+    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL after the ring reset");
+
+    wait_modelled((block + 3) * BINS);
+    expect_held_since(held_at, 0, $sformatf("block %0d", block + 2));
+    if (model.adapted_slots - adapted_at < BINS)
+      report($sformatf("only %0d updates applied in block %0d, with the defaults", model.adapted_slots - adapted_at,
+                       block + 2));
+  endtask
+
+  // Hold every antenna from a block, and release a ring reset a few tens of cycles before the bin 0 slot of the
+  // next. The defaults reach the core within about 40 cycles of the release and apply from the first bin 0 slot
+  // after that, so either block may take them, and every block before it runs held.
+  task automatic hold_reset_before_block(int block);
+    longint interval;
+    longint target;
+    longint release_cycle;
+    longint lead;
+    int ticket;
+    int first;
+    int last;
+    int held_at[4];
+    int adapted_at;
+
+    control_from_block(block, 16'h001F);
+    held_at = model.held_slots;
+    adapted_at = model.adapted_slots;
+
+    // Aim the release 23 cycles before the bin 0 expected from the recent transmit spacing
+    wait_slots(block * BINS + 62);
+    interval = (model.slot_accept[model.opened - 1] - model.slot_accept[model.opened - 11]) / 10;
+    target = model.slot_accept[model.opened - 1] + 3 * interval - 23;
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b0;
+    $display("%s: ring reset at cycle %0d in %s", test_name, edge_count, slot_name(edge_count));
+    while (edge_count + 3 < target) @(posedge core_clk);
+
+    // Read CONTROL in the first ring cycle after the reset
+    ticket = ring_push(READ_REQUEST, 0, ADDRESS_CONTROL, 16'h0000);
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS / 2.0);
+    ring_rst_n = 1'b1;
+    release_cycle = edge_count;
+    $display("%s: ring reset released at cycle %0d in %s", test_name, release_cycle, slot_name(release_cycle));
+    ring_wait(ticket);
+    if (ring_result[ticket][15:0] !== 16'h0001)
+      report($sformatf("CONTROL reads 0x%04h in the first access after ring reset, expected 0x0001",
+                       ring_result[ticket][15:0]));
+
+    // Check the block of the defaults against the first bin 0 slots after the release and 40 cycles after it
+    resolve_settings(-1);
+    lead = model.slot_accept[(block + 1) * BINS] - release_cycle;
+    $display("%s: released %0d cycles before bin 0 of block %0d, defaults apply from block %0d", test_name, lead,
+             block + 1, model.applied_block);
+    if (lead < 10 || lead > 40) bench_fail("the ring reset release missed the cycles before bin 0");
+    first = model.first_block_after(release_cycle);
+    last = model.first_block_after(release_cycle + 40);
+    if (model.applied_block < first || model.applied_block > last)
+      report($sformatf("defaults after a release %0d cycles before bin 0 apply from block %0d, not from block %0d to %0d",
+                       lead, model.applied_block, first, last));
+    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL after the ring reset");
+
+    // Every antenna is held up to that block and adapts from it
+    wait_modelled((model.applied_block + 1) * BINS);
+    expect_held_since(held_at, (model.applied_block - block) * BINS,
+                      $sformatf("blocks %0d to %0d", block, model.applied_block - 1));
+    if (model.adapted_slots - adapted_at < BINS)
+      report($sformatf("only %0d updates applied from block %0d, with the defaults", model.adapted_slots - adapted_at,
+                       model.applied_block));
+  endtask
+
+  task automatic run_hold_ring_reset();
+    int ticket;
+    int block;
+    int release_bin;
+    start_block(DEFAULT_SETTINGS, 4'hF);
+    measure_latency = 1'b1;
+    start_traffic(1);
+
+    // Reset the ring in block 3, with every antenna held, while it handles a read of the core
+    wait_slots(3 * BINS + 24);
+    ticket = ring_push(READ_REQUEST, 0, ADDRESS_BLOCK_COUNT, 16'h0000);
+    while (ring_accepted <= ticket) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b0;
+    $display("%s: ring reset at cycle %0d", test_name, edge_count);
+    repeat (4) @(posedge ring_clk);
+
+    // Read CONTROL in the first ring cycle after the reset
+    ticket = ring_push(READ_REQUEST, 0, ADDRESS_CONTROL, 16'h0000);
+    #(RING_DRIVE_NS / 2.0);
+    ring_rst_n = 1'b1;
+    block = (model.opened - 1) / BINS;
+    release_bin = (model.opened - 1) % BINS;
+    $display("%s: ring reset released at cycle %0d, in bin %0d of block %0d", test_name, edge_count, release_bin,
+             block);
+    if (release_bin > 48) bench_fail("the ring reset ended too late in its block to tell the next bin 0");
+    ring_wait(ticket);
+    if (ring_result[ticket][15:0] !== 16'h0001)
+      report($sformatf("CONTROL reads 0x%04h in the first access after ring reset, expected 0x0001",
+                       ring_result[ticket][15:0]));
+
+    // Check that the defaults apply from the next bin 0
+    resolve_settings(-1);
+    if (model.applied_block != block + 1)
+      report($sformatf("defaults after ring reset apply from block %0d, not from block %0d", model.applied_block,
+                       block + 1));
+    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL after ring reset");
+    check_counters();
+    wait_slots(7 * BINS);
+    finish_run();
+    report_holds();
+    for (int r = 0; r < 4; r++) expect_held(r, (model.applied_block - 3) * BINS);
+    if (model.adapted_slots < (7 - model.applied_block) * BINS)
+      report($sformatf("only %0d updates applied after the ring reset", model.adapted_slots));
+
+    // Resume traffic for two more ring resets near a bin 0
+    start_traffic(1);
+    block = model.opened / BINS + 1;
+    hold_reset_after_capture(block);
+    hold_reset_before_block(block + 4);
+    finish_run();
+    report_holds();
+    expect_events(SKIP, 0);
+  endtask
+
+  task automatic run_hold_register();
+    longint response;
+    logic [15:0] value;
+    start_block(DEFAULT_SETTINGS);
+    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL after reset");
+
+    // Write each bit alone, every bit, the unused bits and random words
+    for (int b = 0; b < 16; b++) begin
+      value = 16'h0001 << b;
+      ring_write(ADDRESS_CONTROL, value, response);
+      read_expect(ADDRESS_CONTROL, value & CONTROL_MASK, $sformatf("CONTROL after 0x%04h", value));
+    end
+    ring_write(ADDRESS_CONTROL, 16'hFFFF, response);
+    read_expect(ADDRESS_CONTROL, 16'h001F, "CONTROL after 0xFFFF");
+    ring_write(ADDRESS_CONTROL, 16'hFFE0, response);
+    read_expect(ADDRESS_CONTROL, 16'h0000, "CONTROL after 0xFFE0");
+    for (int j = 0; j < 16; j++) begin
+      value = 16'(random32());
+      ring_write(ADDRESS_CONTROL, value, response);
+      read_expect(ADDRESS_CONTROL, value & CONTROL_MASK, $sformatf("CONTROL after 0x%04h", value));
+    end
+
+    // Hold antenna 2 with every unused bit set, and check that the core takes exactly that
+    ring_write(ADDRESS_CONTROL, 16'hFFE9, response);
+    read_expect(ADDRESS_CONTROL, 16'h0009, "CONTROL after 0xFFE9");
+    read_expect(ADDRESS_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK");
+    read_expect(ADDRESS_STATUS, 16'h0001, "STATUS");
+    measure_latency = 1'b1;
+    start_traffic(1);
+    wait_slots(5 * BINS);
+    finish_run();
+    report_holds();
+    expect_held(0, 0);
+    expect_held(1, 0);
+    expect_held(3, 0);
+    if (model.held_slots[2] < 2 * BINS)
+      report($sformatf("antenna 2 held in %0d slots, planned %0d or more", model.held_slots[2], 2 * BINS));
+  endtask
+
+  task automatic run_hold_counters();
+    // Drive antennas 0 and 1 alone in error blocks 0 to 2 and all four later, and end error block 3 at bin 40.
+    // The largest step makes nearly every update of a driven antenna saturate.
+    err_pattern = ERRORS_MASKED;
+    for (int m = 0; m < 3; m++) err_masks[m] = 4'b0011;
+    err_shorts = '{3 * BINS + 40};
+    start_block('{adapt: 1'b1, mu: 16'hFFFF, beta: 3'd0, delta: 16'h0000}, 4'b0011);
+    measure_latency = 1'b1;
+    start_traffic(1);
+
+    // Hold the two driven antennas in blocks 3 and 4, so that no coefficient may saturate
+    wait_slots(4 * BINS + 20);
+    check_counter(COEF_SAT);
+    check_counter(SKIP);
+    if (model.events[COEF_SAT] != 0) report("the model saturated a coefficient while every driven antenna was held");
+
+    // Hold the other two in block 5, where every update saturates, and all four in block 6, which skips 24 bins
+    control_from_block(5, 16'h0019);
+    control_from_block(6, 16'h001F);
+    control_from_block(7, 16'h0001);
+    wait_slots(6 * BINS + 50);
+    check_counter(COEF_SAT);
+    check_counter(SKIP);
+    wait_slots(8 * BINS);
+    finish_run();
+    report_holds();
+    expect_events(SKIP, 24);
+    expect_events(ERR_FRAMING, 1);
+    if (model.held_saturations < 2 * BINS)
+      report($sformatf("only %0d slots in which only held coefficients would have saturated", model.held_saturations));
+    if (model.events[COEF_SAT] < BINS)
+      report($sformatf("only %0d slots saturated a coefficient", model.events[COEF_SAT]));
+  endtask
+
+  // Run the open-loop vectors of release 1.1 after every hold bit has been set and cleared again
+  task automatic run_hold_clear();
+    string prefix;
+    longint response;
+    if (!$value$plusargs("vectors=%s", prefix)) prefix = "tests/cases/open_loop";
+    read_vectors({prefix, "_tx.hex"}, 0);
+    read_vectors({prefix, "_err.hex"}, 1);
+    read_vectors({prefix, "_est.hex"}, 2);
+    if (vector_tx.size() == 0 || vector_est.size() != vector_tx.size() || vector_err.size() == 0)
+      bench_fail("vector files are empty or do not match");
+    vector_mode = 1'b1;
+    start_block(DEFAULT_SETTINGS);
+    measure_latency = 1'b1;
+
+    // Set and clear the bits before the first transmit bin, so that the last write applies from block 0
+    ring_write(ADDRESS_CONTROL, 16'h001F, response);
+    read_expect(ADDRESS_CONTROL, 16'h001F, "CONTROL with every hold bit");
+    ring_write(ADDRESS_CONTROL, 16'h0001, response);
+    read_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL with the hold bits cleared");
+    read_expect(ADDRESS_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK");
+
+    foreach (vector_tx[j]) tx_queue.push_back(vector_tx[j]);
+    tx_spacing = 1;
+    err_enable = 1'b1;
+    wait_transmit_idle();
+    finish_run();
+    if (observed_count != vector_est.size())
+      report($sformatf("%0d estimates for %0d vector words", observed_count, vector_est.size()));
+    check_vector_counters({prefix, ".txt"});
+  endtask
+
   // Bench state
 
-  task automatic initialize();
+  // Clear everything but the clocks and ports
+  function automatic void clear_bench();
     model = new();
     error_count = 0;
     first_error = "";
@@ -2228,6 +2795,7 @@ module tralee_ics_tb;
     tx_offer_seen = 1'b0;
     tx_accepts = 0;
     tx_last_accept = -1000;
+    tx_queue.delete();
     tx_spacing_low = 0;
     tx_spacing_high = 0;
     tx_idle_percent = 0;
@@ -2254,10 +2822,12 @@ module tralee_ics_tb;
     err_release = 1'b0;
     err_busy = 1'b0;
     err_item = '0;
+    err_queue.delete();
     err_last_outcome = TAKEN;
     err_burst = 1'b0;
     err_excused_edge = 0;
     err_pending_slot = -1;
+    for (int b = 0; b < 256; b++) err_masks[b] = 4'hF;
     for (int j = 0; j < 4; j++) err_outcomes[j] = 0;
     error_energy = 0;
     block_energy = 0;
@@ -2288,10 +2858,14 @@ module tralee_ics_tb;
     link_error_offered = 1'b0;
     link_transmit_offered = 1'b0;
     vector_mode = 1'b0;
+    vector_tx.delete();
+    vector_err.delete();
+    vector_est.delete();
 
     ring_edge = 0;
     ring_busy = 1'b0;
     ring_item = '0;
+    ring_queue.delete();
     ring_out_percent = 100;
     ring_tickets = 0;
     ring_accepted = 0;
@@ -2301,6 +2875,7 @@ module tralee_ics_tb;
     ring_out_waiting_flit = '0;
     ring_in_reset = 1'b0;
     ring_held_at_release = 1'b0;
+    ring_reset_after_capture = 1'b0;
     default_ring_registers();
 
     // Draw leakage paths of about -20 dB
@@ -2311,7 +2886,10 @@ module tralee_ics_tb;
             channel_i[p][r][t][k] = random_range(-2000, 2000);
             channel_q[p][r][t][k] = random_range(-2000, 2000);
           end
+  endfunction
 
+  task automatic initialize();
+    clear_bench();
     core_clk = 1'b0;
     ring_clk = 1'b0;
     scan_clk = 1'b0;
@@ -2333,38 +2911,36 @@ module tralee_ics_tb;
     ring_out_ready = 1'b1;
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
-    if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns)) ring_phase_ns = 11.0;
-    trace = $test$plusargs("trace");
-    strict_output = $test$plusargs("strict_output");
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
-    initialize();
-    $display("%s: seed %0d, core_clk %.3f ns, ring_clk 50 ns from %.1f ns", test_name, seed, period_ns, ring_phase_ns);
+  // Split "A,B" into the two tests of a run
+  function automatic void split_tests(string list);
+    test_name = list;
+    second_name = "";
+    paired = 1'b0;
+    for (int j = 0; j < list.len() && !paired; j++)
+      if (list[j] == ",") begin
+        test_name = list.substr(0, j - 1);
+        second_name = list.substr(j + 1, list.len() - 1);
+        paired = 1'b1;
+      end
+  endfunction
 
-    case (test_name)
-      "workload": watchdog_cycles = 50000;
-      "ring": watchdog_cycles = 30000;
-      "vectors": watchdog_cycles = 60000;
-      "backpressure": watchdog_cycles = 40000;
-      "fullscale": watchdog_cycles = 90000;
-      "core_reset": watchdog_cycles = 300000;
-      "deadline": watchdog_cycles = 60000;
-      "status_reset": watchdog_cycles = 250000;
-      default: watchdog_cycles = 25000;
+  function automatic longint watchdog_limit(string name);
+    case (name)
+      "workload": return 50000;
+      "ring": return 30000;
+      "vectors": return 60000;
+      "backpressure": return 40000;
+      "fullscale": return 90000;
+      "core_reset": return 300000;
+      "deadline": return 60000;
+      "status_reset": return 250000;
+      "hold_antennas", "hold_change", "hold_adapt", "hold_core_reset", "hold_ring_reset", "hold_register",
+      "hold_counters", "hold_clear": return 50000;
+      default: return 25000;
     endcase
-    fork
-      core_clock();
-      ring_clock();
-      scan_clock();
-      core_agent();
-      core_reset_watch();
-      ring_agent();
-      watchdog();
-    join_none
+  endfunction
 
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "saturated": run_saturated();
@@ -2378,8 +2954,80 @@ module tralee_ics_tb;
       "fullscale": run_fullscale();
       "vectors": run_vectors();
       "status_reset": run_status_reset();
+      "hold_antennas": run_hold_antennas();
+      "hold_change": run_hold_change();
+      "hold_adapt": run_hold_adapt();
+      "hold_core_reset": run_hold_core_reset();
+      "hold_ring_reset": run_hold_ring_reset();
+      "hold_register": run_hold_register();
+      "hold_counters": run_hold_counters();
+      "hold_clear": run_hold_clear();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // Reset both domains after the first test of a run, then clear the bench for the second
+  task automatic start_second_test();
+    // Change the resets away from the edges at which the agents sample. A check would otherwise see outputs
+    // that the reset has not reached yet, or the short release at the start of start_block.
+    @(posedge core_clk);
+    #(DRIVE_NS * 1.5);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    $display("%s: core and ring reset at cycle %0d", test_name, edge_count);
+    repeat (2) @(posedge ring_clk);
+    @(negedge core_clk);
+    #(DRIVE_NS);
+    if (error_count > 0) conclude();
+    $display("%s: passed", test_name);
+
+    // Start the second test with its seed and watchdog, as a separate run would
+    test_name = second_name;
+    seed = second_seed;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+    clear_bench();
+    $display("%s: seed %0d, second test of the run from %.0f ns", test_name, seed, $realtime);
+    watchdog_cycles = watchdog_limit(test_name);
+    test_number = 2;
+    fork
+      watchdog(2);
+    join_none
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    split_tests(test_list);
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("seed2=%d", second_seed)) second_seed = seed;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
+    if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns)) ring_phase_ns = 11.0;
+    trace = $test$plusargs("trace");
+    strict_output = $test$plusargs("strict_output");
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+    initialize();
+    $display("%s: seed %0d, core_clk %.3f ns, ring_clk 50 ns from %.1f ns", test_name, seed, period_ns, ring_phase_ns);
+
+    watchdog_cycles = watchdog_limit(test_name);
+    test_number = 1;
+    fork
+      core_clock();
+      ring_clock();
+      scan_clock();
+      core_agent();
+      core_reset_watch();
+      ring_agent();
+      watchdog(1);
+    join_none
+
+    run_test();
+    if (paired) begin
+      first_latency = measure_latency ? max_latency : -1;
+      start_second_test();
+      run_test();
+
+      // Sign-off keeps the last FIGURE line of each name. End with the larger latency of the two tests.
+      if (measure_latency && first_latency > max_latency) $display("FIGURE latency_cycles %0d", first_latency);
+    end
     conclude();
   end
 
