@@ -79,10 +79,10 @@
       "+test=saturated,hold_counters +seed=2 +seed2=18",
       "+test=backpressure +seed=3",
       "+test=deadline,hold_antennas +seed=4 +seed2=12",
-      "+test=framing +seed=5",
+      "+test=framing,tag_alias +seed=5 +seed2=19",
       "+test=core_reset,hold_core_reset +seed=6 +seed2=15",
       "+test=ring_reset,hold_ring_reset +seed=7 +seed2=16",
-      "+test=mute +seed=8",
+      "+test=mute,core_reset_read +seed=8 +seed2=20",
       "+test=ring,hold_register +seed=9 +seed2=17",
       "+test=fullscale,hold_adapt +seed=10 +seed2=14",
       "+test=vectors,hold_clear",

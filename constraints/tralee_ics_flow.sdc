@@ -65,8 +65,8 @@ set_max_delay 50.000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between core_clk and ring_clk
-# Settings and counter snapshots cross by a toggle handshake, and each word is held until the far side has synchronized the toggle.
-# Bound every crossing to one core_clk period so that a word settles before its toggle is seen, and drop the hold check.
+# Settings and counter snapshots cross by a four-phase level handshake. Each word is loaded no later than the level that qualifies it and is held until the handshake is idle again.
+# Bound every crossing to one core_clk period so that a word settles before the far side's synchronizer shows the level, and drop the hold check.
 set_max_delay 8.680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 8.680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

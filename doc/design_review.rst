@@ -184,8 +184,11 @@ Second review
      - S
      - A core reset alone leaves the core on default settings while the ring
        shows programmed ones. A ring reset alone is undefined.
-     - Both handshake ends return to idle after either reset, and the ring
-       sends all settings again. ``tx_ready`` stays low until they are
+     - A ring reset returns both handshake ends to idle. A core reset
+       leaves the core end's acknowledge as it stands, so a request
+       acknowledged before the reset is finished without a second capture,
+       and one not yet acknowledged is captured after the release. The ring
+       then sends all settings again. ``tx_ready`` stays low until they are
        loaded. A ring reset applies the defaults at the next block boundary.
      - ``test=core_reset``; ``test=ring_reset``
 
@@ -216,13 +219,13 @@ six inverting stages.
        requirement asks for each routed arrival within 150 ps of plan. A
        group planned at 0 could pass with members spread by 0.3 ns either
        way. In trial 19d ``bank_data[98]`` was already +0.132 ns off.
-     - The check judges every macro on its own, as the specification gives
-       each macro an offset, and each register group by its mean, and
-       prints each group's worst pin. Every register pin is held by the
-       skew limit. Holding each pin of a register group within 150 ps would
-       give those groups a tighter spread than the skew limit gives the
-       rest, which the specification does not ask.
-     - ``make clock-check-cts``; ``make clock-check`` on the final block
+     - The check judges every clock pin of every planned group on its own,
+       macros and registers alike, at both corners, and fails on any pin
+       more than 150 ps off its plan. It prints each group's pin count and
+       its worst pin with arrival, plan and error.
+     - ``make clock-check-cts``; ``make clock-check`` on the final block;
+       ``make clock-check-fault`` (one accumulator pin delayed, group mean
+       within 150 ps)
    * - C2
      - M
      - The plan put the gates 0.6 ns ahead of the registers, where the

@@ -258,19 +258,11 @@ is in reset. The exact behaviour at the ports is in the interface document
      - Write the settings again after a ring reset, and repeat any request
        that the block dropped.
 
+A status read that meets a core reset returns the register's value from
+before the reset or its reset value, never a mix of the two.
+
 In test mode both synchronizers are bypassed, so each reset acts straight
 from its pin. Hold both resets high while shifting.
-
-Do not pulse ``core_rst_n`` while a status read is in flight on the ring. If
-the core is reset just after it has acknowledged a read, the ring's request
-is still high when the reset is released, and the core end loads its
-snapshot again about four core cycles later. That load can fall within the
-``ring_clk`` period in which the ring node takes the snapshot, so the word
-read can mix old and cleared counters. The testbench sweeps short core
-resets across 168 status reads (``test=core_reset``), and every answer is the
-old value or zero. A mixed word needs the two clocks to sample within one
-cell delay of each other, which zero-delay simulation of the RTL and the
-netlists cannot show.
 
 Transform chain and core reset
 ------------------------------
@@ -303,8 +295,8 @@ accepts no more transmit or error bins. The slot in flight completes, its
 estimate is offered as usual, and the datapath clocks then stop. The estimate
 clock stops once the output buffer is empty, so back-pressure on
 ``est_ready`` keeps only the output stage running. The register ring stays
-usable while muted, and ``STATUS.MUTED`` reads 1 once the clocks have
-stopped. Clearing ``mute`` restarts the clocks, and block counting continues
+usable while muted, and ``STATUS.MUTED`` reads 1 once the datapath clocks
+and the estimate clock have stopped. Clearing ``mute`` restarts the clocks, and block counting continues
 where it stopped. Cycle-level behaviour is in the interface document
 (Tralee-ICS interface, section "Mute").
 
@@ -450,5 +442,3 @@ What was not checked
   the fast corner that the kit gives for the macros.
 - Scan capture and at-speed test are not constrained, since only the
   ``func`` and ``shift`` modes are defined.
-- The ring hazard of a core reset during a status read, described under
-  Resets, is simulated only without delays, which cannot show the mixed word.

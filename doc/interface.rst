@@ -201,10 +201,11 @@ Normal operation
 The transmit source delivers blocks of 64 bins, bin 0 marked by ``tx_first``.
 Each accepted transmit bin k of block n produces exactly one estimate, for
 bin k of block n, and estimates leave in the order of the transmit bins. The
-estimate of bin 0 carries ``est_first``. With ``est_ready`` held high, the
-estimate's ``est_valid`` rises at most 16 cycles after the transmit bin was
-accepted. The block accepts a transmit bin at most every 24 cycles. The
-channel delivers one every 30.
+estimate of bin 0 carries ``est_first``. With ``est_ready`` held high, and
+counting the edge that accepts the transmit bin as edge 0, ``est_valid`` is
+high after edge 16 at the latest. Under continuous offer the block accepts a
+bin that opens a slot every 24 cycles, never sooner, and a bin that it drops
+in any cycle. The channel delivers one every 30.
 
 The receive path returns one error block for each estimate block, in order,
 and error bin 0 is marked by ``err_first``. Error block m adapts the
@@ -217,9 +218,15 @@ block m. An error bin accepted after its deadline is counted in
 ``LATE_COUNT`` and dropped. A slot whose error bin is missing at that point
 skips its update and counts it in ``SKIP_COUNT``.
 
-``err_ready`` is low while the previous error block's entry for the same bin
-still waits for its slot, so a fast receive path is held back rather than
-overwriting data. It is also low for up to one slot while an accepted error
+``err_ready`` is low while the entry of the same bin still holds an earlier
+error block that waits for its slot, and while the expected error bin has not
+yet opened. Error bin k of block m opens in the cycle after transmit bin k of
+block m-1 is accepted, because that slot is the last one before block m+3
+that compares the same 2-bit block tag. The next bin can also carry
+``err_first`` and start block m+1, so while entry 0 is empty ``err_ready`` is
+also low until bin 0 of block m+1 has opened. A fast receive path is held back
+in this way rather than overwriting data or being taken for another error
+block. ``err_ready`` is also low for up to one slot while an accepted error
 bin waits to be written into the error buffer.
 
 Transmit and error blocks are counted from 0 after each core reset. Transmit
@@ -233,8 +240,8 @@ Back-pressure
 -------------
 
 The output holds two estimates. A slot starts only when there is room for its
-estimate, so ``est_ready`` low for long stops ``tx_ready`` after at most two
-further transmit bins. No estimate is lost or repeated under back-pressure,
+estimate, so ``est_ready`` low for long stops ``tx_ready``, for every bin,
+after at most two further bins that open slots. No estimate is lost or repeated under back-pressure,
 and latency figures are only stated with ``est_ready`` high.
 
 Framing
@@ -260,9 +267,11 @@ Framing
    * - Error bin with ``err_first`` while error bin k is expected, k from 1 to 63
      - ``ERR_FRAMING_COUNT`` increments by one. Bins k to 63 of the current
        error block are absent, and their slots skip their updates. The bin is
-       taken as bin 0 of the next error block. If the entry of bin 0 still
-       holds the previous error block, waiting for its slot, the bin is
-       accepted and dropped, and counts only as this framing event
+       taken as bin 0 of the next error block. If entry 0 still holds an
+       earlier error block, the bin is accepted and dropped, the next error
+       block has started with bin 1 expected, and it counts only as this
+       framing event. If entry 0 is empty, the bin is accepted only once bin 0
+       of the next error block has opened, as Normal operation states
    * - Error bin without ``err_first`` while error bin 0 is expected
      - The bin is accepted and dropped. ``ERR_FRAMING_COUNT`` increments by
        one for each dropped bin, except during the discard after core reset
@@ -306,10 +315,10 @@ at edge c, no transmit or error bin is accepted at edge c+2 or later while it
 stays high. The slot in flight completes and its estimate is offered as usual.
 The datapath clocks then stop, and the estimate clock stops once the output
 holds no estimate. Every state is kept while muted. ``STATUS.MUTED`` reads 1
-once the clocks are stopped.
+once the datapath clocks and the estimate clock have stopped.
 
 If ``mute`` is low at edge c, the clocks restart and the ports may accept
-again from edge c+3 on. Block and bin counting continue where they stopped.
+again from edge c+3 on, and not before. Block and bin counting continue where they stopped.
 
 The ring registers remain fully usable while muted, including reads of the
 core counters.
@@ -341,11 +350,11 @@ The configuration ring passes 32-bit flits from node to node. Each flit is
 A request with a hop count other than zero is passed on with the hop count
 less one. A request with hop count zero is for this block: it is executed and
 replaced by its response, with the same address, hop count zero, and the
-register's value as data (the value written, for a write). Responses are
+register's value as data (for a write, the flit's write data unchanged). Responses are
 passed on unchanged. The block handles one flit at a time, so flits leave in
 the order in which they arrived, at the earliest one ``ring_clk`` cycle after
-their acceptance. A read or write that needs the core takes up to about 20
-``ring_clk`` cycles. While ``core_rst_n`` is low such a read is answered at
+their acceptance. A read or write that needs the core takes at most 20
+``ring_clk`` cycles from its acceptance to its response. While ``core_rst_n`` is low such a read is answered at
 once with zero, and a settings write is answered at once and sent to the core
 after its reset.
 
@@ -396,12 +405,13 @@ after its reset.
      - R
      - 0
      - Bit 0 ``READY``: the core is out of reset, initialized and has its
-       settings. Bit 1 ``MUTED``: the datapath clocks are stopped
+       settings. Bit 1 ``MUTED``: reads 1 once the datapath clocks and
+       the estimate clock have stopped
    * - 0x07
      - ``BLOCK_COUNT``
      - R
      - 0
-     - Low 16 bits of the number of the transmit block in progress
+     - Low 16 bits of the block of the latest slot started
    * - 0x08
      - ``TX_FRAMING_COUNT``
      - R
@@ -435,7 +445,8 @@ after its reset.
 
 Reads of any other address return 0, and writes to them or to read-only
 registers change nothing but are answered. Counters are 16 bits, saturate at
-0xFFFF and are cleared by core reset only. Registers 0x05 to 0x0D are kept in
+0xFFFF and are cleared by core reset only. ``LATE_COUNT`` and
+``ERR_FRAMING_COUNT`` count a bin when it is accepted. Registers 0x05 to 0x0D are kept in
 the core; each read of one of them takes a fresh snapshot of all of them.
 
 Settings
@@ -495,9 +506,12 @@ it did before the ECO.
        every antenna adapts again from then on. Settings that the core
        captured before the reset still apply at the next bin 0 slot, even
        when the reset dropped the answer to their write, so
-       ``APPLIED_BLOCK`` can change twice. The block from which the
-       defaults apply is the value of ``APPLIED_BLOCK`` once it has moved
-       past the block in progress at the release
+       ``APPLIED_BLOCK`` can change twice. The defaults apply from the
+       first bin 0 slot after the core captures them. Settings captured
+       before the reset that are still pending apply at the next bin 0
+       slot, which can come first, so the first change of
+       ``APPLIED_BLOCK`` after the release need not give the defaults'
+       block
    * - Core reset
      - The core forgets its captured bits, and the ring sends its current
        settings, hold bits included, after the reset. They apply from block

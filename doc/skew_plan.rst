@@ -305,20 +305,38 @@ Every limit holds at the slow and the fast corner on the routed block.
        its group's planned offset
    * - Offset error
      - 0.15 ns
-     - Midway arrival of each macro, and mean midway arrival of each
-       register group, less the mean flip-flop arrival and the planned
+     - Midway arrival of every clock pin of a planned group, macro or
+       register, less the mean flip-flop arrival and the group's planned
        offset
 
 ``make clock-check`` reads the final database, with the parasitics that
 sign-off extracted when they are newer than the database.
 ``make clock-check-cts`` reads the clock stage's database on the stage's own
-estimate. Both print each group's planned and achieved offset and its worst
-pin at both corners, and the spread of the adjusted arrivals. A register
-group is judged by its mean, since each of its pins is already held by the
-skew limit. Holding every pin of a register group within 150 ps would give
-those groups a tighter spread (0.3 ns) than the skew limit gives every other
-pin, which the specification does not ask. When you change an offset
-in the clock tree script, change it in the table above in the same commit.
+estimate. Both judge each clock pin of every group in the table of planned
+offsets on its own, at both corners, so a single pin more than 0.15 ns off
+its plan fails the check even when its group's mean meets the plan. Pins in
+no group are held by the skew limit alone.
+
+For each group and corner the check prints the number of pins judged and
+the number over the limit, the group's mean offset, and its worst pin with
+the pin's midway arrival, its plan and its error. Up to ten pins over the
+limit follow by name. Every judged pin, with the cell that drives its clock
+net, is listed in ``offsets_slow.txt`` and ``offsets_fast.txt`` in the
+check's output folder. When you change an offset in the clock tree script,
+change it in the table above in the same commit.
+
+``make clock-check-fault`` shows the check rejecting two bad inputs. In the
+first, the skew plan's slow offset for the coefficient banks is moved by
+0.2 ns. In the second, the clock pin of ``estimate_i[0]`` is put behind an
+``sg13g2_dlygate4sd2_1`` in a copy of the database. That moves the one pin
+about 0.3 ns later at slow (about 0.13 ns at fast) and the group's mean by
+about 2 ps. The check must report exactly one accumulator pin over the
+limit at slow, name ``estimate_i[0]`` as the worst, and keep the group's
+mean within 0.15 ns. It runs on the final block as part of
+``make check-faults``, where the copy is newer than sign-off's parasitics
+and is therefore extracted by the check itself. To run it on the clock
+stage's database, set ``CLOCK_FAULT_DB`` to that database and leave
+``CLOCK_FAULT_SPEF_DIR`` empty.
 
 Routed arrivals
 ---------------

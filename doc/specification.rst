@@ -139,7 +139,9 @@ the error buffer at the start of the next slot, and its words are fetched in
 slot k-1, ahead of slot k. An error bin accepted later is counted as late and
 dropped. The slot of bin k of block m+3 retires the error entry of bin k of
 block m whether it applied it or not, so a late bin never blocks the next
-block, and the 2-bit block tag never aliases.
+block. No error bin of block m reaches its entry before the slot of bin k of
+block m-1 has started (``err_ready`` is held low until then), so the 2-bit
+block tag never aliases.
 
 Settings apply as the interface document states, at a bin 0 slot. The
 reference model takes the block from which each setting applies from
@@ -183,11 +185,11 @@ block, though, it can still take the pending write-back of bin 63 of the
 block before, whose update was not held. ``SKIP_COUNT`` does not depend on
 the hold bits.
 
-The ECO touches no macro pin. The bank-port gate lies in front of the enable
-and write registers of each macro, whose outputs reach the macro pins with
-no logic between them, and the lane gate lies in front of the first pipeline
-register. The ECO plan (Tralee-ICS ECO 1 plan) lists the registers and cells
-that the change adds and the slack of each path that it touches.
+The hold logic touches no macro pin. The bank-port gate lies in front of the
+enable and write registers of each macro, whose outputs reach the macro pins
+with no logic between them, and the lane gate lies in front of the first
+pipeline register. The bits were first built as ECO 1 on the frozen block
+(Tralee-ICS ECO 1 plan). The block is now laid out with them from the RTL.
 
 Micro-architecture
 ------------------

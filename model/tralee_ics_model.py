@@ -337,6 +337,13 @@ class TraleeIcsModel:
         if self._err_discard:
             return DISCARDED
 
+        # Refuse a bin that err_ready held back until its entry opened
+        if self.error_waits():
+            raise ModelError(
+                f"error bin accepted with bin {self._err_expected} of block {self._err_block} expected "
+                f"before its entry opened (last slot {self._last_slot})"
+            )
+
         # Place the bin in its error block
         short_block = False
         if first:
@@ -369,6 +376,22 @@ class TraleeIcsModel:
             raise ModelError(f"error bin {k} of block {m} accepted while that of block {waiting[0]} waits")
         self._pending_errors[k] = (m, samples)
         return TAKEN
+
+    def error_waits(self):
+        """Return True while err_ready is low until the next error bin's entry opens.
+
+        Error bin k of block m opens once the slot of bin k of transmit block m-1
+        has started. The next bin may continue block m or, with err_first, start
+        block m+1 at bin 0. The second only counts while entry 0 is empty,
+        because with entry 0 busy that bin is dropped.
+        """
+        if self._err_discard:
+            return False
+        m = self._err_block
+        k = self._err_expected
+        if k != 0 and self._last_slot < (m - 1) * BINS + k:
+            return True
+        return self._last_slot < m * BINS and 0 not in self._pending_errors
 
     def estimate_left(self):
         """Record one estimate transfer and return the estimate that left."""

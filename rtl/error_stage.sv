@@ -51,6 +51,10 @@ module error_stage #(
   // Deadline of error bin k of block m: the slot of bin k-1 of block m+3
   localparam logic [21:0] DEADLINE_OFFSET = 22'd191;
 
+  // Opening of error bin k of block m: the slot of bin k of block m-1, the last
+  // slot whose tag compare could take block m for block m-4
+  localparam logic [21:0] OPENING_OFFSET = 22'd64;
+
   logic             discarding;
   logic             started;
   logic [5:0]       bin;
@@ -60,6 +64,8 @@ module error_stage #(
   logic             late_next;
   logic             late_first;
   logic             entry_free;
+  logic             opened_next;
+  logic             opened_first;
 
   // Deadline and entry judgements of the next cycle, one for each way that the
   // slot and the error position can move
@@ -70,11 +76,18 @@ module error_stage #(
   logic [21:0]      first_target;
   logic [21:0]      first_step_target;
   logic [21:0]      restart_target;
+  logic [21:0]      next_opening;
+  logic [21:0]      step_opening;
+  logic [21:0]      first_opening;
+  logic [21:0]      first_step_opening;
+  logic [21:0]      restart_opening;
   logic [5:0]       step_bin;
   logic             entry_retired;
   logic             late_next_d;
   logic             late_first_d;
   logic             entry_free_d;
+  logic             opened_next_d;
+  logic             opened_first_d;
 
   logic             accept;
   logic             taken;
@@ -101,13 +114,18 @@ module error_stage #(
   // Discard error bins until the estimate of bin 63 of block 0 has left
   assign discarding = !block_zero_sent;
 
-  // Accept while the entry of the expected bin is free
+  // Accept while the entry of the expected bin is free and opened
   // Error bins wait while zero bins are inserted, because the inserted slots
-  // start at times that the ports do not show.
+  // start at times that the ports do not show. A bin with err_first can start
+  // the next error block at any time, so its opening is waited for as well
+  // unless entry 0 is busy, which makes that bin a dropped framing event.
   assign err_ready = accept_enable
                   && !init_active
                   && !padding
-                  && (discarding || (!pending_full && entry_free));
+                  && (discarding || (!pending_full
+                                     && entry_free
+                                     && opened_next
+                                     && (opened_first || entry_valid[0])));
   assign accept = err_valid && err_ready && !discarding;
 
   // Judge the deadlines a cycle ahead of the accept
@@ -142,6 +160,11 @@ module error_stage #(
   assign first_target = {first_block, 6'd0} + DEADLINE_OFFSET;
   assign first_step_target = {first_block, 6'd1} + DEADLINE_OFFSET;
   assign restart_target = {16'(first_block + 16'd1), 6'd0} + DEADLINE_OFFSET;
+  assign next_opening = {block, bin} - OPENING_OFFSET;
+  assign step_opening = {block, step_bin} - OPENING_OFFSET;
+  assign first_opening = {first_block, 6'd0} - OPENING_OFFSET;
+  assign first_step_opening = {first_block, 6'd1} - OPENING_OFFSET;
+  assign restart_opening = {16'(first_block + 16'd1), 6'd0} - OPENING_OFFSET;
   assign entry_retired = slot_start && next_mature && entry_tag[expected_bin] == 2'(next_block - 16'd3);
 
   // Each compare is made against the slot held and the slot coming; slot_start,
@@ -151,14 +174,20 @@ module error_stage #(
       late_next_d = slot_start ? reached(coming_slot, first_step_target) : reached(last_slot, first_step_target);
       late_first_d = slot_start ? reached(coming_slot, restart_target) : reached(last_slot, restart_target);
       entry_free_d = entry_free_after(6'd1, entry_retired, write_start);
+      opened_next_d = slot_start ? reached(coming_slot, first_step_opening) : reached(last_slot, first_step_opening);
+      opened_first_d = slot_start ? reached(coming_slot, restart_opening) : reached(last_slot, restart_opening);
     end else if (taken) begin
       late_next_d = slot_start ? reached(coming_slot, step_target) : reached(last_slot, step_target);
       late_first_d = slot_start ? reached(coming_slot, first_target) : reached(last_slot, first_target);
       entry_free_d = entry_free_after(step_bin, entry_retired, write_start);
+      opened_next_d = slot_start ? reached(coming_slot, step_opening) : reached(last_slot, step_opening);
+      opened_first_d = slot_start ? reached(coming_slot, first_opening) : reached(last_slot, first_opening);
     end else begin
       late_next_d = slot_start ? reached(coming_slot, next_target) : reached(last_slot, next_target);
       late_first_d = slot_start ? reached(coming_slot, first_target) : reached(last_slot, first_target);
       entry_free_d = entry_free_after(bin, entry_retired, write_start);
+      opened_next_d = slot_start ? reached(coming_slot, next_opening) : reached(last_slot, next_opening);
+      opened_first_d = slot_start ? reached(coming_slot, first_opening) : reached(last_slot, first_opening);
     end
   end
 
@@ -167,10 +196,14 @@ module error_stage #(
       late_next <= 1'b0;
       late_first <= 1'b0;
       entry_free <= 1'b1;
+      opened_next <= 1'b0;
+      opened_first <= 1'b0;
     end else begin
       late_next <= coming_any_slot && late_next_d;
       late_first <= coming_any_slot && late_first_d;
       entry_free <= entry_free_d;
+      opened_next <= coming_any_slot && opened_next_d;
+      opened_first <= coming_any_slot && opened_first_d;
     end
   end
 

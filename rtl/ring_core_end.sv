@@ -35,12 +35,16 @@ module ring_core_end (
 
     logic        request_synced;
     logic        capture;
+    logic        captured;
     logic        settings_capture;
     logic [15:0] selected;
 
+    // Keep the request synchronizer and acknowledge out of the core reset. A core reset then
+    // never captures an acknowledged request again, which would reload the snapshot while the
+    // ring node samples it.
     sync_bit request_sync (
         .clock   (core_clock),
-        .reset_n (core_reset_n),
+        .reset_n (1'b1),
         .data_in (request),
         .data_out(request_synced)
     );
@@ -54,17 +58,22 @@ module ring_core_end (
         end
     end
 
-    // Capture in the first cycle of a request, and acknowledge until it falls. A request
-    // still high after a core reset is captured again, which only repeats it.
-    assign capture = request_synced && !acknowledge;
+    // Capture once per request, only while running
+    assign capture = request_synced && !acknowledge && !captured && running;
     assign settings_capture = capture && request_settings;
 
     always_ff @(posedge core_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            acknowledge <= 1'b0;
+            captured <= 1'b0;
         end else begin
-            acknowledge <= request_synced;
+            captured <= capture;
         end
+    end
+
+    // Acknowledge one edge after the capture and hold it until the request falls. A core reset
+    // in between clears captured, so a snapshot taken as the reset arrives is never acknowledged.
+    always_ff @(posedge core_clock) begin
+        acknowledge <= request_synced && (acknowledge || captured);
     end
 
     // Select the register to snapshot
@@ -83,7 +92,7 @@ module ring_core_end (
         endcase
     end
 
-    // Take the snapshot, which stays stable while acknowledge is high
+    // Take the snapshot, held until the next request
     always_ff @(posedge core_clock) begin
         if (capture) begin
             snapshot <= selected;

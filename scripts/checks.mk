@@ -14,12 +14,12 @@ FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
 .PHONY: checks-place checks-final reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts \
 	hold-buffer-check mute-power-check density-check current-check current-check-fault check-faults check-faults-place \
-	check-faults-final
+	check-faults-final clock-check-fault
 
 reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
-density-check current-check current-check-fault check-faults check-faults-place check-faults-final: SHELL := /bin/bash
+density-check current-check current-check-fault check-faults check-faults-place check-faults-final clock-check-fault: SHELL := /bin/bash
 reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
-density-check current-check current-check-fault check-faults check-faults-place check-faults-final: .SHELLFLAGS := -o pipefail -ec
+density-check current-check current-check-fault check-faults check-faults-place check-faults-final clock-check-fault: .SHELLFLAGS := -o pipefail -ec
 
 # Checks that need only the placed block
 checks-place: reset-x utilization-check scan-shift-placed
@@ -114,13 +114,30 @@ check-faults-place: $(UTILIZATION_DB) $(PLACED_DB)
 	grep -q '^scan-shift: FAIL' $(CHECKS_FAULTS)/scan.log
 	@echo "check-faults: every placed-block check rejected its bad input"
 
-check-faults-final: $(FINAL_DB) doc/skew_plan.rst
-	@mkdir -p $(CHECKS_FAULTS)/clock
+# Clock check faults, on the final block unless CLOCK_FAULT_DB names another database
+CLOCK_FAULT_DB ?= $(FINAL_DB)
+CLOCK_FAULT_SPEF_DIR ?= $(CHECKS_SPEF_DIR)
+
+clock-check-fault: $(CLOCK_FAULT_DB) doc/skew_plan.rst
+	@mkdir -p $(CHECKS_FAULTS)/clock $(CHECKS_FAULTS)/late_pin
 	@echo "check-faults: clock-check on a skew plan with one offset moved by 200 ps"
 	python3 scripts/fault_skew_plan.py doc/skew_plan.rst $(CHECKS_FAULTS)/skew_plan.rst 0.2 | tee $(CHECKS_FAULTS)/skew_plan.txt
-	! CHECK_DB=$(FINAL_DB) CHECK_PLAN=$(CHECKS_FAULTS)/skew_plan.rst CHECK_SPEF_DIR=$(CHECKS_SPEF_DIR) CHECK_OUT=$(CHECKS_FAULTS)/clock \
+	! CHECK_DB=$(CLOCK_FAULT_DB) CHECK_PLAN=$(CHECKS_FAULTS)/skew_plan.rst CHECK_SPEF_DIR=$(CLOCK_FAULT_SPEF_DIR) CHECK_OUT=$(CHECKS_FAULTS)/clock \
 	    $(CHECKS_OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_FAULTS)/clock/clock.log
 	grep -q "^clock-check: slow corner, $$(sed -n "s/.*of '\(.*\)' from.*/\1/p" $(CHECKS_FAULTS)/skew_plan.txt) .* misses" $(CHECKS_FAULTS)/clock/clock.log
+	@echo "check-faults: clock-check on a database with one accumulator clock pin behind a delay cell"
+	FAULT_KIND=clock_pin FAULT_REGISTER='estimate_i[0]' CHECK_DB=$(CLOCK_FAULT_DB) FAULT_OUT=$(CHECKS_FAULTS)/late_pin.odb \
+	    $(CHECKS_OPENROAD) scripts/fault_database.tcl
+	! CHECK_DB=$(CHECKS_FAULTS)/late_pin.odb CHECK_PLAN=doc/skew_plan.rst CHECK_SPEF_DIR=$(CLOCK_FAULT_SPEF_DIR) CHECK_OUT=$(CHECKS_FAULTS)/late_pin \
+	    $(CHECKS_OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_FAULTS)/late_pin/clock.log
+	grep -m 1 '^clock-check: slow corner, partition-sum accumulators ' $(CHECKS_FAULTS)/late_pin/clock.log > $(CHECKS_FAULTS)/late_pin/group.txt
+	grep -q ' 1 of [0-9]* pins over .* worst pin estimate_i\[0\] .* misses ' $(CHECKS_FAULTS)/late_pin/group.txt
+	@# Require the group mean to stay within the tolerance, so that only the pin judgement can reject the block
+	awk '{ for (i = 1; i < NF; i++) { if ($$i == "offset") mean = $$(i + 1); if ($$i == "plan") plan = $$(i + 1) } } \
+	    END { exit !(mean - plan <= 0.15 && plan - mean <= 0.15) }' $(CHECKS_FAULTS)/late_pin/group.txt
+	@echo "check-faults: clock-check rejected one late accumulator pin in a group whose mean meets its plan"
+
+check-faults-final: $(FINAL_DB) clock-check-fault
 	@echo "check-faults: hold-buffer-check on a database with extra delay cells"
 	FAULT_KIND=delay CHECK_DB=$(FINAL_DB) FAULT_OUT=$(CHECKS_FAULTS)/delay.odb $(CHECKS_OPENROAD) scripts/fault_database.tcl
 	! CHECK_DB=$(CHECKS_FAULTS)/delay.odb $(CHECKS_OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS_FAULTS)/hold_buffers.log

@@ -188,7 +188,14 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         if {$group ne ""} break
     }
     set macro [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
-    lappend sinks [dict create name $name group $group macro $macro times $times pin $pin]
+    set driver "-"
+    set clock_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$clock_net ne "NULL"} {
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [string map {\\ ""} [[$iterm getInst] getName]] }
+        }
+    }
+    lappend sinks [dict create name $name group $group macro $macro times $times pin $pin driver $driver]
 }
 if {[llength $unclocked] > 0} {
     fail "[llength $unclocked] core_clk clock pins have no propagated arrival at both corners, such as [lrange $unclocked 0 2]"
@@ -260,35 +267,49 @@ foreach corner {slow fast} {
     foreach entry $groups {
         dict set planned [dict get $entry name] [dict get $entry $corner]
     }
+    set worst_offset 0.0
+    file mkdir $output
+    set table [open $output/offsets_$corner.txt w]
+    puts $table [format "%-38s %-48s %-26s %8s %8s %8s %7s %7s" group pin driver early late midway plan error]
     foreach entry $groups {
         set name [dict get $entry name]
+        set plan [dict get $planned $name]
         set sum 0.0
         set count 0
-        set worst 0.0
-        set worst_pin ""
-        set worst_macro 0.0
+        set over {}
+        set worst ""
         foreach sink $sinks {
             if {[dict get $sink group] ne $name} continue
             set times [dict get $sink times]
             set midway [expr {([dict get $times $corner,min] + [dict get $times $corner,max]) / 2}]
             set sum [expr {$sum + $midway}]
             incr count
-            set pin_error [expr {$midway - $mean - [dict get $planned $name]}]
-            if {$worst_pin eq "" || abs($pin_error) > abs($worst)} {
-                set worst $pin_error
-                set worst_pin [dict get $sink name]
-            }
-            if {[dict get $sink macro] && abs($pin_error) > abs($worst_macro)} { set worst_macro $pin_error }
-        }
-        set achieved [expr {$sum / $count - $mean}]
-        set error [expr {$achieved - [dict get $planned $name]}]
 
-        # Judge each macro on its own and each register group by its mean
-        set verdict [expr {abs($error) <= $offset_tolerance && abs($worst_macro) <= $offset_tolerance ? "meets" : "misses"}]
+            # Judge every pin on its own
+            set pin_error [expr {$midway - $mean - $plan}]
+            set judged [list [dict get $sink name] $midway $pin_error [expr {abs($pin_error)}]]
+            if {[lindex $judged 3] > $offset_tolerance} { lappend over $judged }
+            if {$worst eq "" || [lindex $judged 3] > [lindex $worst 3]} { set worst $judged }
+            puts $table [format "%-38s %-48s %-26s %8.3f %8.3f %8.3f %+7.3f %+7.3f" [string map {" " _} $name] [dict get $sink name] \
+                [dict get $sink driver] [dict get $times $corner,min] [dict get $times $corner,max] $midway $plan $pin_error]
+        }
+        set mean_offset [expr {$sum / $count - $mean}]
+        set worst_offset [expr {max($worst_offset, [lindex $worst 3])}]
+
+        set verdict [expr {[llength $over] == 0 ? "meets" : "misses"}]
         if {$verdict eq "misses"} { incr misses }
-        puts [format "clock-check: %s corner, %-38s %4d pins, planned %+.3f, achieved %+.3f, error %+.3f ns, worst pin %s %+.3f ns, %s %.2f" \
-            $corner $name $count [dict get $planned $name] $achieved $error $worst_pin $worst $verdict $offset_tolerance]
+        puts [format "clock-check: %s corner, %-38s %d of %d pins over %.2f ns, mean offset %+.3f ns, worst pin %s arrival %.3f ns, plan %+.3f ns, error %+.3f ns, %s %.2f" \
+            $corner $name [llength $over] $count $offset_tolerance $mean_offset {*}[lrange $worst 0 1] $plan [lindex $worst 2] $verdict $offset_tolerance]
+
+        # Name the first few pins off their plan
+        foreach judged [lrange [lsort -real -decreasing -index 3 $over] 0 9] {
+            puts [format "clock-check: %s corner, %-38s pin %s arrival %.3f ns, error %+.3f ns, misses %.2f" $corner $name {*}[lrange $judged 0 2] $offset_tolerance]
+        }
+        if {[llength $over] > 10} {
+            puts "clock-check: $corner corner, $name: [expr {[llength $over] - 10}] more pins over, listed in $output/offsets_$corner.txt"
+        }
     }
+    close $table
 
     # Skew outside the planned offsets
     set earliest ""
@@ -313,7 +334,7 @@ foreach corner {slow fast} {
     if {$skew > $skew_limit} { incr misses }
     puts [format "clock-check: %s corner, skew outside offsets %.3f ns from %s to %s, %s %.1f ns" \
         $corner $skew [lindex $earliest 1] [lindex $latest_adjusted 1] $verdict $skew_limit]
-    lappend figures [format "%s insertion %.2f ns skew %.2f ns" $corner $insertion $skew]
+    lappend figures [format "%s insertion %.2f ns skew %.2f ns offset error %.3f ns" $corner $insertion $skew $worst_offset]
 }
 
 if {$misses > 0} {

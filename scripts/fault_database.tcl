@@ -59,6 +59,37 @@ switch $kind {
         }
         puts "check-faults: added $count sg13g2_dlygate4sd3_1 cells"
     }
+    clock_pin {
+        # Find the register by its netlist name
+        set wanted $::env(FAULT_REGISTER)
+        set victim ""
+        foreach inst [$block getInsts] {
+            set name [regsub {\$.*$} [string map {\\ ""} [$inst getName]] ""]
+            if {$name eq $wanted && [$inst findITerm CLK] ne "NULL"} {
+                set victim $inst
+                break
+            }
+        }
+        if {$victim eq ""} {
+            error "check-faults: no register $wanted with a CLK pin"
+        }
+
+        # Put a delay cell between its clock leaf and its clock pin
+        # The cell sits on the register, unlegalized, so that its wires add next to nothing to the cell delay.
+        set clock_pin [$victim findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set master [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+        set delay [odb::dbInst_create $block $master fault_late_clock]
+        $delay setLocation {*}[$victim getLocation]
+        $delay setPlacementStatus PLACED
+        set late [odb::dbNet_create $block fault_late_clock]
+        $late setSigType CLOCK
+        $clock_pin disconnect
+        $clock_pin connect $late
+        [$delay findITerm A] connect $leaf
+        [$delay findITerm X] connect $late
+        puts "check-faults: clocked $wanted from [$leaf getName] through sg13g2_dlygate4sd2_1"
+    }
     default {
         error "check-faults: unknown fault $kind"
     }

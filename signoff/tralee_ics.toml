@@ -54,8 +54,8 @@ reason = "scan chains are stitched after global placement; the RTL only declares
 # the bound checks find no instance and only the port checks act.
 [[extra_bench]]
 top = "tralee_ics_tb"
-files = ["tb/tralee_ics_model_pkg.sv", "tb/tralee_ics_tb.sv", "tests/error_stage_check.sv", "tests/output_stage_check.sv"]
-plusargs = ["+test=saturated +seed=2 +strict_output", "+test=deadline +seed=4 +strict_output", "+test=framing +seed=5 +strict_output", "+test=backpressure +seed=3 +strict_output", "+test=mute +seed=8 +strict_output", "+test=core_reset +seed=6 +strict_output"]
+files = ["tb/tralee_ics_model_pkg.sv", "tb/tralee_ics_tb.sv", "tests/error_stage_check.sv", "tests/output_stage_check.sv", "tests/ring_snapshot_check.sv"]
+plusargs = ["+test=saturated +seed=2 +strict_output", "+test=deadline +seed=4 +strict_output", "+test=framing,tag_alias +seed=5 +seed2=19 +strict_output", "+test=backpressure +seed=3 +strict_output", "+test=mute,core_reset_read +seed=8 +seed2=20 +strict_output", "+test=core_reset +seed=6 +strict_output"]
 
 # scan_en and test_mode open every mute gate; the design's own bench must hold both low, since
 # gate-level runs of it see scan flip-flops
@@ -88,12 +88,12 @@ reason = "The core's out-of-reset and settings-missing levels enter the ring nod
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.core_end.request_settings", "u_ring.core_end.request_register", "u_ring.core_end.request_adapt", "u_ring.core_end.request_hold", "u_ring.core_end.request_mu", "u_ring.core_end.request_beta", "u_ring.core_end.request_delta"]
-reason = "The ring node loads the request words, the hold bits among them, in the cycle that request rises and holds them until the handshake is idle again, and the core end takes them only in the first cycle of the synchronized request."
+reason = "The ring node loads the request words, the hold bits among them, in the cycle that request rises and holds them until the handshake is idle again, and the core end takes them only in the one cycle in which it captures the request, while the request is high."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.core_end.snapshot"]
-reason = "The core end loads the snapshot with the rise of acknowledge and holds it until the next request, and the ring node takes it only once the acknowledge is synchronized."
+reason = "The core end loads the snapshot one core_clk cycle before acknowledge rises and loads it again only after acknowledge has fallen with the request. Neither the request synchronizer nor acknowledge is reset by core_rst_n, so a core reset cannot repeat a capture. The ring node takes the snapshot only once the acknowledge is synchronized, and raises its next request only after the synchronized acknowledge has fallen."
 
 # Resets
 [[crossing]]

@@ -326,6 +326,11 @@ package tralee_ics_model_pkg;
       bit short_block;
       if (err_discard) return DISCARDED;
 
+      // A bin accepted before its entry opened means err_ready should have been low
+      if (error_waits())
+        note_fault($sformatf("error bin accepted at cycle %0d with bin %0d of block %0d expected, before its entry opened",
+                             accept, err_expected, err_block_now));
+
       // Place the bin in its error block
       short_block = 1'b0;
       if (first) begin
@@ -361,6 +366,17 @@ package tralee_ics_model_pkg;
       error_data[m % 16][k] = data;
       error_block[m % 16][k] = m;
       return TAKEN;
+    endfunction
+
+    // Tell whether err_ready is low until the next error bin's entry opens. Bin k of error block m opens once
+    // slot 64(m-1)+k has opened. A bin with err_first would start block m+1 at bin 0, which counts only while
+    // entry 0 is empty, since with entry 0 busy that bin is dropped.
+    function bit error_waits();
+      bit entry_zero_busy;
+      if (err_discard) return 1'b0;
+      if (err_expected != 0 && opened - 1 < (err_block_now - 1) * BINS + err_expected) return 1'b1;
+      entry_zero_busy = last_taken[0] >= 0 && (last_taken[0] + 3) * BINS >= opened;
+      return opened - 1 < err_block_now * BINS && !entry_zero_busy;
     endfunction
 
     function void estimate_left(int index);

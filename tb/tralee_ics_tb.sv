@@ -216,6 +216,30 @@ module tralee_ics_tb;
   int err_pending_slot;
   logic [3:0] err_masks[256];
 
+  // Receive path that returns each error block a fixed time after its last estimate, with bursts of bins
+  // that carry err_first inserted at chosen positions
+  typedef struct {
+    int block;
+    int bin;
+    int count;
+    int after_slot;
+  } first_burst_t;
+  int err_return_cycles;
+  int err_spacing;
+  longint err_last_accept;
+  longint block_left[MAX_SLOTS / BINS];
+  first_burst_t first_bursts[$];
+
+  // Error bins taken into an entry, and the check that none comes before the slot that retires the block
+  // four behind it
+  bit flow_check;
+  int early_offers;
+  int flow_faults;
+  int flow_fault_block;
+  int taken_block[$];
+  int taken_bin[$];
+  longint taken_edge[$];
+
   // Leakage channel, in the coefficient scale of 2^14
   longint channel_i[2][4][4][64];
   longint channel_q[2][4][4][64];
@@ -286,6 +310,8 @@ module tralee_ics_tb;
   bit ring_held_at_release;
   bit ring_reset_after_capture;
   logic [15:0] ring_registers[5];
+  int reads_kept;
+  int reads_cleared;
 
   // Reporting
 
@@ -587,6 +613,19 @@ module tralee_ics_tb;
       end
   endfunction
 
+  function automatic bit burst_due();
+    return first_bursts.size() > 0 && first_bursts[0].block == error_block && first_bursts[0].bin == error_bin;
+  endfunction
+
+  // Offer the returning receive path's next bin err_spacing cycles after the last one taken. A block returns
+  // err_return_cycles after the estimate of its bin 63 has left, and a burst can wait for a slot.
+  function automatic bit return_may_offer();
+    if (edge_count + 1 - err_last_accept < err_spacing) return 1'b0;
+    if (burst_due()) return model.opened > first_bursts[0].after_slot;
+    if (observed_count < (error_block + 1) * BINS) return 1'b0;
+    return edge_count + 1 >= block_left[error_block] + err_return_cycles;
+  endfunction
+
   function automatic bit error_may_offer();
     int s;
     if (err_queue.size() > 0) return 1'b1;
@@ -596,6 +635,7 @@ module tralee_ics_tb;
     if (err_gap_percent > 0 && chance(err_gap_percent)) return 1'b0;
     s = error_block * BINS + error_bin;
     if (vector_mode && s >= vector_err.size()) return 1'b0;
+    if (err_return_cycles > 0) return return_may_offer();
     if (model.opened <= (err_burst ? error_block * BINS : s) + err_lead) return 1'b0;
     if (!vector_mode && observed_count <= s) return 1'b0;
     return 1'b1;
@@ -606,6 +646,13 @@ module tralee_ics_tb;
     logic [95:0] word;
     int s;
     if (err_queue.size() > 0) return err_queue.pop_front();
+
+    // Insert the next bin of a burst, which the generator does not count
+    if (burst_due()) begin
+      first_bursts[0].count--;
+      if (first_bursts[0].count <= 0) void'(first_bursts.pop_front());
+      return {1'b1, random_bin(2047)};
+    end
     if (error_bin == 0 && error_block == err_long_block + 1 && err_long_extra > 0) begin
       err_long_extra--;
       return {1'b0, random_bin(2047)};
@@ -728,6 +775,27 @@ module tralee_ics_tb;
     end
   endfunction
 
+  // Record a bin taken into its entry. Its 2-bit tag equals that of block m-4, which the slot of bin k of block
+  // m-1 retires, so the bin may only be taken once that slot has opened.
+  function automatic void note_taken(longint e);
+    int m;
+    int k;
+    m = model.err_block_now;
+    k = (model.err_expected + BINS - 1) % BINS;
+    taken_block.push_back(m);
+    taken_bin.push_back(k);
+    taken_edge.push_back(e);
+    if (flow_check && m >= 1 && model.opened <= (m - 1) * BINS + k) begin
+      flow_faults++;
+
+      // Report the first such bin of each error block only, so that the checks of the outcome still show
+      if (m != flow_fault_block)
+        report($sformatf("error bin %0d of block %0d taken in %s, before the slot of bin %0d of block %0d that retires block %0d with the same tag",
+                         k, m, slot_name(e), k, m - 1, m - 4));
+      flow_fault_block = m;
+    end
+  endfunction
+
   function automatic void error_accepted(longint e);
     if (core_in_reset) report("error bin accepted during core reset");
     if (release_edge >= 0 && e < release_edge + INIT_CYCLES)
@@ -738,6 +806,8 @@ module tralee_ics_tb;
     err_accept_edges.push_back(e);
     err_accept_outcomes.push_back(err_last_outcome);
     err_busy = 1'b0;
+    err_last_accept = e;
+    if (err_last_outcome == TAKEN) note_taken(e);
     if (link_mode != LINK_NONE && link_error_edge < 0) begin
       link_error_edge = e;
       link_outcome = err_last_outcome;
@@ -756,6 +826,7 @@ module tralee_ics_tb;
     observed[s] = est_data;
     observed_first[s] = est_first;
     observed_count++;
+    if (s % BINS == BINS - 1) block_left[s / BINS] = e;
     model.estimate_left(s);
 
     // Count latency from the accept to the edge that raised est_valid
@@ -814,8 +885,23 @@ module tralee_ics_tb;
     endcase
   endfunction
 
+  // Tell whether the next error bin would be taken before the slot that retires the block four behind it. Ready
+  // does not depend on err_first, so either kind of bin counts: one with err_first opens bin 0 of the next block
+  // unless entry 0 still waits and drops it, one without continues the current block.
+  function automatic bit error_too_early();
+    int m;
+    int k;
+    bit dropped;
+    m = model.err_block_now;
+    k = model.err_expected;
+    dropped = k != 0 && model.last_taken[0] >= 0 && (model.last_taken[0] + 3) * BINS >= model.opened;
+    if (!dropped && model.opened <= m * BINS) return 1'b1;
+    return k != 0 && model.opened <= (m - 1) * BINS + k;
+  endfunction
+
   // Give the reasons for which err_ready may be low: a taken bin waiting for the next slot to write it,
-  // the entry of the expected bin still waiting for its slot, inserted bins, mute, reset and the discard
+  // the entry of the expected bin still waiting for its slot, a next bin that has not opened, inserted bins,
+  // mute, reset and the discard
   function automatic bit err_ready_excused();
     int k;
     if (!core_rst_n || core_in_reset || !tx_ready_seen || model.err_discard) return 1'b1;
@@ -823,6 +909,7 @@ module tralee_ics_tb;
     if (model.opened > 0 && model.slot_inserted[model.opened - 1]) return 1'b1;
     if (err_pending_slot >= 0 && model.opened <= err_pending_slot) return 1'b1;
     k = model.err_expected;
+    if (error_too_early()) return 1'b1;
     return model.last_taken[k] >= 0 && (model.last_taken[k] + 3) * BINS + k >= model.opened;
   endfunction
 
@@ -971,6 +1058,7 @@ module tralee_ics_tb;
     if (err_ready) err_pending_slot = -1;
     if (error_transfer && err_last_outcome == TAKEN) err_pending_slot = model.opened;
     if (err_ready_excused()) err_excused_edge = e;
+    if (err_valid && !err_ready && error_too_early()) early_offers++;
     else if (err_valid && !err_ready && e - err_excused_edge == SLOT_CYCLES + 1)
       report($sformatf("err_ready low for %0d cycles with no entry waiting and no bin to write", SLOT_CYCLES + 1));
     if (estimate_transfer) begin
@@ -2757,6 +2845,335 @@ module tralee_ics_tb;
     check_vector_counters({prefix, ".txt"});
   endtask
 
+  // Error block tags
+
+  // Count the skipped updates up to slot s, for a case in which every slot from first to last skips
+  function automatic longint planned_skips(int s, int first, int last);
+    if (s < first) return 0;
+    if (s > last) return last - first + 1;
+    return s - first + 1;
+  endfunction
+
+  task automatic check_planned_skips(int first, int last);
+    logic [15:0] got;
+    longint request;
+    longint response;
+    longint low;
+    longint high;
+    ring_read(counter_address(SKIP), got, request, response);
+    low = planned_skips(slot_at(request - COUNTER_SLACK), first, last);
+    high = planned_skips(slot_at(response), first, last);
+    $display("%s: SKIP_COUNT reads %0d in %s, planned %0d to %0d", test_name, got, slot_name(response), low, high);
+    if (longint'(got) < low || longint'(got) > high)
+      report($sformatf("SKIP_COUNT reads %0d in %s, planned %0d to %0d", got, slot_name(response), low, high));
+  endtask
+
+  // Return the index of the taken bin k of block m, or -1
+  function automatic int taken_index(int m, int k);
+    foreach (taken_block[j])
+      if (taken_block[j] == m && taken_bin[j] == k) return j;
+    return -1;
+  endfunction
+
+  // Check that bin k of block m was taken, and not before slot earliest opened
+  function automatic void expect_taken(int m, int k, int earliest);
+    int j;
+    j = taken_index(m, k);
+    if (j < 0) begin
+      report($sformatf("error bin %0d of block %0d was never taken", k, m));
+      return;
+    end
+    $display("%s: error bin %0d of block %0d taken at cycle %0d in %s", test_name, k, m, taken_edge[j],
+             slot_name(taken_edge[j]));
+    if (slot_at(taken_edge[j]) < earliest)
+      report($sformatf("error bin %0d of block %0d taken in %s, before the slot of bin %0d of block %0d retired the entry",
+                       k, m, slot_name(taken_edge[j]), earliest % BINS, earliest / BINS));
+  endfunction
+
+  function automatic void clear_tag_state();
+    first_bursts.delete();
+    err_shorts.delete();
+    taken_block.delete();
+    taken_bin.delete();
+    taken_edge.delete();
+    flow_fault_block = -1;
+    early_offers = 0;
+    err_last_accept = -1000;
+    source_block = 0;
+    source_bin = 0;
+  endfunction
+
+  task automatic run_tag_alias();
+    int cut;
+    flow_check = 1'b1;
+    err_pattern = ERRORS_FULL_SCALE;
+    err_return_cycles = 960;
+
+    // Return error block 5 as bin 0, four bins with err_first and bins 1 to 63 without it. Entry 0 holds block 5,
+    // so the four are dropped as blocks 6 to 8 and 9, and the 63 bins are bins 1 to 63 of block 9, due in block
+    // 12. Every slot from bin 1 of block 8 to bin 0 of block 12 then skips.
+    $display("%s: error block 5 followed by four bins with err_first, transmit bins 30 cycles apart", test_name);
+    clear_tag_state();
+    first_bursts.push_back('{block: 5, bin: 1, count: 4, after_slot: -1});
+    start_block(DEFAULT_SETTINGS);
+    err_spacing = 30;
+    start_traffic(30);
+    wait_slots(7 * BINS + 40);
+    check_planned_skips(8 * BINS + 1, 12 * BINS);
+    wait_slots(8 * BINS + 40);
+    check_planned_skips(8 * BINS + 1, 12 * BINS);
+    check_counter(ERR_FRAMING);
+    wait_slots(10 * BINS + 20);
+    check_planned_skips(8 * BINS + 1, 12 * BINS);
+    wait_slots(13 * BINS + 30);
+    check_planned_skips(8 * BINS + 1, 12 * BINS);
+    wait_slots(14 * BINS + 8);
+    finish_run();
+    expect_taken(5, 0, 7 * BINS);
+    expect_taken(9, 1, 8 * BINS + 1);
+    expect_taken(10, 0, 9 * BINS);
+    expect_taken(10, 1, 12 * BINS + 1);
+    check_planned_skips(8 * BINS + 1, 12 * BINS);
+    expect_events(ERR_FRAMING, 4);
+    expect_events(SKIP, 4 * BINS);
+    expect_events(LATE, 0);
+
+    // Return error block 3 as bin 0 and four bins with err_first, all dropped while entry 0 holds block 3. A fifth
+    // follows two bins after the slot of bin 0 of block 6 has retired block 3, and finds entry 0 empty: it opens
+    // block 8, whose tag is that of block 4, which the bin 0 slot of block 7 expects. Block 8 is due in block 11.
+    $display("%s: error block 3 followed by four bins with err_first and one more after its slot", test_name);
+    clear_tag_state();
+    first_bursts.push_back('{block: 3, bin: 1, count: 4, after_slot: -1});
+    first_bursts.push_back('{block: 3, bin: 1, count: 1, after_slot: 6 * BINS + 2});
+    start_block(DEFAULT_SETTINGS);
+    err_spacing = 24;
+    start_traffic(1);
+    wait_slots(7 * BINS + 30);
+    check_planned_skips(6 * BINS + 1, 11 * BINS - 1);
+    wait_slots(12 * BINS + 8);
+    finish_run();
+    expect_taken(3, 0, 5 * BINS);
+    expect_taken(8, 0, 7 * BINS);
+    expect_taken(8, 1, 7 * BINS + 1);
+    expect_taken(9, 0, 11 * BINS);
+    check_planned_skips(6 * BINS + 1, 11 * BINS - 1);
+    expect_events(ERR_FRAMING, 5);
+    expect_events(SKIP, 5 * BINS - 1);
+
+    // Cut error blocks short and insert bursts of one to five bins with err_first at random places. Each block
+    // returns 100 slots after its last estimate, so that its bins find their entries free and a burst carries the
+    // rest of the block ahead of its opening.
+    $display("%s: random short error blocks and bursts of err_first", test_name);
+    clear_tag_state();
+    err_return_cycles = 100 * SLOT_CYCLES;
+    for (int b = 3; b < 14; b++) begin
+      cut = chance(40) ? int'(random_range(2, BINS - 1)) : BINS;
+      if (cut < BINS) err_shorts.push_back(b * BINS + cut);
+      if (chance(60))
+        first_bursts.push_back('{block: b, bin: int'(random_range(0, cut - 1)), count: int'(random_range(1, 5)),
+                                 after_slot: -1});
+    end
+    start_block(DEFAULT_SETTINGS);
+    start_traffic(1);
+    wait_slots(14 * BINS);
+    finish_run();
+    $display("%s: %0d error bins taken, %0d framing events, %0d updates skipped, %0d cycles with a bin offered before it opened",
+             test_name, taken_block.size(), model.events[ERR_FRAMING], model.events[SKIP], early_offers);
+    if (early_offers == 0) report("the random bursts never offered a bin before it opened");
+    if (flow_faults > 0) report($sformatf("%0d error bins taken before their entries opened", flow_faults));
+    if (model.events[ERR_FRAMING] < 5) report("the random bursts gave fewer than five framing events");
+  endtask
+
+  // Snapshot reads across a core reset
+
+  function automatic string register_name(int address);
+    case (address)
+      ADDRESS_APPLIED_BLOCK: return "APPLIED_BLOCK";
+      ADDRESS_STATUS: return "STATUS";
+      ADDRESS_BLOCK_COUNT: return "BLOCK_COUNT";
+      default: return counter_name(address - 'h08);
+    endcase
+  endfunction
+
+  // Give the value of a core register at rest, from the model
+  function automatic logic [15:0] register_model(int address);
+    case (address)
+      ADDRESS_APPLIED_BLOCK: return 16'(model.applied_block);
+      ADDRESS_STATUS: return 16'h0001;
+      ADDRESS_BLOCK_COUNT: return 16'((model.opened - 1) / BINS);
+      default: return 16'((model.events[address - 'h08] > 'hFFFF) ? 'hFFFF : model.events[address - 'h08]);
+    endcase
+  endfunction
+
+  task automatic wait_core_ready();
+    while (!tx_ready_seen) begin
+      @(posedge core_clk);
+      if (release_edge >= 0 && edge_count - release_edge > READY_CYCLES + 10)
+        bench_fail("tx_ready never rose after the reset");
+    end
+  endtask
+
+  // Read a core register with a short core reset against the read. fall_ns counts from the ring edge that takes
+  // the flit: the node raises its request at the next ring edge and samples the core end's acknowledge at the
+  // one after. The answer must be the value before the reset or zero.
+  task automatic read_across_reset(int address, logic [15:0] old_value, real fall_ns, real width_ns);
+    int ticket;
+    logic [15:0] got;
+    ticket = ring_push(READ_REQUEST, 0, address, 16'h0000);
+    while (ring_accepted <= ticket) @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(fall_ns);
+    core_rst_n = 1'b0;
+    #(width_ns);
+    core_rst_n = 1'b1;
+    source_block = 0;
+    source_bin = 0;
+
+    // Let the core side of the bench take the reset before anything waits for readiness
+    repeat (2) @(posedge core_clk);
+    ring_wait(ticket);
+    got = ring_result[ticket][15:0];
+    if (got !== old_value && got !== 16'h0000)
+      report($sformatf("%s read with a core reset from %.1f ns for %.1f ns answers 0x%04h, neither 0x%04h before nor 0",
+                       register_name(address), fall_ns, width_ns, got, old_value));
+    if (got === old_value) reads_kept++;
+    else reads_cleared++;
+    if (trace) $display("TRACE read_across_reset %h %.2f %.2f %h", address, fall_ns, width_ns, got);
+    wait_core_ready();
+    read_expect(address, (address == ADDRESS_STATUS) ? 16'h0001 : 16'h0000,
+                {register_name(address), " after the reset"});
+  endtask
+
+  // Read a register at rest, check it against the model and that the stimulus made it nonzero
+  task automatic register_at_rest(int address, output logic [15:0] value);
+    value = register_model(address);
+    read_expect(address, value, register_name(address));
+    if (value == 16'h0000) report($sformatf("the stimulus left %s at zero", register_name(address)));
+  endtask
+
+  // Set APPLIED_BLOCK, BLOCK_COUNT and both framing counters: block 0 with a change of MU, a transmit bin without
+  // tx_first after it, bin 0 of block 1, and an error bin without err_first once the discard has ended
+  task automatic set_block_registers(logic [15:0] mu);
+    settings_t values;
+    longint start;
+    tx_long_block = 0;
+    tx_long_extra = 1;
+    start_traffic(1);
+    err_enable = 1'b0;
+    wait_slots(8);
+    values = settings_of_registers();
+    values.mu = mu;
+    write_settings(values, 1'b0);
+    tx_enable = 1'b0;
+    start = edge_count;
+    while (observed_count < BINS) begin
+      @(posedge core_clk);
+      if (edge_count - start > 4000) bench_fail("the estimates of block 0 never left");
+    end
+    core_cycles(2);
+    err_queue.push_back({1'b0, random_bin(2047)});
+    finish_run();
+  endtask
+
+  // Give one of SKIP_COUNT, LATE_COUNT, COEF_SAT_COUNT and EST_SAT_COUNT a value, with the largest step and
+  // full-scale spectra. A low-level block makes the steps of the next block huge, so its updates saturate: block 2
+  // for partition 0 in block 3, and block 3 for both partitions in block 4. Block 5 then drives the saturated
+  // partition 0 coefficients of receive antenna 0 in phase.
+  task automatic set_update_registers(int address);
+    int last;
+    for (int b = 0; b < 256; b++) block_pattern[b] = PATTERN_FULL;
+    last = 3 * BINS + 16;
+    err_lead = (address == counter_address(LATE)) ? 200 : 160;
+    if (address == counter_address(COEF_SAT)) block_pattern[2] = PATTERN_LOW;
+    if (address == counter_address(EST_SAT)) begin
+      block_pattern[2] = PATTERN_LOW;
+      block_pattern[3] = PATTERN_LOW;
+      block_pattern[5] = PATTERN_CRAFTED;
+      last = 5 * BINS + 16;
+    end
+    start_traffic(1);
+
+    // Leave every error bin out for SKIP_COUNT
+    if (address == counter_address(SKIP)) err_enable = 1'b0;
+    wait_slots(last);
+    finish_run();
+    err_lead = 160;
+  endtask
+
+  task automatic run_core_reset_read();
+    real falls[10] = '{86.0, 96.0, 104.0, 112.0, 122.0, 132.0, 142.0, 152.0, 162.0, 172.0};
+    int widths[7] = '{1, 2, 3, 4, 6, 8, 10};
+    int block_addresses[4] = '{ADDRESS_APPLIED_BLOCK, ADDRESS_BLOCK_COUNT, 'h08, 'h09};
+    int update_addresses[4] = '{'h0A, 'h0B, 'h0C, 'h0D};
+    real write_falls[8] = '{55.0, 70.0, 80.0, 90.0, 104.0, 118.0, 135.0, 160.0};
+    logic [15:0] old_value;
+    logic [15:0] mu;
+    longint response;
+    int ticket;
+    int count;
+    start_block(DEFAULT_SETTINGS);
+
+    // Sweep STATUS, which reads 1 whenever the core is ready and needs no traffic between resets
+    $display("%s: STATUS reads across core resets of 1 to 10 cycles", test_name);
+    count = 0;
+    foreach (falls[j])
+      for (int w = 0; w < 4; w++) begin
+        read_across_reset(ADDRESS_STATUS, 16'h0001, falls[j] + 0.01 * real'(random_range(0, 868)),
+                          real'(widths[(j + w) % 7]) * period_ns + 0.01 * real'(random_range(-200, 200)));
+        count++;
+      end
+    $display("%s: %0d STATUS reads, %0d answered before the reset and %0d after", test_name, count, reads_kept,
+             reads_cleared);
+
+    // Read the registers that one block of traffic sets, each after its own traffic
+    foreach (block_addresses[j])
+      for (int w = 0; w < 2; w++) begin
+        set_block_registers(16'(16'h1000 + 16'h0200 * (2 * j + w + 1)));
+        register_at_rest(block_addresses[j], old_value);
+        read_across_reset(block_addresses[j], old_value, falls[2 + 3 * w + j % 3] + 0.01 * real'(random_range(0, 868)),
+                          real'(widths[(j + 3 * w) % 7]) * period_ns);
+      end
+
+    // Read the registers that need updates, with the largest step on full-scale spectra
+    ring_write(ADDRESS_MU, 16'hFFFF, response);
+    ring_write(ADDRESS_BETA, 16'h0000, response);
+    ring_write(ADDRESS_DELTA, 16'h0000, response);
+    err_pattern = ERRORS_FULL_SCALE;
+    foreach (update_addresses[j]) begin
+      set_update_registers(update_addresses[j]);
+      register_at_rest(update_addresses[j], old_value);
+      read_across_reset(update_addresses[j], old_value, falls[2 + 2 * j] + 0.01 * real'(random_range(0, 868)),
+                        real'(widths[j + 1]) * period_ns);
+    end
+    $display("%s: %0d reads of core registers, %0d answered before the reset and %0d after", test_name,
+             reads_kept + reads_cleared, reads_kept, reads_cleared);
+
+    // Write MU with a short core reset against the write. The core must still take the new value after the reset.
+    foreach (write_falls[j]) begin
+      mu = 16'(16'h2000 + 16'h0100 * j);
+      ticket = ring_push(WRITE_REQUEST, 0, ADDRESS_MU, mu);
+      while (ring_accepted <= ticket) @(negedge ring_clk);
+      @(posedge ring_clk);
+      #(write_falls[j]);
+      core_rst_n = 1'b0;
+      #(real'(widths[j % 7]) * period_ns);
+      core_rst_n = 1'b1;
+      source_block = 0;
+      source_bin = 0;
+      repeat (2) @(posedge core_clk);
+      ring_wait(ticket);
+      wait_core_ready();
+      read_expect(ADDRESS_MU, mu, "MU written across a core reset");
+      read_expect(ADDRESS_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK after the reset");
+    end
+    $display("%s: %0d MU writes answered across a core reset", test_name, $size(write_falls));
+
+    // Run with the last MU, which the model takes from the ring
+    start_traffic(1);
+    wait_slots(4 * BINS + 16);
+    finish_run();
+  endtask
+
   // Bench state
 
   // Clear everything but the clocks and ports
@@ -2828,6 +3245,17 @@ module tralee_ics_tb;
     err_excused_edge = 0;
     err_pending_slot = -1;
     for (int b = 0; b < 256; b++) err_masks[b] = 4'hF;
+    err_return_cycles = 0;
+    err_spacing = 1;
+    err_last_accept = -1000;
+    first_bursts.delete();
+    flow_check = 1'b0;
+    early_offers = 0;
+    flow_faults = 0;
+    flow_fault_block = -1;
+    taken_block.delete();
+    taken_bin.delete();
+    taken_edge.delete();
     for (int j = 0; j < 4; j++) err_outcomes[j] = 0;
     error_energy = 0;
     block_energy = 0;
@@ -2876,6 +3304,8 @@ module tralee_ics_tb;
     ring_in_reset = 1'b0;
     ring_held_at_release = 1'b0;
     ring_reset_after_capture = 1'b0;
+    reads_kept = 0;
+    reads_cleared = 0;
     default_ring_registers();
 
     // Draw leakage paths of about -20 dB
@@ -2936,6 +3366,8 @@ module tralee_ics_tb;
       "status_reset": return 250000;
       "hold_antennas", "hold_change", "hold_adapt", "hold_core_reset", "hold_ring_reset", "hold_register",
       "hold_counters", "hold_clear": return 50000;
+      "tag_alias": return 150000;
+      "core_reset_read": return 250000;
       default: return 25000;
     endcase
   endfunction
@@ -2962,6 +3394,8 @@ module tralee_ics_tb;
       "hold_register": run_hold_register();
       "hold_counters": run_hold_counters();
       "hold_clear": run_hold_clear();
+      "tag_alias": run_tag_alias();
+      "core_reset_read": run_core_reset_read();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -1,5 +1,6 @@
 """Tralee-ICS model tests"""
 
+import copy
 import math
 import random
 import subprocess
@@ -87,6 +88,11 @@ def bin_state(model, k):
 def snapshot(model):
     state = model.state()
     return repr(state.coefficients), repr(state.powers), repr(state.steps)
+
+
+def snapshot_bin(model, k):
+    state = model.state()
+    return repr([[[state.coefficients[p][r][t][k] for t in range(4)] for r in range(4)] for p in range(2)])
 
 
 def relative_step_error(code, power, mu, delta):
@@ -693,6 +699,142 @@ def test_saturation_bursts_are_counted_exactly():
     assert counters["EST_SAT_COUNT"] == tally["estimates"]
     assert counters["COEF_SAT_COUNT"] == tally["slots"]
     assert tally["partial estimates"] > 20
+
+
+def placed_traffic(transmit, placed):
+    """Return events with the error events of placed[(n, k)] right after transmit bin k of block n."""
+    events = []
+    for n, block in enumerate(transmit):
+        for k, samples in enumerate(block):
+            events.append(("tx", int(k == 0), samples))
+            events.append(("est",))
+            events.extend(("err",) + error for error in placed.get((n, k), []))
+    return events
+
+
+def on_time_errors(errors, blocks):
+    """Place error bin k of each of the given blocks m right after transmit bin k of block m+2."""
+    return {(m + 2, k): [(int(k == 0), errors[m][k])] for m in blocks for k in range(BINS)}
+
+
+def check_refused(model, first, samples):
+    """Check that the model refuses an error bin offered now, on a copy so that the model stays as it was."""
+    probe = copy.deepcopy(model)
+    with pytest.raises(ics.ModelError):
+        probe.error(first, samples)
+
+
+def test_error_count_four_blocks_ahead_waits_for_its_entry():
+    # Error block 5 is followed by four bins with err_first, so the 63 bins after them are bins 1 to 63 of
+    # error block 9, whose 2-bit tag equals that of block 5
+    rng = random.Random(45)
+    transmit = random_blocks(rng, 14)
+    errors = random_blocks(rng, 11)
+    placed = on_time_errors(errors, range(5))
+    placed[(7, 9)] = [(1, errors[5][0])]
+    placed[(7, 10)] = [(1, random_bin(rng)) for _ in range(4)]
+    events = placed_traffic(transmit, placed)
+
+    # Run up to transmit bin 14 of block 7, where bin 1 of error block 9 is first offered
+    model = ics.TraleeIcsModel()
+    position = events.index(("tx", 0, transmit[7][14])) + 2
+    outcomes, _ = play(model, events[:position])
+    assert outcomes[-5:] == [ics.TAKEN] + [ics.FRAMING] * 4
+    assert model.counters()["ERR_FRAMING_COUNT"] == 4
+    print("error blocks 6 to 9 started by four bins with err_first, all dropped while entry 0 holds block 5")
+
+    # Offer bin 1 of error block 9 after every transmit bin until err_ready lets it in
+    rest = events[position:]
+    skips = model.counters()["SKIP_COUNT"]
+    first_open = None
+    bin_one = None
+    while first_open is None:
+        event = rest.pop(0)
+        play(model, [event])
+        if event[0] == "tx" and event[2] is transmit[8][1]:
+            bin_one = snapshot_bin(model, 1)
+        if event[0] == "tx" and event[2] is transmit[8][2]:
+            assert snapshot_bin(model, 1) == bin_one
+            assert model.counters()["SKIP_COUNT"] == skips + 2
+        if event[0] == "est" and model.error_waits():
+            check_refused(model, 0, errors[9][1])
+        elif event[0] == "est":
+            first_open = model._last_slot
+    assert first_open == 9 * BINS
+    print(f"bin 1 of error block 9 refused until slot {first_open // BINS}:{first_open % BINS}, "
+          "slot 8:1 skipped its update")
+
+    # Give bins 1 to 63 of error block 9, one after each transmit bin
+    late_placed = dict(placed)
+    for k in range(1, BINS):
+        late_placed[(9, k - 1)] = [(0, errors[9][k])]
+    model = ics.TraleeIcsModel()
+    outcomes, produced = play(model, placed_traffic(transmit, late_placed))
+    assert outcomes.count(ics.TAKEN) == 5 * BINS + 1 + 63
+
+    # The same bins given on time for transmit block 12 must give the same estimates and state
+    reference_placed = dict(placed)
+    for k in range(1, BINS):
+        reference_placed[(11, k)] = [(0, errors[9][k])]
+    reference = ics.TraleeIcsModel()
+    _, expected = play(reference, placed_traffic(transmit, reference_placed))
+    assert [e.word for e in produced] == [e.word for e in expected]
+    assert snapshot(model) == snapshot(reference)
+    counters = model.counters()
+    # Skips: bins 1 to 63 in block 8, blocks 9 to 11, bin 0 in block 12, and block 13 with no error block
+    assert counters["SKIP_COUNT"] == reference.counters()["SKIP_COUNT"] == 63 + 3 * BINS + 1 + BINS
+    print("bins 1 to 63 of error block 9 applied in transmit block 12, 256 skips from block 8 to block 12")
+
+    # Bin 1 of error block 10 waits for the slot of bin 1 of block 12, which retires block 9
+    model = ics.TraleeIcsModel()
+    events = placed_traffic(transmit, late_placed)
+    position = events.index(("tx", 0, transmit[11][5])) + 2
+    play(model, events[:position])
+    assert model.error(1, errors[10][0]) == ics.TAKEN
+    check_refused(model, 0, errors[10][1])
+    position = events.index(("tx", 0, transmit[12][1])) + 2
+    model = ics.TraleeIcsModel()
+    play(model, events[:position])
+    assert model.error(1, errors[10][0]) == ics.TAKEN
+    assert model.error(0, errors[10][1]) == ics.TAKEN
+    print("bin 1 of error block 10 refused until slot 12:1 retires block 9")
+
+
+def test_first_bin_four_blocks_ahead_waits_for_its_entry():
+    # Bins with err_first during error block 4 start blocks 5 to 8, dropped while entry 0 holds block 4.
+    # Once slot 7:0 retires it, bin 0 of block 9 would meet slot 8:0, which expects block 5 with the same tag.
+    rng = random.Random(46)
+    transmit = random_blocks(rng, 14)
+    errors = random_blocks(rng, 10)
+    placed = on_time_errors(errors, range(4))
+    for k in range(40):
+        placed[(6, k)] = [(int(k == 0), errors[4][k])]
+    placed[(6, 40)] = [(1, random_bin(rng)) for _ in range(4)]
+    events = placed_traffic(transmit, placed)
+
+    # Offer bin 0 of error block 9 after transmit bin 5 of block 7, while entry 0 is empty
+    model = ics.TraleeIcsModel()
+    position = events.index(("tx", 0, transmit[7][5])) + 2
+    outcomes, _ = play(model, events[:position])
+    assert outcomes[-4:] == [ics.FRAMING] * 4
+    assert model.error_waits()
+    check_refused(model, 1, errors[9][0])
+    print("bin 0 of error block 9 refused at slot 7:5, with entry 0 empty and block 5 due in slot 8:0")
+
+    # It is taken once slot 8:0 has started, and applied in slot 12:0
+    early_placed = dict(placed)
+    early_placed[(8, 0)] = [(1, errors[9][0])]
+    model = ics.TraleeIcsModel()
+    outcomes, produced = play(model, placed_traffic(transmit, early_placed))
+    assert outcomes[-1] == ics.TAKEN
+    reference_placed = dict(placed)
+    reference_placed[(11, 0)] = [(1, errors[9][0])]
+    reference = ics.TraleeIcsModel()
+    _, expected = play(reference, placed_traffic(transmit, reference_placed))
+    assert [e.word for e in produced] == [e.word for e in expected]
+    assert snapshot(model) == snapshot(reference)
+    assert model.counters()["ERR_FRAMING_COUNT"] == 5
+    print("bin 0 of error block 9 taken after slot 8:0 and applied in slot 12:0")
 
 
 def test_skip_counted_with_adapt_clear():

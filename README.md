@@ -237,21 +237,23 @@ The tools are those installed on the project's build machine: Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
 Python 3, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform
 in `$FLOW_HOME`. Sign-off is the installed `signoff` command, configured in
-`signoff/tralee_ics.toml` for the frozen design and in
-`signoff/tralee_ics_eco1.toml` for ECO 1; only its `SIGNOFF PASS` counts as
-signed off.
+`signoff/tralee_ics.toml`; only its `SIGNOFF PASS` counts as signed off.
 
 The test command, as CI runs it:
 
     bash .ci/run
 
 which installs pytest and runs `make ci`: the reference model's tests, the
-Activ fill step's tests on small layouts, the schedule check, `signoff run --only lock,design,bench`, the lane variants,
-coverage and mutants, the mutant proof and its fault run, the flow through
-global placement with its floorplan
-and scan checks, `signoff run --early` on the placed database, the ECO
-patch scripts' tests, and ECO 1's design and bench checks on the patched
-copy (`make eco1-bench`).
+Activ fill step's tests on small layouts, the schedule check, `signoff run
+--only lock,design,bench`, the lane variants, coverage and mutants, the
+mutant proof and its fault run, the flow through global placement with its
+floorplan and scan checks, and `signoff run --early` on the placed database.
+
+ECO 1's scripts and patches (`eco/`, `signoff/tralee_ics_eco1.toml`,
+`signoff/tralee_ics_eco1_except.toml` and the ECO 1 plan) built the hold bits
+into the frozen block's routed database. The block is now laid out with the
+hold bits from the RTL, so they are outside the build and CI. They run at
+commit 0a7b68c, whose `make signoff` builds the frozen design and ECO 1.
 
 | Command | Result |
 |---|---|
@@ -269,14 +271,6 @@ copy (`make eco1-bench`).
 | `make clock-check-cts` | the skew plan's limits read on the clock stage's own estimate |
 | `make clock-routes` | the clock stage's estimate of every `core_clk` net against its routed wires and extraction: lengths, layers, detours, RC per layer and the causes of growth in skew |
 | `make mutant-proof` | the proof that the mutants check's survivor changes no output at three lanes, and `make mutant-proof-fault` shows it failing on a mutant that differs and on a time limit |
-| `make eco1-src`, `make eco1-bench`, `make eco1-variants` | ECO 1's patched copy of the frozen sources in `build/eco1/src` (`eco/rtl.patch`, `eco/bench.patch`), and the ECO configuration's design and bench checks on it at three lanes, and at four and five |
-| `make eco1-synth` | ECO 1's patched RTL synthesized with the frozen script into `build/eco1/synth.v` |
-| `make eco1-patch` | the functional patch `build/eco1/patch.json`: registers whose fan-in changed or that are new, with their cones copied from the patched netlist (`eco/derive_patch.py`) |
-| `make eco1-apply-check` | `eco/apply_patch.tcl` on the repaired block (`ECO1_START_BUILD` holds `eco_close.odb`): two bad patches rejected, the derived one applied and legalized, and each new register within 30 um of its clock leaf's driver once legalized (90 um of a new copy of a leaf driver); with `ECO1_SITE_REGISTERS=0` the patch leaves placement to legalization, and the distance check fails (twelve registers up to 170 um away, on run 26's database) |
-| `make eco-patch-test` | the patch derivation on small netlists, five of them bad inputs it must reject, and the frozen table's exception writer on two bad reports |
-| `make eco1` | ECO 1 on the frozen block: the patch applied to the frozen repaired database and repaired in three rounds (`eco/eco1.tcl`), then fill, GDS and Activ fill with the frozen scripts, in `build/eco1/` |
-| `make eco1-views`, `make eco1-paths`, `make eco1-except` | the ECO's hand-off views; the slack into and out of every touched register on the frozen and the ECO's block; the frozen table's exceptions written again and compared with `signoff/tralee_ics_eco1_except.toml` |
-| `make eco1-signoff` | sign-off of the ECO's block with `signoff/tralee_ics_eco1.toml` and every own check on it |
-| `make signoff` | every stage from a clean checkout, the whole sign-off and the project's own checks, for the frozen design and for ECO 1: the frozen flow to its repaired database, then the frozen fill, views, sign-off and own checks beside ECO 1's rounds, fill, views and sign-off (two recipes at a time, `make signoff-frozen` and `make eco1-signoff-run`), then ECO 1's own checks (`make eco1-checks`), whose path report reads the frozen sign-off's extraction |
+| `make signoff` | every stage from a clean checkout, the whole sign-off (`signoff/tralee_ics.toml`) and the project's own checks on the final block |
 
 `build/` is scratch and is never committed.
