@@ -140,8 +140,12 @@ extraction of the third round, a macro more than 0.08 ns late (midway
 arrival less the mean flip-flop arrival) loses delay cells from its branch,
 chosen by their measured delays, and one more than 0.08 ns early gets an
 ``sg13g2_buf_2`` (``sg13g2_buf_4`` beyond 0.2 ns) ahead of its branch
-buffer. The fifth round then times these clock nets on sign-off's
-extraction too.
+buffer. It treats the planned register groups by clock leaf, since routing
+can leave a whole leaf early while the clock stage had it on plan. A leaf
+whose planned register pins average more than 0.10 ns early gets an
+``sg13g2_buf_2`` ahead of its driver (``sg13g2_buf_4`` beyond 0.13 ns),
+unless that would put a register of the leaf more than 0.10 ns late. The
+fifth round then times these clock nets on sign-off's extraction too.
 
 Clock wires are estimated at 0.44 ohm/um and 0.189 fF/um, which run 18's
 extraction gave every routed clock layer at the slow corner. The platform's

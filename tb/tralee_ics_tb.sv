@@ -3013,6 +3013,17 @@ module tralee_ics_tb;
     end
   endtask
 
+  // Keep a reset edge at least 0.05 ns from the core clock's edges, where the agents drive and sample. A check
+  // would otherwise see outputs that the reset has not reached yet.
+  task automatic off_core_edges();
+    real half;
+    real phase;
+    half = period_ns / 2.0;
+    phase = $realtime - $floor($realtime / half) * half;
+    if (phase < 0.05) #(0.05 - phase);
+    else if (phase > half - 0.05) #(half - phase + 0.05);
+  endtask
+
   // Read a core register with a short core reset against the read. fall_ns counts from the ring edge that takes
   // the flit: the node raises its request at the next ring edge and samples the core end's acknowledge at the
   // one after. The answer must be the value before the reset or zero.
@@ -3023,8 +3034,10 @@ module tralee_ics_tb;
     while (ring_accepted <= ticket) @(negedge ring_clk);
     @(posedge ring_clk);
     #(fall_ns);
+    off_core_edges();
     core_rst_n = 1'b0;
     #(width_ns);
+    off_core_edges();
     core_rst_n = 1'b1;
     source_block = 0;
     source_bin = 0;
@@ -3155,8 +3168,10 @@ module tralee_ics_tb;
       while (ring_accepted <= ticket) @(negedge ring_clk);
       @(posedge ring_clk);
       #(write_falls[j]);
+      off_core_edges();
       core_rst_n = 1'b0;
       #(real'(widths[j % 7]) * period_ns);
+      off_core_edges();
       core_rst_n = 1'b1;
       source_block = 0;
       source_bin = 0;
