@@ -4,16 +4,16 @@ Integration notes
 Tralee-ICS is delivered as one flat hard block for the repeater chip. You
 place it between the overlap-save FFT and IFFT blocks, feed it from the
 repeater clock generator and the configuration ring, and drop the chip's
-TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 23"
-were measured on the final database of flow run 23, the release build 1.1,
+TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 30"
+were measured on the final database of flow run 30, the release build 1.2,
 and change with the layout. Figures marked "run 9"
-were measured on run 9, whose floorplan, pins and grid run 23 shares. All
+were measured on run 9, whose floorplan, pins and grid run 30 shares. All
 others come from the constraints, the flow scripts and the block
 specification (Tralee-ICS block specification).
 
 .. note::
 
-   Release 1.1 is signed off on run 23 (``SIGNOFF PASS``), and every check
+   Release 1.2 is signed off on run 30 (``SIGNOFF PASS``), and every check
    of the project's own passes, the kit's layer density rules included.
 
 Outline and pins
@@ -93,15 +93,15 @@ to ``VDD`` and ``VSS!`` to ``VSS`` inside the block.
 The block keeps TopMetal2 and TopVia2 clear. Its fill rules draw nothing on
 TopMetal2, and the view check fails on any shape on either layer in the GDS.
 The TopMetal2 grid and fill over the block are the chip's. Metal1 to
-TopMetal1 are filled inside the block, to 36.9% to 45.7% on Metal1 to Metal5
-(run 23). Activ is filled at stream-out in the ring between the rows and the
-die edge and in the macro halos, to 35.53% over the block (run 23), and the
+TopMetal1 are filled inside the block, to 36.8% to 45.6% on Metal1 to Metal5
+(run 30). Activ is filled at stream-out in the ring between the rows and the
+die edge and in the macro halos, to 35.53% over the block (run 30), and the
 fill keeps 1.5 um from the die edge, so the kit's Activ fill distances hold
 against anything you draw outside the block.
 
-The static IR drop of the block, measured from its supply pins, is 0.11%
-(1.26 mV) on ``VDD`` and 0.12% (1.40 mV) on ``VSS`` at a total power of
-79.6 mW (sign-off ``ir`` and ``power`` on run 23), against the 2% per rail that the
+The static IR drop of the block, measured from its supply pins, is 0.12%
+(1.43 mV) on ``VDD`` and 0.11% (1.37 mV) on ``VSS`` at a total power of
+79.6 mW (sign-off ``ir`` and ``power`` on run 30), against the 2% per rail that the
 specification allows the block.
 The drop of your grid down to the straps adds to the block's own, so budget
 the two together when you share out the chip's IR-drop limit.
@@ -147,32 +147,32 @@ driver that the block's constraints assume.
      - With sg13g2_buf_4 at the pin
    * - ``core_clk``
      - slow
-     - 2.115 ns (run 23)
-     - 2.171 ns (run 23)
+     - 2.092 ns (run 30)
+     - 2.137 ns (run 30)
    * - ``core_clk``
      - fast
-     - 0.972 ns (run 23)
-     - 0.991 ns (run 23)
+     - 0.957 ns (run 30)
+     - 0.973 ns (run 30)
    * - ``ring_clk``
      - slow
-     - 0.959 ns (run 23)
-     - 1.003 ns (run 23)
+     - 1.007 ns (run 30)
+     - 1.053 ns (run 30)
    * - ``ring_clk``
      - fast
-     - 0.398 ns (run 23)
-     - 0.414 ns (run 23)
+     - 0.417 ns (run 30)
+     - 0.434 ns (run 30)
    * - ``scan_clk``
      - slow
-     - 2.242 ns (run 23)
-     - 2.295 ns (run 23)
+     - 2.228 ns (run 30)
+     - 2.287 ns (run 30)
    * - ``scan_clk``
      - fast
-     - 1.024 ns (run 23)
-     - 1.043 ns (run 23)
+     - 1.012 ns (run 30)
+     - 1.033 ns (run 30)
 
 The timing models carry the earliest and latest register arrival of each
-clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.77 and
-2.35 ns for ``core_clk`` at the slow corner, run 23, a spread that includes
+clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.79 and
+2.28 ns for ``core_clk`` at the slow corner, run 30, a spread that includes
 the macros' planned early offsets of the skew plan), and their port arcs
 include the block's clock tree. Balance your tree against the mean arrival
 in the table, since that is the point the budgets count from. ``ring_clk`` must
@@ -354,17 +354,17 @@ domains then run on ``scan_clk`` and every clock gate is open.
      - Input
      - Output
      - Domain
-     - Length (run 23)
+     - Length (run 30)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``ring_clk``
-     - 128
+     - 136
    * - 1 to 7
      - ``scan_in[1]`` to ``[7]``
      - ``scan_out[1]`` to ``[7]``
      - ``core_clk``
-     - 889 each
+     - 890 (chains 1, 3 and 5) or 891
 
 Chains are stitched by placement, so their lengths can change between runs.
 Only scan shift is constrained. Capture with ``test_mode`` high and

@@ -345,10 +345,10 @@ stage's database, set ``CLOCK_FAULT_DB`` to that database and leave
 Routed arrivals
 ---------------
 
-``make clock-check`` on the final block of run 23, the release build 1.1,
+``make clock-check`` on the final block of run 30, the release build 1.2,
 with sign-off's extraction, read the arrivals below. Every limit holds at
-both corners. The mean flip-flop arrival is sign-off's (see "Run 23:
-release build 1.1").
+both corners. Each group row gives its mean offset from the mean flip-flop
+arrival and, in parentheses, the error of its worst pin against its plan.
 
 .. list-table::
    :header-rows: 1
@@ -357,29 +357,33 @@ release build 1.1").
      - Slow
      - Fast
    * - Mean flip-flop arrival
-     - 2.171 ns
-     - 0.991 ns
+     - 2.137 ns
+     - 0.973 ns
    * - Insertion delay (latest pin)
-     - 2.524 ns (``gain_exponent[26]``)
-     - 1.177 ns (``gain_exponent[26]``)
+     - 2.439 ns (``gain_exponent[3]``)
+     - 1.127 ns (``gain_exponent[3]``)
    * - Skew outside offsets
-     - 0.414 ns
-     - 0.228 ns
-   * - Coefficient banks (worst macro)
-     - -0.305 ns (-0.344 ns)
-     - -0.139 ns (-0.110 ns)
-   * - History, power and error macros (worst macro)
-     - -0.150 ns (-0.137 ns)
-     - -0.042 ns (-0.034 ns)
-   * - Coefficient and power read registers
-     - -0.027 ns
-     - -0.011 ns
-   * - Partition-sum accumulators
-     - -0.006 ns
-     - -0.012 ns
+     - 0.412 ns
+     - 0.187 ns
+   * - Coefficient banks
+     - -0.285 ns (+0.035 ns, ``u_bank_2``)
+     - -0.129 ns (+0.039 ns, ``u_bank_0``)
+   * - History, power and error macros
+     - -0.191 ns (+0.027 ns, ``u_power``)
+     - -0.063 ns (+0.046 ns, ``u_error``)
+   * - Coefficient and power read registers (288 pins)
+     - -0.019 ns (+0.143 ns, ``u_normalization.read_data[0]``)
+     - -0.008 ns (+0.087 ns, ``u_normalization.read_data[0]``)
+   * - Partition-sum accumulators (192 pins)
+     - -0.001 ns (-0.107 ns, ``estimate_q[1]``)
+     - -0.010 ns (-0.055 ns, ``estimate_q[39]``)
    * - Gate-enable registers
-     - -0.068 ns
-     - -0.037 ns
+     - +0.004 ns (+0.004 ns)
+     - +0.001 ns (+0.001 ns)
+
+The worst planned pin, ``u_normalization.read_data[0]``, is late by
+0.143 ns on the left half of spine row 2, which the fourth round does not
+treat, so the limit holds there with 7 ps to spare.
 
 Clock routes against the estimate
 ---------------------------------

@@ -469,3 +469,33 @@ cause and the change that followed.
      - 0
      - 1.0139
      - 60.9%
+   * - 30a, folded RTL (trial)
+     - Trials 30a and 30b: the folded RTL, and early register leaves
+     - sign-off, SIGNOFF FAIL on record only (figures still the frozen block's); every own check of its commit passing, ten read register clock pins 0.153 ns early under the per-pin offset check
+     - 0.035 (sign-off, slow)
+     - 0.00
+     - 0.130 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0038
+     - 60.5%
+   * - 30b, early register leaves (trial)
+     - Trials 30a and 30b: the folded RTL, and early register leaves
+     - fourth and fifth repair rounds on trial 30a's third round, clock check only
+     - 0.026 (flow, slow)
+     - 0.00
+     - 0.086 (flow, fast)
+     - not recorded
+     - not checked
+     - not recorded
+     - not recorded
+   * - 30, release build 1.2
+     - Run 30: release build 1.2
+     - sign-off, SIGNOFF PASS, every own check passing
+     - 0.267
+     - 0.00
+     - 0.108 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0166
+     - 61.0%

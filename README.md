@@ -6,9 +6,7 @@ a 4x4 complex leakage matrix by the transmit spectra of the current and the
 previous block, sends the leakage estimate to the IFFT, and adapts the matrix
 by normalized LMS when the error spectra return. It is one flat block in IHP
 SG13G2 at 115.2 MHz (8.680 ns), with three multiply-accumulate lanes, about
-45,000 logic cells and eight single-port SRAM macros.
-
-![Final block of run 23, the release build 1.1 from a clean checkout of 210a2cc](doc/images/final.png)
+46,000 logic cells and eight single-port SRAM macros.
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the port and register interface (`doc/interface.rst`), the design review
@@ -17,57 +15,40 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 
 ## Status
 
-ECO 1 (the adaptation hold bits `HOLD_RX0` to `HOLD_RX3` of `CONTROL`, "Tralee-ICS ECO 1 plan") is
-built and signed off in run 29, with every own check passing, but release 1.2 is not yet made: its release build, one `make signoff` from
-a clean checkout with an empty build folder started at the beginning of a session, has not been run
-with the present scripts.
+Release 1.2 is signed off. Run 30, a clean checkout with an empty build
+folder, moved from 9a47c67 to 839ed30 before any stage that 839ed30 changes (see
+Release 1.2) (`make signoff SIGNOFF_RECORD=--record`, 2 h 43 min), gave `SIGNOFF PASS tralee_ics: 29 passed`,
+and the same build judged with the release bars (`signoff run ...
+--release`) gave `SIGNOFF PASS tralee_ics: 30 passed`. Every own check of `make signoff` passed,
+and `signoff/pending` is empty. The run is recorded in "Run 30: release
+build 1.2".
 
-![ECO 1's block, run 29 (6076363)](doc/images/eco1.png)
+![Final block of run 30, the release build 1.2](doc/images/final.png)
 
-- Run 29 (6076363, signed off at 69b64d9, which changes only `signoff/pending`) built ECO 1 on run
-  26's frozen repaired database. Sign-off gave `SIGNOFF PASS tralee_ics_eco1: 30 passed`:
-  setup +0.092 ns at slow, hold +0.130 ns at fast, clock-pin slew at typ 142.8 ps (the frozen block's
-  own worst; the new registers at most 124.7 ps), power 79.71 mW, IR drop 0.117%, 496 cells added
-  and 1,087 nets rerouted against the frozen block. Every own check on the ECO passed (`make
-  eco1-checks`: clock-check skew 0.40 ns at slow, 1,760 hold cells or 2.84%, muted power 2.2%,
-  density, current, scan shift, reset-x, utilization). It is recorded in "Run 29: ECO 1 with its
-  registers sited beside their clock leaves", and `signoff/pending` is empty.
-- Run 28 (1de9cdc) ran `make signoff SIGNOFF_RECORD=--record` on run 26's frozen databases, with ECO 1
-  beside the frozen sign-off as `make signoff` now orders them. The frozen design gave `SIGNOFF PASS
-  tralee_ics: 29 passed` again with every own check passing. ECO 1's sign-off failed only on clock-pin
-  slew at typ (166.8 ps on 10 pins against 150 ps), with port buffers passing, and every own check on
-  the ECO passed. The slew's cause, read on its database: legalization had put two new registers
-  about 115 um from their clock gates (`sg13g2_slgcp_1`), since no row near the gates had room for a
-  scan flip-flop. Since 6076363 the patch gives each new register a free span of sites beside its
-  leaf's driver before legalization.
-- Runs 26 and 27 are recorded in "Run 26: the frozen design rebuilt from a clean checkout" and "Run
-  27: ECO 1 on run 26's database".
-- `make signoff` orders the frozen flow, then the frozen sign-off and own checks beside ECO 1's rounds
-  and sign-off, then ECO 1's own checks. Run 28 ran that order from the frozen repaired database; it
-  has not yet run from a clean checkout. On the build machine of runs 26 to 29, about 1.8 times slower
-  than run 24's, the frozen flow to its repaired database took 2 h 32 min (run 26), ECO 1's rounds,
-  fill and views about 2 h, its sign-off about 1 h 27 min and its own checks about 1 h, so the whole
-  build takes about 7 h there, more than a session allows for landing work.
+Release 1.2 lays out the adaptation hold bits (`HOLD_RX0` to `HOLD_RX3` of
+`CONTROL`) from the RTL, with two mends:
 
-The figures below are those of release 1.1 and the frozen design.
+- The error stage holds `err_ready` low until the expected error bin has
+  opened (the cycle after transmit bin k of block m-1 is accepted), so an
+  error bin of block m+4 can no longer reach an empty entry and be applied
+  in the slot of block m+3 as block m's. The testbench's `tag_alias` fails
+  on the RTL before the mend (20 errors, the first "error bin 1 of block 9
+  taken in bin 4 of block 7") and passes after it.
+- The ring's core end keeps its acknowledge and request synchronizer out of
+  the core reset, so a core reset never captures an acknowledged read
+  again, and the snapshot holds while the ring node may sample it. The
+  bound checker of `core_reset_read` fails on the RTL before the mend
+  ("ring snapshot changed to 0x0000 ... while the ring node copies it",
+  `signoff run --only coverage`) and passes after it.
 
-Release 1.1 is signed off. Run 23, a clean checkout of 210a2cc with an empty
-build folder (`make signoff SIGNOFF_RECORD=--record`, 2 h 26 min beside a
-second build), gave `SIGNOFF PASS tralee_ics: 29 passed`, and the same build
-judged with the release bars (`signoff run ... --release`) gave `SIGNOFF
-PASS tralee_ics: 30 passed`. Every own check of `make signoff` passed, and
-`signoff/pending` is empty. The run is recorded in "Run 23: release build
-1.1".
+`make clock-check` now judges every clock pin of every planned group of the
+skew plan on its own, and the fourth repair round delays clock leaves whose
+planned register pins routing left early. Trial 30a, the RTL with the hold
+bits before these changes, had ten read register pins 0.153 ns early at
+slow ("Trials 30a and 30b: the folded RTL, and early register leaves").
 
-Run 23 closed the two own checks that run 22 missed:
-
-- `make clock-check`: the fourth repair round now brings each macro back to
-  its planned offset on sign-off's extraction, and the worst macro is
-  0.063 ns off its plan at slow (run 22: 0.205 ns, against 0.15 ns).
-- `make density-check`: the final stage fills Metal1 to Metal5 with the
-  block's own rules (36.9% to 45.7%), and the stream-out fills Activ in the
-  ring and the macro halos (35.53%, against the kit's 35% minimum).
-  TopMetal2 is left empty for the chip, so its rule is the chip's.
+The hold bits were first built as ECO 1 on the frozen block of release 1.1
+(runs 25 to 29); those scripts now stand outside the build (see Use).
 
 The clock distribution:
 
@@ -85,6 +66,9 @@ The clock distribution:
 - Clock wire is estimated at extraction's values, `make clock-check-cts`
   reads the spread at the clock stage, and `make clock-routes` compares the
   estimate with the routed wires.
+- The fourth repair round brings each macro back to its planned offset and
+  delays each clock leaf whose planned register pins are more than 0.10 ns
+  early at slow (26 leaves in run 30).
 
 Listed weaknesses:
 
@@ -97,7 +81,7 @@ Listed weaknesses:
   changes no output at three lanes ("Mutant 7: proof of equivalence at three
   lanes"). Sign-off cannot read that proof and still counts the survivor.
 - At the release bars, where extra benches do not count, a second mutant
-  survives (runs 22 and 23): the `scan_en` term of `test_mode | scan_en` in
+  survives (runs 22, 23 and 30): the `scan_en` term of `test_mode | scan_en` in
   `rtl/core_clocks.sv` stuck at 0. Only the extra bench of the gates' test
   terms kills it. The main testbench holds `scan_en` low, because its
   gate-level runs on the final netlist see the scan flip-flops, which shift
@@ -106,61 +90,108 @@ Listed weaknesses:
   high and `test_mode` low. The check passes at both bars.
 - At the release bars sign-off's DRC leaves out the kit's extra rules (a
   release of over 10,000 cells). The ordinary run includes them and passes.
-- The flow's first three repair rounds and its stage reports timed the fast
-  corner on a SPEF with 0.786 of the nominal wire capacitance, where sign-off
-  reads 0.88, because the flow's second `adjust_rc` assumed that the first
-  one's scaling stays applied. The fourth and fifth rounds, the views and
-  sign-off read their own extraction, so run 23's sign-off figures are not
-  affected. The flow has since been corrected (each corner's factor now
-  scales the extraction itself), which changes the first three rounds.
-  Trial 23b ran the corrected rounds on run 23's routed database, and
-  sign-off's slack, clocks and electrical checks passed with setup +0.082 ns
-  and hold +0.118 ns. It has not yet been built from a clean checkout.
 - Activ fill goes only in the ring between the rows and the die edge and in
   the macro halos, since the rows leave no room under the kit's keep-outs,
   and Activ reaches 35.53% against the 35% minimum.
-- `make current-check` bounds every routed signal net's average current by
-  its charge at 115.2 MHz (activity 1 on clock nets, 0.5 on data nets, the
-  larger of the slow and fast extraction at 1.32 V) and compares it with the
-  kit's average limit for its narrowest wire and fewest-cut via. On run 23's
-  block every net passes, the worst at 0.286 of its limit
-  (`clock_spine_row_2_net`, a spine net at minimum width on Metal4). The
-  kit's LEF gives no RMS or peak limit, so neither is checked, and the check
-  is not part of `make signoff`.
-- Sign-off's equivalence check is not a full proof on either block: 347 of
-  about 21,400 compare points (lane product registers such as
-  `u_lane[0].unit.product_ii[10]`) rest on 20,000 random cycles (runs 28
-  and 29).
-- ECO 1's patch copies the cones of 23 changed registers, 8 of which change
-  only in the structure of the patched synthesis, not in function. The
-  random simulation in `eco/derive_patch.py` that compares cones is weak;
-  sign-off's equivalence check is what proves the patched block.
-- ECO 1's first round repairs on placement estimates for the new nets before
-  they are routed; rounds two and three time sign-off's extraction.
-- In ECO 1's bench, the ring test holds receive antenna 0 during part of its
+- `make current-check` is not part of `make signoff`. Its script, run on run
+  30's final block with sign-off's extraction, passed every routed signal net,
+  the worst at 0.255 of its limit (`clock_spine_row_2_net`). It bounds each
+  net's average current by its charge at 115.2 MHz against the kit's average
+  limit for its narrowest wire and fewest-cut via. The kit's LEF gives no RMS
+  or peak limit, so neither is checked.
+- Sign-off's RTL comparison is not a full proof: 347 of 21,428 compare points (lane product registers such as
+  `u_lane[0].unit.product_ii[10]`) rest on 20,000 random cycles (run 30).
+- `core_reset_read` shows the old snapshot fault only through its bound
+  checker, which runs in sign-off's extra bench (coverage and mutants). At
+  the ports, zero-delay simulation gives only the old value or zero. The
+  checker watches read copies only, not settings handshakes, and names
+  signals inside the ring node.
+- The random case of `tag_alias` does not expose the old aliasing with its
+  seed. Its two fixed cases do.
+- The error stage's bound checker does not compare the new `opened_next` and
+  `opened_first` flags with their direct judgement. `tag_alias` checks the
+  outcome at the ports.
+- While entry 0 is empty, `err_ready` also waits for bin 0 of the next error
+  block to open, since the next bin can carry `err_first` and the port has no
+  combinational path from `err_first` to `err_ready`. Normal traffic never
+  meets this wait. The opening compares cost about 1,200 logic cells. A
+  16-bit compare for the bin 0 opening would be cheaper and was not tried.
+- The core end's acknowledge and request synchronizer have no reset. A power-up
+  with `core_clk` stopped leaves acknowledge unknown in simulation until the
+  clock runs (the testbench and `make reset-x` clock during reset). A core
+  reset asserted within a flip-flop's setup window of the edge on which
+  acknowledge rises is an ordinary metastability hazard, which no check
+  judges.
+- `make clock-check-fault`'s late-pin case proves the per-pin judgement at
+  the slow corner only, and needs an accumulator group with no pin over the
+  limit in its baseline. `make clock-check` uses its own extraction, with a
+  note, when sign-off's parasitics are older than the database.
+- The fourth round's leaf fix treats early leaves only. Late pins, such as
+  `u_normalization.read_data[0]` on the left half of spine row 2, are left
+  to the clock stage's balance.
+- In the testbench, the ring test holds receive antenna 0 during part of its
   traffic, and the second case of `hold_ring_reset` accepts either block 13
   or block 14 as the first one after the hold.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.055 ns at slow, every corner and mode passes | run 23 sign-off |
-| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.115 ns at fast, every corner and mode passes; removal and recovery pass | run 23 sign-off |
-| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 23 `bench`; `make variants` |
-| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 23 `bench` |
-| Starting utilization | 53% | 53.42% | `make utilization-check` on run 23 |
-| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 23 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.524 ns latest at slow (`gain_exponent[26]`), 1.177 ns at fast | `make clock-check` on run 23 |
-| Skew outside scheduled offsets | 0.6 ns or less | 0.414 ns slow, 0.228 ns fast | `make clock-check` on run 23 |
-| Scheduled offsets | within 150 ps of plan | every macro group and register group within 0.068 ns of plan, every macro within 0.066 ns (`u_history_1.macro`), at both corners | `make clock-check` on run 23 |
-| Hold buffers | under 8% of cell area | 2.83% (1,747 hold cells, 28,510 um2 of 1,007,643 um2) | `make hold-buffer-check` on run 23 |
-| Muted power | 15% of full load or less | 2.2% (1.185 mW against 54.537 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 23 |
-| Static IR drop | 2% per rail | 0.12% (1.40 mV) on the worse rail; total power 79.60 mW, of it clock network 28.27 mW and macros 25.01 mW | sign-off `ir` and `power` on run 23 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 142.7 ps (limit 150 ps); port-register skew 0.199 ns on `core_clk` (limit 0.5 ns) and 0.267 ns on `scan_clk` in shift mode (limit 1.2 ns) | run 23 sign-off |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations after routing and after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 23 sign-off |
-| DRC | clean | the kit's deck with its extra rules passes sign-off; the kit's density deck, which sign-off leaves out, passes every rule but TopMetal2's, which are the chip's (Activ 35.53%, Metal1 to Metal5 36.9% to 45.7%) | sign-off `drc` and `make density-check` on run 23 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing; with the release bars, 30 | run 23 `make signoff` at 210a2cc |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.267 ns at slow (`err_valid` to `u_error_stage.late_first`), every corner and mode passes | run 30 sign-off |
+| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.108 ns at fast, every corner and mode passes; removal and recovery pass | run 30 sign-off |
+| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 30 `bench`; `make variants` at 839ed30 |
+| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 30 `bench` |
+| Starting utilization | 53% | 53.48% | `make utilization-check` on run 30 |
+| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 30 `goals` |
+| Core insertion delay | 2.7 ns or less | 2.439 ns latest at slow (`gain_exponent[3]`), 1.127 ns at fast | `make clock-check` on run 30 |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.412 ns slow, 0.187 ns fast | `make clock-check` on run 30 |
+| Scheduled offsets | within 150 ps of plan | every clock pin of every planned group judged on its own at both corners: worst 0.143 ns at slow (`u_normalization.read_data[0]`, read registers), 0.087 ns at fast; worst macro 0.046 ns (`u_error`, fast) | `make clock-check` on run 30 |
+| Hold buffers | under 8% of cell area | 2.97% (1,849 hold cells, 30,179 um2 of 1,014,478 um2) | `make hold-buffer-check` on run 30 |
+| Muted power | 15% of full load or less | 2.2% (1.177 mW against 54.582 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 30 |
+| Static IR drop | 2% per rail | 0.12% (1.43 mV) on the worse rail; total power 79.64 mW, of it clock network 28.17 mW and macros 25.01 mW | sign-off `ir` and `power` on run 30 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 138.5 ps (limit 150 ps); port-register skew 0.170 ns on `core_clk` (limit 0.5 ns) and 0.096 ns on `scan_clk` in shift mode (limit 1.2 ns) | run 30 sign-off |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations after routing and after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 30 sign-off |
+| DRC | clean | the kit's deck with its extra rules passes sign-off; the kit's density deck, which sign-off leaves out, passes every rule but TopMetal2's, which are the chip's (Activ 35.53%, Metal1 to Metal5 36.8% to 45.6%) | sign-off `drc` and `make density-check` on run 30 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing; with the release bars, 30 | run 30 `make signoff` |
 
 ## Release
+
+### Release 1.2
+
+Release 1.2 is the commit that records run 30. It contains the RTL,
+testbench, constraints, flow and sign-off configuration from which `make
+signoff` rebuilds the routed block, its GDS and the hand-off views of `make
+views`, as in 1.1. None of the built files is committed. The skew plan's
+routed arrivals and the integration notes' clock, IR, fill and scan figures
+come from run 30.
+
+The release build is run 30: a clean checkout of 9a47c67 with an empty build
+folder and an empty home folder, built and signed off by one `make signoff
+SIGNOFF_RECORD=--record` in 2 h 43 min, with routing and the repair rounds on 12
+threads. During the third repair round the checkout was moved to 839ed30,
+which changes only the testbench and the skew plan's prose, neither an input
+of any flow stage, and every stage digest of the build matches 839ed30's
+files. The release commit changes documents, run records,
+`runs/signoff.csv` and the layout picture from 839ed30, and no other build
+input. The sign-off verdict is `SIGNOFF PASS tralee_ics: 29 passed`, and
+`SIGNOFF PASS tralee_ics: 30 passed` at the release bars. Every own check passes and
+`signoff/pending` is empty.
+
+Changes from 1.1:
+
+- The adaptation hold bits `HOLD_RX0` to `HOLD_RX3` of `CONTROL` are in the
+  RTL and laid out with the block. Release 1.1's block had them only as
+  ECO 1 on its routed database (runs 25 to 29).
+- `err_ready` waits until the expected error bin has opened, so the 2-bit
+  block tag of an error entry never aliases, whatever the framing sequence
+  (interface, "Normal operation" and "Framing").
+- A core reset no longer captures an acknowledged ring request again, so the
+  snapshot holds while the ring node samples it, and a core reset during a
+  status read is allowed (integration notes, "Resets").
+- `make clock-check` judges every clock pin of every planned group, and the
+  fourth repair round delays early register leaves.
+- The interface states the accept spacing, the latency edges, back-pressure,
+  framing, the mute edges and `STATUS.MUTED`, write responses, the ring's
+  bound, `BLOCK_COUNT`, when the counters count and the ring reset's
+  defaults exactly.
 
 ### Release 1.1
 
@@ -200,7 +231,7 @@ Changes from 1.0:
 - The items open at 1.0 (hold at fast, port-register skew, clock-pin slew
   and data slew, insertion delay and skew) are closed.
 
-The weaknesses listed under Status stand at 1.1.
+The weaknesses listed under Status at 1.1 are recorded in that commit.
 
 ### Release 1.0
 
@@ -268,6 +299,7 @@ commit 0a7b68c, whose `make signoff` builds the frozen design and ECO 1.
 | `make density-check` | the kit's density deck on the final GDS (about 10 minutes), which sign-off leaves out; TopMetal2's rules are left to the chip |
 | `make activ-fill-test` | the flow's Activ fill step on small layouts, three of them bad inputs it must reject |
 | `make current-check` | every routed signal net's average current, bounded by its charge at 115.2 MHz, against the kit's wire and via limits; `make current-check-fault` shows it failing on limits a hundred times tighter |
+| `make clock-check-fault` | shows the clock check rejecting a skew plan with one offset moved by 200 ps and a block with one accumulator clock pin behind a delay cell while its group's mean meets the plan |
 | `make clock-check-cts` | the skew plan's limits read on the clock stage's own estimate |
 | `make clock-routes` | the clock stage's estimate of every `core_clk` net against its routed wires and extraction: lengths, layers, detours, RC per layer and the causes of growth in skew |
 | `make mutant-proof` | the proof that the mutants check's survivor changes no output at three lanes, and `make mutant-proof-fault` shows it failing on a mutant that differs and on a time limit |
