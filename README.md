@@ -16,10 +16,10 @@ integration notes (`doc/integration.rst`). Flow runs are recorded in `runs/`.
 ## Status
 
 Release 1.2 is signed off. Run 30, a clean checkout with an empty build
-folder, moved from 9a47c67 to 839ed30 before any stage that 839ed30 changes (see
-Release 1.2) (`make signoff SIGNOFF_RECORD=--record`, 2 h 43 min), gave `SIGNOFF PASS tralee_ics: 29 passed`,
-and the same build judged with the release bars (`signoff run ...
---release`) gave `SIGNOFF PASS tralee_ics: 30 passed`. Every own check of `make signoff` passed,
+folder, moved from 9a47c67 to 839ed30 during the third repair round (see
+Release 1.2), gave `SIGNOFF PASS tralee_ics: 29 passed`,
+from one `make signoff SIGNOFF_RECORD=--record` in 2 h 43 min, and the
+same build judged with the release bars (`signoff run ... --release`) gave `SIGNOFF PASS tralee_ics: 30 passed`. Every own check of `make signoff` passed,
 and `signoff/pending` is empty. The run is recorded in "Run 30: release
 build 1.2".
 
