@@ -88,12 +88,12 @@ reason = "The core's out-of-reset and settings-missing levels enter the ring nod
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.core_end.request_settings", "u_ring.core_end.request_register", "u_ring.core_end.request_adapt", "u_ring.core_end.request_hold", "u_ring.core_end.request_mu", "u_ring.core_end.request_beta", "u_ring.core_end.request_delta"]
-reason = "The ring node loads the request words, the hold bits among them, in the cycle that request rises and holds them until the handshake is idle again, and the core end takes them only in the one cycle in which it captures the request, while the request is high."
+reason = "The ring node loads the request words, the hold bits among them, in the cycle that request rises and holds them until the handshake is idle again. The core end takes them only in a cycle in which it captures the request, while its synchronized request is high. A core reset between a capture and acknowledge makes the core end capture the same request again after the reset, while the ring node still holds request high and the words unchanged. A ring reset lowers request at once and keeps the words, and the ring node loads new ones no sooner than the sixth ring_clk edge after the reset is released, more than five ring_clk cycles after request fell, whereas on a running core_clk the synchronized request falls within three core_clk cycles."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.core_end.snapshot"]
-reason = "The core end loads the snapshot one core_clk cycle before acknowledge rises and loads it again only after acknowledge has fallen with the request. Neither the request synchronizer nor acknowledge is reset by core_rst_n, so a core reset cannot repeat a capture. The ring node takes the snapshot only once the acknowledge is synchronized, and raises its next request only after the synchronized acknowledge has fallen."
+reason = "The core end loads the snapshot one core_clk cycle before acknowledge rises and not again until acknowledge has fallen with the request. A core reset between that load and acknowledge clears captured, so the request is captured again after the reset, before acknowledge rises. Neither the request synchronizer nor acknowledge is reset by core_rst_n, so a core reset after acknowledge has risen repeats no capture. The ring node takes the snapshot only once the acknowledge is synchronized, and raises its next request only after the synchronized acknowledge has fallen."
 
 # Resets
 [[crossing]]

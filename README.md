@@ -122,6 +122,13 @@ Listed weaknesses:
   reset asserted within a flip-flop's setup window of the edge on which
   acknowledge rises is an ordinary metastability hazard, which no check
   judges.
+- The reason given for the request words' crossing assumes that `core_clk`
+  runs. If `core_clk` stops on the edge at which the core end's synchronized
+  request rises, and a ring reset and a new request follow, the synchronizer
+  still reads high when the clock starts again, and the first edge captures
+  the words at once. A restart within a flip-flop's setup window of the ring
+  node's load of new words could capture a mix of old and new words. No
+  check judges this case, and no test stops `core_clk`.
 - `make clock-check-fault`'s late-pin case proves the per-pin judgement at
   the slow corner only, and needs an accumulator group with no pin over the
   limit in its baseline. `make clock-check` uses its own extraction, with a
