@@ -499,3 +499,13 @@ cause and the change that followed.
      - 0
      - 1.0166
      - 61.0%
+   * - 31, rebuild after the crossing reasons changed
+     - Run 31: rebuild after the crossing reasons changed
+     - sign-off, SIGNOFF PASS, every own check passing
+     - 0.267
+     - 0.00
+     - 0.108 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0166
+     - 61.0%

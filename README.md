@@ -23,6 +23,16 @@ same build judged with the release bars (`signoff run ... --release`) gave `SIGN
 and `signoff/pending` is empty. The run is recorded in "Run 30: release
 build 1.2".
 
+Since release 1.2 the sign-off configuration's reasons for two qualified
+crossings (the ring's request words and the core end's snapshot) state the
+repeated capture after a core reset. The change is text only, but the
+configuration is an input of the `eco_signoff` and `eco_close` stages, so
+run 31 rebuilt the block from a clean checkout with empty build and home
+folders: `SIGNOFF PASS tralee_ics: 30 passed` (the `record` check passing
+against run 30's record), every own check of `make signoff` passing, and
+every sign-off figure and the layout picture equal to run 30's. It is
+recorded in "Run 31: rebuild after the crossing reasons changed".
+
 ![Final block of run 30, the release build 1.2](doc/images/final.png)
 
 Release 1.2 lays out the adaptation hold bits (`HOLD_RX0` to `HOLD_RX3` of
