@@ -4,6 +4,7 @@
 # round lost 0.24 ns of setup and 0.1 ns of fast-corner hold once those wires were routed, so a second round
 # repairs on the first round's extracted wires.
 source flow/open.tcl
+source flow/macro_diodes.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 # The last round (ECO_FINISH=1) also routes antenna failures again, repairs the clock's fanout and leaf slew,
@@ -116,6 +117,9 @@ if {[info exists ::env(ECO_EXTRA_AFTER)]} {
     source $::env(ECO_EXTRA_AFTER)
 }
 
+# Protect macro nets that the repair split
+join_macro_diodes macro_load_diode
+
 # Legalize only new and resized cells
 # Every other cell is locked, so the routed wires of its neighbours stay valid.
 set locked {}
@@ -130,6 +134,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+report_macro_diodes $eco_to
 
 # Take the wires off every net whose pins changed or moved
 set touched {}

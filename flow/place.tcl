@@ -1,8 +1,12 @@
 # Placement
 source flow/open.tcl
 source flow/scan.tcl
+source flow/macro_diodes.tcl
 open_stage grid
 set block [ord::get_db_block]
+
+# Fix a diode beside each macro signal pin
+place_macro_pin_diodes
 
 # Place globally
 global_placement -timing_driven -density 0.60
@@ -39,7 +43,9 @@ foreach bank [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         if {[string match A_DOUT* $pin]} {
-            set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+            set loads [lmap other [$net getITerms] {
+                expr {[$other isInputSignal] && [[[$other getInst] getMaster] getName] ne "sg13g2_antennanp" ? $other : [continue]}
+            }]
             if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
                 pull_to_pin $iterm [[lindex $loads 0] getInst]
                 incr pulled
@@ -66,10 +72,14 @@ stitch_scan_chains 7 30.0
 buffer_ports
 repair_design
 
+# Guard the macro nets that repair split, and the gates that macros drive
+join_macro_diodes macro_load_diode
+
 # Legalize and connect the supplies of new cells
 detailed_placement
 check_placement -verbose
 global_connect
+report_macro_diodes placed
 
 # Check constraints
 # Registers behind the clock muxes see two clocks in this SDC, so that class of finding is left out.

@@ -1,5 +1,6 @@
 # Routing
 source flow/open.tcl
+source flow/macro_diodes.tcl
 open_stage cts 1
 unset_dont_use sg13g2_antennanp
 
@@ -10,6 +11,12 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
+
+# Join the macro clock pins' diodes to the tree
+join_macro_diodes macro_load_diode
+detailed_placement
+global_connect
+report_macro_diodes cts
 
 # Route globally on Metal2 to Metal5
 # Lower capacity on Metal2 and Metal3 keeps pin access open and roughly halves detailed routing time.
@@ -34,6 +41,7 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 # A hold buffer on a macro input can exceed its 0.595 ns transition limit.
 repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
+join_macro_diodes macro_load_diode
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 
@@ -41,6 +49,7 @@ global_route -end_incremental -congestion_report_file $build_dir/route_congestio
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
+report_macro_diodes route
 
 # Route in detail
 detailed_route \

@@ -14,18 +14,20 @@ FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
 .PHONY: checks-place checks-final reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts \
 	hold-buffer-check mute-power-check density-check current-check current-check-fault check-faults check-faults-place \
-	check-faults-final clock-check-fault
+	check-faults-final clock-check-fault antenna-check antenna-check-fault
 
 reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
-density-check current-check current-check-fault check-faults check-faults-place check-faults-final clock-check-fault: SHELL := /bin/bash
+density-check current-check current-check-fault check-faults check-faults-place check-faults-final clock-check-fault \
+antenna-check antenna-check-fault: SHELL := /bin/bash
 reset-x scan-shift scan-shift-placed utilization-check clock-check clock-check-cts hold-buffer-check mute-power-check \
-density-check current-check current-check-fault check-faults check-faults-place check-faults-final clock-check-fault: .SHELLFLAGS := -o pipefail -ec
+density-check current-check current-check-fault check-faults check-faults-place check-faults-final clock-check-fault \
+antenna-check antenna-check-fault: .SHELLFLAGS := -o pipefail -ec
 
 # Checks that need only the placed block
 checks-place: reset-x utilization-check scan-shift-placed
 
 # Checks of the final block
-checks-final: scan-shift clock-check hold-buffer-check mute-power-check density-check
+checks-final: scan-shift clock-check hold-buffer-check mute-power-check density-check antenna-check
 
 # Four-state reset check on the RTL
 reset-x:
@@ -75,6 +77,31 @@ mute-power-check: $(FINAL_DB)
 density-check: $(FINAL_GDS)
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/density_check.py $(FINAL_GDS) $(CHECKS_BUILD)/density 2>&1 | tee $(CHECKS_BUILD)/density.log
+
+# Antenna ratios of the final GDS, macros included, on a strict copy of the kit's antenna deck
+antenna-check: $(FINAL_GDS)
+	@mkdir -p $(CHECKS_BUILD)/antenna
+	scripts/antenna_gds.sh $(FINAL_GDS) tralee_ics $(CHECKS_BUILD)/antenna 2>&1 | tee $(CHECKS_BUILD)/antenna/antenna.log
+	@grep -q '^antenna-check: PASS' $(CHECKS_BUILD)/antenna/antenna.log
+
+# Expect the antenna check to reject a gate on long wires whose driver joins only on Metal5, and to pass it with a diode beside
+ANTENNA_CASES := $(CHECKS_BUILD)/antenna_cases
+
+antenna-check-fault:
+	@mkdir -p $(ANTENNA_CASES)
+	$(PYTHON) scripts/antenna_gds_cases.py $(ANTENNA_CASES)
+	@echo "check-faults: antenna-check on a gate whose driver joins only on Metal5"
+	@if scripts/antenna_gds.sh $(ANTENNA_CASES)/antenna_bad.gds antenna_bad $(ANTENNA_CASES)/bad 2>&1 | tee $(ANTENNA_CASES)/bad.log; then \
+	    echo "antenna-check-fault: the check passed a gate whose driver joins only on Metal5"; exit 1; \
+	elif ! grep -q '^antenna-check: FAIL, [1-9][0-9]* violations\? in .*Ant\.b_Metal4' $(ANTENNA_CASES)/bad.log; then \
+	    echo "antenna-check-fault: the check failed, but not on the gate's Metal4 ratio"; exit 1; \
+	else \
+	    echo "antenna-check-fault: the check rejected the gate whose driver joins only on Metal5, as it must"; \
+	fi
+	@echo "check-faults: antenna-check on the same gate with a diode cell beside it"
+	scripts/antenna_gds.sh $(ANTENNA_CASES)/antenna_good.gds antenna_good $(ANTENNA_CASES)/good 2>&1 | tee $(ANTENNA_CASES)/good.log
+	@grep -q '^antenna-check: PASS' $(ANTENNA_CASES)/good.log
+	@echo "antenna-check-fault: the check passed the gate with a diode beside it"
 
 # Average current of every signal net against the kit's wire and via limits
 current-check: $(FINAL_DB)
@@ -137,7 +164,7 @@ clock-check-fault: $(CLOCK_FAULT_DB) doc/skew_plan.rst
 	    END { exit !(mean - plan <= 0.15 && plan - mean <= 0.15) }' $(CHECKS_FAULTS)/late_pin/group.txt
 	@echo "check-faults: clock-check rejected one late accumulator pin in a group whose mean meets its plan"
 
-check-faults-final: $(FINAL_DB) clock-check-fault
+check-faults-final: $(FINAL_DB) clock-check-fault antenna-check-fault
 	@echo "check-faults: hold-buffer-check on a database with extra delay cells"
 	FAULT_KIND=delay CHECK_DB=$(FINAL_DB) FAULT_OUT=$(CHECKS_FAULTS)/delay.odb $(CHECKS_OPENROAD) scripts/fault_database.tcl
 	! CHECK_DB=$(CHECKS_FAULTS)/delay.odb $(CHECKS_OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS_FAULTS)/hold_buffers.log
