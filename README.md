@@ -292,7 +292,8 @@ The test command, as CI runs it:
     bash .ci/run
 
 which installs pytest and runs `make ci`: the reference model's tests, the
-Activ fill step's tests on small layouts, the schedule check, `signoff run
+Activ fill step's tests on small layouts, the GDS antenna check's fault run,
+the schedule check, `signoff run
 --only lock,design,bench`, the lane variants, coverage and mutants, the
 mutant proof and its fault run, the flow through global placement with its
 floorplan and scan checks, and `signoff run --early` on the placed database.
@@ -314,6 +315,7 @@ commit 0a7b68c, whose `make signoff` builds the frozen design and ECO 1.
 | `make views` | hand-off views in `build/tralee_ics/views/`: GDS, LEF, Liberty of func and shift at slow, typ and fast, netlists with and without supplies, SPEF at three corners and the SDC of both modes, each read back by OpenROAD or KLayout |
 | `make views-check-fault` | shows that the view check rejects an empty LEF |
 | `make density-check` | the kit's density deck on the final GDS (about 10 minutes), which sign-off leaves out; TopMetal2's rules are left to the chip |
+| `make antenna-check` | a strict copy of the kit's antenna deck, made at run time, on the final GDS (over half an hour); a gate's metal counts on each layer unless a diode or driver joins it on that layer or below, and the macros' own metal and gates count too. `make antenna-check-fault` shows it rejecting a gate whose driver joins only on Metal5 and passing the same gate with a diode beside it |
 | `make activ-fill-test` | the flow's Activ fill step on small layouts, three of them bad inputs it must reject |
 | `make current-check` | every routed signal net's average current, bounded by its charge at 115.2 MHz, against the kit's wire and via limits; `make current-check-fault` shows it failing on limits a hundred times tighter |
 | `make clock-check-fault` | shows the clock check rejecting a skew plan with one offset moved by 200 ps and a block with one accumulator clock pin behind a delay cell while its group's mean meets the plan |
