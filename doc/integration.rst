@@ -15,6 +15,13 @@ specification (Tralee-ICS block specification).
 
    Release 1.2 is signed off on run 30 (``SIGNOFF PASS``), and every check
    of the project's own passes, the kit's layer density rules included.
+   Its GDS breaks the kit's antenna rule on a few nets at the SRAM macros,
+   which sign-off does not see. The flow now places a diode beside every
+   macro signal pin. Its block, built in run 32, passes sign-off and has no
+   antenna fault at a macro, but fails two own checks (one input port net
+   at an antenna ratio of 202.7 against 200, and ten read register clock
+   pins up to 0.186 ns late of plan at slow), so it is not signed off. The
+   figures below are release 1.2's.
 
 Outline and pins
 ----------------

@@ -509,3 +509,13 @@ cause and the change that followed.
      - 0
      - 1.0166
      - 61.0%
+   * - 32, antenna diodes at the macros
+     - Run 32: antenna diodes at the macros
+     - sign-off, SIGNOFF PASS; make antenna-check and make clock-check fail
+     - 0.100
+     - 0.00
+     - 0.111 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0368
+     - 61.6%
