@@ -7,6 +7,8 @@
 # - A register leaf net with more than 0.18 ns of clock-pin slew at slow has its loads split by location into
 #   groups spanning at most 120 um, each behind an sg13g2_buf_8 at its centre. Run 16's three typical-corner
 #   misses sat on one such net, whose seven registers lie up to 500 um apart.
+# - Planned register leaves whose clock strays from the skew plan are corrected as in the fourth round
+#   (flow/eco_offsets.tcl).
 set micron [$block getDbUnitsPerMicron]
 proc close_pin {iterm} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 proc close_loads {net} {
@@ -38,6 +40,10 @@ foreach net [$block getNets] {
     incr fixed
 }
 puts "$eco_to: $fixed slew buffers"
+
+# Register group clock offsets, measured again on the extraction of the fourth round's routing
+source flow/eco_offsets.tcl
+correct_register_offsets $eco_to
 
 # Clock leaf nets: split by location
 proc close_groups {iterms} {

@@ -291,9 +291,9 @@ foreach line $sdc_lines {
         set port_name [get_full_name $port]
         if {$port_name in {scan_en test_mode}} continue
         set net [[sta::sta_to_db_port $port] getNet]
-        set buffer ""
-        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { set buffer [$iterm getInst] } }
-        if {$buffer eq "" || [llength [$net getITerms]] != 1} continue
+        set port_loads [eco_loads $net]
+        if {[llength $port_loads] != 1} continue
+        set buffer [[lindex $port_loads 0] getInst]
         for {set round 0} {$round < 4} {incr round} {
             set ends [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
             if {[llength $ends] == 0} break
@@ -385,50 +385,5 @@ foreach inst [$block getInsts] {
 puts "$eco_to: $removed delay cells removed from macro branches, $added added"
 
 # Register group clock offsets
-# The skew plan holds every clock pin of the read registers, the accumulators and the gate-enable registers
-# within 0.15 ns of the flip-flop mean. Routing left ten read registers on one bank branch 0.153 ns early at slow
-# in a trial of the folded RTL, while the clock stage had put them within 0.08 ns. Each clock leaf whose planned
-# register pins average more than 0.10 ns early at slow gains a buffer ahead of its driver: sg13g2_buf_4 (about
-# 0.14 ns) beyond 0.13 ns, else sg13g2_buf_2 (about 0.06 ns), and only where no register of the leaf then ends
-# more than 0.10 ns late.
-set register_groups [list {^bank_data\[} {^u_normalization\.read_data\[} {^estimate_i\[} {^estimate_q\[} {^datapath_clock_enable$} {^output_clock_enable$}]
-set leaves {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [eco_driver $net]
-    if {$driver eq ""} continue
-    set name [regsub {\$.*$} [string map {\\ ""} [$inst getName]] ""]
-    set planned 0
-    foreach expression $register_groups { if {[regexp $expression $name]} { set planned 1 } }
-    dict lappend leaves [[$driver getInst] getName] [list $planned [expr {[eco_midway_arrival $pin] - $flop_mean}] $name]
-}
-set leaf_delays 0
-dict for {leaf sinks} $leaves {
-    set planned [lmap sink $sinks {expr {[lindex $sink 0] ? [lindex $sink 1] : [continue]}}]
-    if {[llength $planned] == 0} continue
-    set mean [expr {[tcl::mathop::+ {*}$planned] / [llength $planned]}]
-    if {$mean >= -0.10} continue
-    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-    set cell ""
-    if {$mean < -0.13 && $latest + 0.14 <= 0.10} {
-        set cell sg13g2_buf_4
-    } elseif {$latest + 0.06 <= 0.10} {
-        set cell sg13g2_buf_2
-    }
-    set driver [$block findInst $leaf]
-    set input ""
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
-    }
-    puts [format "$eco_to: leaf %s (%s), %d planned of %d registers, planned mean %+.3f ns, latest %+.3f ns at slow, %s" \
-        $leaf [[$driver getMaster] getName] [llength $planned] [llength $sinks] $mean $latest [expr {$cell eq "" || $input eq "" ? "left" : $cell}]]
-    if {$cell eq "" || $input eq ""} continue
-    set name ${eco_to}_leaf_delay_$leaf_delays
-    set input_pin [eco_pin $input]
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input_pin] -load_pins $input_pin \
-        -location [lmap value [$driver getLocation] {expr {$value / double($micron)}}] -buffer_name $name -net_name ${name}_net
-    incr leaf_delays
-}
-puts "$eco_to: $leaf_delays delay buffers ahead of early register leaves"
+source flow/eco_offsets.tcl
+correct_register_offsets $eco_to

@@ -36,8 +36,8 @@ FLOW_INPUTS_placed := $(FLOW_COMMON) flow/scan.tcl flow/macro_diodes.tcl flow/pl
 FLOW_INPUTS_cts := $(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/placed.odb
 FLOW_INPUTS_routed := $(FLOW_COMMON) flow/macro_diodes.tcl flow/route.tcl $(FLOW_BUILD)/cts.odb
 FLOW_INPUTS_eco := $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco.tcl flow/eco_clock.tcl $(FLOW_BUILD)/routed.odb
-FLOW_INPUTS_eco_signoff := $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_signoff.tcl $(CONFIG) $(FLOW_BUILD)/eco.odb
-FLOW_INPUTS_eco_close := $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco.tcl flow/eco_close.tcl flow/final.tcl flow/fill.json $(CONFIG) $(FLOW_BUILD)/eco_signoff.odb
+FLOW_INPUTS_eco_signoff := $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_signoff.tcl flow/eco_offsets.tcl $(CONFIG) $(FLOW_BUILD)/eco.odb
+FLOW_INPUTS_eco_close := $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco.tcl flow/eco_close.tcl flow/eco_offsets.tcl flow/final.tcl flow/fill.json $(CONFIG) $(FLOW_BUILD)/eco_signoff.odb
 FLOW_INPUTS_final := $(FLOW_COMMON) flow/final.tcl flow/fill.json flow/picture.tcl scripts/activ_fill.py $(FLOW_BUILD)/eco_close.odb
 FLOW_INPUTS_views := flow/setup.tcl flow/open.tcl flow/views.tcl scripts/check_views.tcl scripts/check_views.py \
     constraints/tralee_ics_func.sdc constraints/tralee_ics_shift.sdc $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds

@@ -1,10 +1,11 @@
-# Antenna diodes at the macros
+# Antenna diodes at the macros and the input ports
 # The SRAM abstracts leave out the metal and gates inside each macro, so check_antennas passes nets across a
 # macro's edge that break the kit's rule in the GDS. Every macro signal pin gets an sg13g2_antennanp of its own in
 # the nearest row outside the halo, placed and fixed before global placement so that logic is spread around it.
 # The diode at an output guards the gate that the output drives, which placement pulls to the same pin. Each diode
 # keeps its pin in the property macro_pin, and is moved onto that pin's net again after any repair that splits the
-# net. A gate that a macro output drives with no diode on the net within diode_reach gets one beside it.
+# net. A gate that a macro output drives with no diode on the net within diode_reach gets one beside it, and so
+# does every gate on an input port's net (guard_input_ports, below).
 set diode_reach 25.0
 
 # Place a diode beside each macro signal pin
@@ -143,9 +144,79 @@ proc join_macro_diodes {prefix} {
         }
     }
     puts "$prefix: $joined macro pin diodes joined to a new net, $added diodes added beside macro-driven gates"
+    guard_input_ports
 }
 
-# Report the farthest diode from the macro pin or macro-driven gate that it guards
+# The diode among the given ones that lies within reach of a point, or an empty string
+proc diode_near {diodes x y reach} {
+    foreach other $diodes {
+        lassign [$other getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) <= $reach} { return $other }
+    }
+    return ""
+}
+
+# Antenna diodes at the input ports
+# An input port's net has no driver inside the block, so in the block's own GDS every gate on it carries the
+# net's whole metal, and check_antennas, which counts the port as a driver, passes it. Every gate on an input
+# port's net gets a diode on that net within diode_reach, beside it. Each of these diodes keeps its port in the
+# property input_port; one that a repair moved to another net is joined back to the port's net where it still
+# lies within reach of a gate there, and a new one is added otherwise. Clock ports are left until the clock tree
+# is built. New diodes are left for the caller to legalize.
+proc guard_input_ports {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set reach [expr {round($::diode_reach * $micron)}]
+    set clock_ports [dict create]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { dict set clock_ports [get_full_name $source] 1 }
+    }
+    set tagged [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $diode} continue
+        set property [odb::dbStringProperty_find $inst input_port]
+        if {$property ne "NULL"} { dict lappend tagged [$property getValue] $inst }
+    }
+    set joined 0
+    set added 0
+    set index 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} continue
+        set port [$bterm getName]
+        if {[dict exists $clock_ports $port] && !$::clock_tree_built} continue
+        set own [expr {[dict exists $tagged $port] ? [dict get $tagged $port] : {}}]
+        set diodes [lmap other [$net getITerms] {expr {[[$other getInst] getMaster] eq $diode ? [$other getInst] : [continue]}}]
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {![$load isInputSignal] || [$master isBlock] || $master eq $diode} continue
+            lassign [[$load getInst] getLocation] x y
+            if {[diode_near $diodes $x $y $reach] ne ""} continue
+            set inst [diode_near $own $x $y $reach]
+            if {$inst ne ""} {
+                set anode [$inst findITerm A]
+                if {[$anode getNet] ne "NULL"} { $anode disconnect }
+                $anode connect $net
+                incr joined
+            } else {
+                while {[$block findInst input_port_diode_$index] ne "NULL"} { incr index }
+                set inst [odb::dbInst_create $block $diode input_port_diode_$index]
+                $inst setLocation [expr {$x + [$master getWidth]}] $y
+                $inst setPlacementStatus PLACED
+                odb::dbStringProperty_create $inst input_port $port
+                [$inst findITerm A] connect $net
+                dict lappend tagged $port $inst
+                set own [dict get $tagged $port]
+                incr added
+            }
+            lappend diodes $inst
+        }
+    }
+    puts "input port diodes: $joined joined back to their port's net, $added added beside gates on input port nets"
+}
+
+# Report the farthest diode from the macro pin, macro-driven gate or input port gate that it guards
 proc report_macro_diodes {prefix} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -177,4 +248,29 @@ proc report_macro_diodes {prefix} {
     }
     puts [format "%s: %d guarded pins, %d with no diode on the net, farthest diode %.1f um" \
         $prefix $pins $bare [expr {double($worst) / $micron}]]
+
+    # Gates on input port nets
+    set gates 0
+    set worst 0
+    set bare 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} continue
+        set diodes [lmap other [$net getITerms] {expr {[[$other getInst] getMaster] eq $diode ? $other : [continue]}}]
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {![$load isInputSignal] || [$master isBlock] || $master eq $diode} continue
+            lassign [$load getAvgXY] found x y
+            set best -1
+            foreach other $diodes {
+                lassign [$other getAvgXY] found dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$best < 0 || $distance < $best} { set best $distance }
+            }
+            incr gates
+            if {$best < 0} { incr bare } elseif {$best > $worst} { set worst $best }
+        }
+    }
+    puts [format "%s: %d gates on input port nets, %d with no diode on the net, farthest diode %.1f um" \
+        $prefix $gates $bare [expr {double($worst) / $micron}]]
 }
