@@ -49,13 +49,20 @@ early: build/tralee_ics/placed.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/tralee_ics/placed.odb --out build/signoff/early
 
 # Run the whole sign-off and the project's own checks
-# The own checks run even when sign-off fails, and read the parasitics that it extracted.
+# The own checks run even when sign-off fails. clock-check and mute-power-check read the parasitics that sign-off
+# extracts and run after it; the others read only the layout and run beside it, with their output gathered in
+# build/checks/beside.log and shown at the end.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_RECORD ?=
+SIGNOFF_BESIDE := checks-place scan-shift hold-buffer-check density-check antenna-check views-check-fault
 signoff: final views
 	status=0; \
+	mkdir -p build/checks; \
+	$(MAKE) -j1 -k $(SIGNOFF_BESIDE) > build/checks/beside.log 2>&1 & beside=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out build/signoff/tralee_ics $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -j1 -k checks-place checks-final views-check-fault || status=1; \
+	$(MAKE) -j1 -k clock-check mute-power-check || status=1; \
+	wait $$beside || status=1; \
+	cat build/checks/beside.log; \
 	exit $$status
 
 signoff-scripts: checks-place checks-final
