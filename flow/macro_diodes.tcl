@@ -4,9 +4,12 @@
 # the nearest row outside the halo, placed and fixed before global placement so that logic is spread around it.
 # The diode at an output guards the gate that the output drives, which placement pulls to the same pin. Each diode
 # keeps its pin in the property macro_pin, and is moved onto that pin's net again after any repair that splits the
-# net. A gate that a macro output drives with no diode on the net within diode_reach gets one beside it, and so
-# does every gate on an input port's net (guard_input_ports, below).
+# net. A gate that a macro output drives with no diode on the net within diode_reach gets one beside it, and every
+# gate on an input port's net gets one near it (guard_input_ports, below).
 set diode_reach 25.0
+# Placement packs the input buffers along the block's edges, where the nearest free site can lie over 40 um from a
+# gate, so a gate on an input port's net counts as guarded by a diode on the net within port_diode_reach.
+set port_diode_reach 80.0
 
 # Place a diode beside each macro signal pin
 # Rows on the pin side of the macro are searched outward from its edge, up to 20 um either side of the pin. A_CLK
@@ -88,8 +91,9 @@ proc place_macro_pin_diodes {} {
 }
 
 # Join each macro pin's diode to the pin's present net, and add a diode beside each gate that a macro drives
-# where none is within diode_reach; new diodes are left for the caller to legalize.
-proc join_macro_diodes {prefix} {
+# where none is within diode_reach; new diodes are left for the caller to legalize. Unless ports is 0, the gates on
+# input port nets are then guarded too (guard_input_ports).
+proc join_macro_diodes {prefix {ports 1}} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -144,7 +148,7 @@ proc join_macro_diodes {prefix} {
         }
     }
     puts "$prefix: $joined macro pin diodes joined to a new net, $added diodes added beside macro-driven gates"
-    guard_input_ports
+    if {$ports} { guard_input_ports }
 }
 
 # The diode among the given ones that lies within reach of a point, or an empty string
@@ -156,18 +160,69 @@ proc diode_near {diodes x y reach} {
     return ""
 }
 
+# The rows and the sites that placed cells take: {site WIDTH rows {{ylo yhi xlo xhi orient} ...} taken {ylo,INDEX 1 ...}}
+proc diode_sites {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient]]
+        set site [[$row getSite] getWidth]
+    }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} {
+            dict set taken [$box yMin],[expr {$x / $site}] 1
+        }
+    }
+    return [dict create site $site rows $rows taken $taken]
+}
+
+# The free run of sites for a diode nearest a point, within reach of it, as {x y orient}, or an empty string
+proc diode_free_spot {sites x y reach} {
+    set site [dict get $sites site]
+    set width [expr {[[[ord::get_db] findMaster sg13g2_antennanp] getWidth] / $site}]
+    set taken [dict get $sites taken]
+    set best ""
+    set best_distance [expr {$reach + 1}]
+    foreach row [dict get $sites rows] {
+        lassign $row ylo yhi xlo xhi orient
+        set dy [expr {abs($ylo - $y)}]
+        if {$dy >= $best_distance} continue
+        set start [expr {$x / $site}]
+        for {set step 0} {$step <= 2 * ($reach / $site) + 1} {incr step} {
+            set first [expr {$start + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+            set distance [expr {$dy + abs($first * $site - $x)}]
+            if {$distance >= $best_distance} break
+            if {$first * $site < $xlo || ($first + $width) * $site > $xhi} continue
+            set free 1
+            for {set index $first} {$index < $first + $width} {incr index} {
+                if {[dict exists $taken $ylo,$index]} { set free 0; break }
+            }
+            if {$free} {
+                set best [list [expr {$first * $site}] $ylo $orient]
+                set best_distance $distance
+                break
+            }
+        }
+    }
+    return $best
+}
+
 # Antenna diodes at the input ports
 # An input port's net has no driver inside the block, so in the block's own GDS every gate on it carries the
 # net's whole metal, and check_antennas, which counts the port as a driver, passes it. Every gate on an input
-# port's net gets a diode on that net within diode_reach, beside it. Each of these diodes keeps its port in the
-# property input_port; one that a repair moved to another net is joined back to the port's net where it still
-# lies within reach of a gate there, and a new one is added otherwise. Clock ports are left until the clock tree
-# is built. New diodes are left for the caller to legalize.
+# port's net gets a diode on that net within port_diode_reach, on the free sites nearest it. Each of these diodes
+# keeps its port in the property input_port; one that a repair moved to another net is joined back to the port's
+# net where it still lies within reach of a gate there, and a new one is added otherwise. Clock ports are left
+# until the clock tree is built. The caller legalizes the new diodes.
 proc guard_input_ports {} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
-    set reach [expr {round($::diode_reach * $micron)}]
+    set reach [expr {round($::port_diode_reach * $micron)}]
     set clock_ports [dict create]
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { dict set clock_ports [get_full_name $source] 1 }
@@ -181,6 +236,7 @@ proc guard_input_ports {} {
     set joined 0
     set added 0
     set index 0
+    set sites ""
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} continue
@@ -200,9 +256,20 @@ proc guard_input_ports {} {
                 $anode connect $net
                 incr joined
             } else {
+                if {$sites eq ""} { set sites [diode_sites] }
+                set spot [diode_free_spot $sites [expr {$x + [$master getWidth] / 2}] $y $reach]
                 while {[$block findInst input_port_diode_$index] ne "NULL"} { incr index }
                 set inst [odb::dbInst_create $block $diode input_port_diode_$index]
-                $inst setLocation [expr {$x + [$master getWidth]}] $y
+                if {$spot eq ""} {
+                    $inst setLocation [expr {$x + [$master getWidth]}] $y
+                } else {
+                    lassign $spot spot_x spot_y orient
+                    $inst setOrient $orient
+                    $inst setLocation $spot_x $spot_y
+                    for {set used 0} {$used < [$diode getWidth]} {incr used [dict get $sites site]} {
+                        dict set sites taken $spot_y,[expr {($spot_x + $used) / [dict get $sites site]}] 1
+                    }
+                }
                 $inst setPlacementStatus PLACED
                 odb::dbStringProperty_create $inst input_port $port
                 [$inst findITerm A] connect $net

@@ -73,9 +73,12 @@ buffer_ports
 repair_design
 
 # Guard the macro nets that repair split, and the gates that macros drive
-join_macro_diodes macro_load_diode
+join_macro_diodes macro_load_diode 0
 
-# Legalize and connect the supplies of new cells
+# Legalize, then put the input ports' diodes on the free sites nearest their gates, which only a legal
+# placement shows, and connect the supplies of new cells
+detailed_placement
+guard_input_ports
 detailed_placement
 check_placement -verbose
 global_connect
