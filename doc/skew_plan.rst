@@ -126,8 +126,8 @@ drove 245 um of wire. The largest
 local trees set the target, and the few sinks above it are left alone rather
 than delaying every other branch.
 
-The repair rounds after routing change the tree in three ways, and none of
-them is balanced again: a clock buffer left with more than eight loads has
+The repair rounds after routing change the tree in three more ways, and
+none of them is balanced again: a clock buffer left with more than eight loads has
 them split behind new buffers, a leaf net with more than 0.18 ns of slew at
 slow gets a buffer at its far loads, and a port register clocked more than
 0.5 ns after the mean is fed from higher up its own clock path. Each moves
@@ -135,17 +135,33 @@ the pins it touches by 0.1 to 0.2 ns, which ``make clock-check`` on the
 final block measures.
 
 The fourth round also brings each macro back to its planned offset, since
-routing moved ``u_history_1`` 0.205 ns late in run 22. On sign-off's
-extraction of the third round, a macro more than 0.08 ns late (midway
-arrival less the mean flip-flop arrival) loses delay cells from its branch,
-chosen by their measured delays, and one more than 0.08 ns early gets an
-``sg13g2_buf_2`` (``sg13g2_buf_4`` beyond 0.2 ns) ahead of its branch
-buffer. It treats the planned register groups by clock leaf, since routing
-can leave a whole leaf early while the clock stage had it on plan. A leaf
-whose planned register pins average more than 0.10 ns early gets an
-``sg13g2_buf_2`` ahead of its driver (``sg13g2_buf_4`` beyond 0.13 ns),
-unless that would put a register of the leaf more than 0.10 ns late. The
-fifth round then times these clock nets on sign-off's extraction too.
+routing can move a macro's clock off its plan although the clock stage had
+balanced it. On sign-off's extraction of the third round, a macro more than
+0.08 ns late (midway arrival less the mean flip-flop arrival) loses delay
+cells from its branch, chosen by their measured delays, and one more than
+0.08 ns early gets an ``sg13g2_buf_2`` (``sg13g2_buf_4`` beyond 0.2 ns)
+ahead of its branch buffer.
+
+The fourth and the fifth round treat the planned register groups by clock
+leaf, at both corners, since routing can move a whole leaf off the plan
+while the clock stage had it on plan. Each round measures every planned
+register pin on sign-off's extraction of the round before:
+
+- A leaf whose planned pins average more than 0.10 ns early at either
+  corner gets an ``sg13g2_buf_2`` ahead of its driver (``sg13g2_buf_4``
+  beyond 0.13 ns at slow), unless that would put a register of the leaf
+  more than 0.10 ns late.
+- Where a leaf's latest planned pin is more than 0.08 ns late at either
+  corner, its planned pins (behind a gate copy, the gate copy's clock pin)
+  are fed from a clock net two or more buffer levels higher up their own
+  path, through new ``sg13g2_buf_16`` taps of at most eight pins each,
+  grouped by location. The net is the one whose predicted worst error at
+  both corners is smallest, where a new buffer there is taken to skip the
+  delay from that net's loads to the leaf driver's input, and a net takes
+  no more taps than keep it at eight loads.
+
+The fifth round's changes are timed on placement estimates of the nets they
+touch, and ``make clock-check`` judges the result.
 
 Clock wires are estimated at 0.44 ohm/um and 0.189 fF/um, which run 18's
 extraction gave every routed clock layer at the slow corner. The platform's

@@ -1,7 +1,9 @@
 # Antenna diodes at the macros and the input ports
-# The SRAM abstracts leave out the metal and gates inside each macro, so check_antennas passes nets across a
-# macro's edge that break the kit's rule in the GDS. Every macro signal pin gets an sg13g2_antennanp of its own in
-# the nearest row outside the halo, placed and fixed before global placement so that logic is spread around it.
+# check_antennas, which the flow and sign-off run on the database, passes nets across a macro's edge that break the
+# kit's rule in the GDS when a diode or driver is counted only where it joins the gate on that layer or below
+# (make antenna-check), although the SRAM LEFs give each pin's gate or diffusion area and its Metal2 partial
+# area. Every macro signal pin gets an sg13g2_antennanp of its own in the nearest row outside the halo, placed and
+# fixed before global placement so that logic is spread around it.
 # The diode at an output guards the gate that the output drives, which placement pulls to the same pin. Each diode
 # keeps its pin in the property macro_pin, and is moved onto that pin's net again after any repair that splits the
 # net. A gate that a macro output drives with no diode on the net within diode_reach gets one beside it, and every
