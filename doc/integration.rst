@@ -4,24 +4,21 @@ Integration notes
 Tralee-ICS is delivered as one flat hard block for the repeater chip. You
 place it between the overlap-save FFT and IFFT blocks, feed it from the
 repeater clock generator and the configuration ring, and drop the chip's
-TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 30"
-were measured on the final database of flow run 30, the release build 1.2,
-and change with the layout. Figures marked "run 9"
-were measured on run 9, whose floorplan, pins and grid run 30 shares. All
+TopMetal2 grid onto its TopMetal1 supply straps. Figures marked "run 33"
+were measured on the final database of flow run 33, the block that the flow
+builds now, and change with the layout. Figures marked "run 9"
+were measured on run 9, whose floorplan, pins and grid run 33 shares. All
 others come from the constraints, the flow scripts and the block
 specification (Tralee-ICS block specification).
 
 .. note::
 
-   Release 1.2 is signed off on run 30 (``SIGNOFF PASS``), and every check
-   of the project's own passes, the kit's layer density rules included.
-   Its GDS breaks the kit's antenna rule on a few nets at the SRAM macros,
-   which sign-off does not see. The flow now places a diode beside every
-   macro signal pin. Its block, built in run 32, passes sign-off and has no
-   antenna fault at a macro, but fails two own checks (one input port net
-   at an antenna ratio of 202.7 against 200, and ten read register clock
-   pins up to 0.186 ns late of plan at slow), so it is not signed off. The
-   figures below are release 1.2's.
+   Run 33's block is signed off (``SIGNOFF PASS``), and every check of the
+   project's own passes, the kit's layer density rules and a strict copy of
+   its antenna rules included. It carries a diode beside every SRAM macro
+   signal pin and near every gate on an input port's net. Release 1.2 (run
+   30) is signed off too, but its GDS breaks the kit's antenna rule on a
+   few nets at the SRAM macros, which sign-off does not see.
 
 Outline and pins
 ----------------
@@ -100,15 +97,15 @@ to ``VDD`` and ``VSS!`` to ``VSS`` inside the block.
 The block keeps TopMetal2 and TopVia2 clear. Its fill rules draw nothing on
 TopMetal2, and the view check fails on any shape on either layer in the GDS.
 The TopMetal2 grid and fill over the block are the chip's. Metal1 to
-TopMetal1 are filled inside the block, to 36.8% to 45.6% on Metal1 to Metal5
-(run 30). Activ is filled at stream-out in the ring between the rows and the
-die edge and in the macro halos, to 35.53% over the block (run 30), and the
+TopMetal1 are filled inside the block, to 36.9% to 45.4% on Metal1 to Metal5
+(run 33). Activ is filled at stream-out in the ring between the rows and the
+die edge and in the macro halos, to 35.63% over the block (run 33), and the
 fill keeps 1.5 um from the die edge, so the kit's Activ fill distances hold
 against anything you draw outside the block.
 
 The static IR drop of the block, measured from its supply pins, is 0.12%
-(1.43 mV) on ``VDD`` and 0.11% (1.37 mV) on ``VSS`` at a total power of
-79.6 mW (sign-off ``ir`` and ``power`` on run 30), against the 2% per rail that the
+(1.44 mV) on ``VDD`` and 0.10% (1.20 mV) on ``VSS`` at a total power of
+79.5 mW (sign-off ``ir`` and ``power`` on run 33), against the 2% per rail that the
 specification allows the block.
 The drop of your grid down to the straps adds to the block's own, so budget
 the two together when you share out the chip's IR-drop limit.
@@ -154,32 +151,32 @@ driver that the block's constraints assume.
      - With sg13g2_buf_4 at the pin
    * - ``core_clk``
      - slow
-     - 2.092 ns (run 30)
-     - 2.137 ns (run 30)
+     - 2.013 ns (run 33)
+     - 2.062 ns (run 33)
    * - ``core_clk``
      - fast
-     - 0.957 ns (run 30)
-     - 0.973 ns (run 30)
+     - 0.921 ns (run 33)
+     - 0.938 ns (run 33)
    * - ``ring_clk``
      - slow
-     - 1.007 ns (run 30)
-     - 1.053 ns (run 30)
+     - 0.973 ns (run 33)
+     - 1.020 ns (run 33)
    * - ``ring_clk``
      - fast
-     - 0.417 ns (run 30)
-     - 0.434 ns (run 30)
+     - 0.404 ns (run 33)
+     - 0.422 ns (run 33)
    * - ``scan_clk``
      - slow
-     - 2.228 ns (run 30)
-     - 2.287 ns (run 30)
+     - 2.149 ns (run 33)
+     - 2.215 ns (run 33)
    * - ``scan_clk``
      - fast
-     - 1.012 ns (run 30)
-     - 1.033 ns (run 30)
+     - 0.976 ns (run 33)
+     - 0.999 ns (run 33)
 
 The timing models carry the earliest and latest register arrival of each
-clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.79 and
-2.28 ns for ``core_clk`` at the slow corner, run 30, a spread that includes
+clock as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.65 and
+2.25 ns for ``core_clk`` at the slow corner, run 33, a spread that includes
 the macros' planned early offsets of the skew plan), and their port arcs
 include the block's clock tree. Balance your tree against the mean arrival
 in the table, since that is the point the budgets count from. ``ring_clk`` must
@@ -361,7 +358,7 @@ domains then run on ``scan_clk`` and every clock gate is open.
      - Input
      - Output
      - Domain
-     - Length (run 30)
+     - Length (run 33)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``

@@ -126,15 +126,16 @@ drove 245 um of wire. The largest
 local trees set the target, and the few sinks above it are left alone rather
 than delaying every other branch.
 
-The repair rounds after routing change the tree in three more ways, and
-none of them is balanced again: a clock buffer left with more than eight loads has
-them split behind new buffers, a leaf net with more than 0.18 ns of slew at
-slow gets a buffer at its far loads, and a port register clocked more than
-0.5 ns after the mean is fed from higher up its own clock path. Each moves
+Besides the corrections below, the repair rounds after routing change the
+tree in three ways that are not balanced again: a clock buffer left with
+more than eight loads has them split behind new buffers, a leaf net with
+more than 0.18 ns of slew at slow gets a buffer at its far loads, and a port
+register clocked more than 0.5 ns after the mean is fed from higher up its
+own clock path. Each moves
 the pins it touches by 0.1 to 0.2 ns, which ``make clock-check`` on the
 final block measures.
 
-The fourth round also brings each macro back to its planned offset, since
+The fourth round brings each macro back to its planned offset, since
 routing can move a macro's clock off its plan although the clock stage had
 balanced it. On sign-off's extraction of the third round, a macro more than
 0.08 ns late (midway arrival less the mean flip-flop arrival) loses delay
@@ -157,8 +158,9 @@ register pin on sign-off's extraction of the round before:
   path, through new ``sg13g2_buf_16`` taps of at most eight pins each,
   grouped by location. The net is the one whose predicted worst error at
   both corners is smallest, where a new buffer there is taken to skip the
-  delay from that net's loads to the leaf driver's input, and a net takes
-  no more taps than keep it at eight loads.
+  delay from that net's loads to the leaf driver's input, and only where
+  that is at least 0.03 ns better than the present error. A net takes no
+  more taps than keep it at eight loads.
 
 The fifth round's changes are timed on placement estimates of the nets they
 touch, and ``make clock-check`` judges the result.
@@ -361,10 +363,10 @@ stage's database, set ``CLOCK_FAULT_DB`` to that database and leave
 Routed arrivals
 ---------------
 
-``make clock-check`` on the final block of run 30, the release build 1.2,
-with sign-off's extraction, read the arrivals below. Every limit holds at
-both corners. Each group row gives its mean offset from the mean flip-flop
-arrival and, in parentheses, the error of its worst pin against its plan.
+``make clock-check`` on the final block of run 33, with sign-off's
+extraction, read the arrivals below. Every limit holds at both corners.
+Each group row gives its mean offset from the mean flip-flop arrival and,
+in parentheses, the error of its worst pin against its plan.
 
 .. list-table::
    :header-rows: 1
@@ -373,33 +375,34 @@ arrival and, in parentheses, the error of its worst pin against its plan.
      - Slow
      - Fast
    * - Mean flip-flop arrival
-     - 2.137 ns
-     - 0.973 ns
+     - 2.062 ns
+     - 0.938 ns
    * - Insertion delay (latest pin)
-     - 2.439 ns (``gain_exponent[3]``)
-     - 1.127 ns (``gain_exponent[3]``)
+     - 2.411 ns (``gain_q[6]``)
+     - 1.121 ns (``gain_q[6]``)
    * - Skew outside offsets
-     - 0.412 ns
-     - 0.187 ns
+     - 0.395 ns
+     - 0.223 ns
    * - Coefficient banks
-     - -0.285 ns (+0.035 ns, ``u_bank_2``)
-     - -0.129 ns (+0.039 ns, ``u_bank_0``)
+     - -0.339 ns (-0.058 ns, ``u_bank_2``)
+     - -0.150 ns (+0.026 ns, ``u_bank_0``)
    * - History, power and error macros
-     - -0.191 ns (+0.027 ns, ``u_power``)
-     - -0.063 ns (+0.046 ns, ``u_error``)
+     - -0.175 ns (+0.080 ns, ``u_history_1``)
+     - -0.063 ns (+0.049 ns, ``u_error``)
    * - Coefficient and power read registers (288 pins)
-     - -0.019 ns (+0.143 ns, ``u_normalization.read_data[0]``)
-     - -0.008 ns (+0.087 ns, ``u_normalization.read_data[0]``)
+     - -0.021 ns (-0.081 ns, ``bank_data[107]``)
+     - -0.009 ns (-0.043 ns, ``bank_data[239]``)
    * - Partition-sum accumulators (192 pins)
-     - -0.001 ns (-0.107 ns, ``estimate_q[1]``)
-     - -0.010 ns (-0.055 ns, ``estimate_q[39]``)
+     - -0.042 ns (-0.099 ns, ``estimate_q[23]``)
+     - -0.027 ns (-0.062 ns, ``estimate_i[46]``)
    * - Gate-enable registers
-     - +0.004 ns (+0.004 ns)
-     - +0.001 ns (+0.001 ns)
+     - -0.050 ns (-0.075 ns, ``output_clock_enable``)
+     - -0.035 ns (-0.062 ns, ``output_clock_enable``)
 
-The worst planned pin, ``u_normalization.read_data[0]``, is late by
-0.143 ns on the left half of spine row 2, which the fourth round does not
-treat, so the limit holds there with 7 ps to spare.
+The sixteen read registers on the left half of spine row 2, up to 0.157 ns
+late at slow on sign-off's extraction of the third round, are fed by two
+taps of the fourth round and end between -0.026 and -0.010 ns at slow and between
+-0.004 and +0.011 ns at fast.
 
 Clock routes against the estimate
 ---------------------------------

@@ -519,3 +519,23 @@ cause and the change that followed.
      - 0
      - 1.0368
      - 61.6%
+   * - 33a, late register leaves and input port diodes (trial)
+     - Trial 33a: late register leaves and input port diodes on run 32's rounds
+     - fourth and fifth repair rounds on run 32's third round, GDS and make antenna-check only
+     - 0.109 (flow, slow)
+     - 0.00
+     - 0.082 (flow, fast)
+     - not recorded
+     - 0
+     - 1.0381
+     - 61.7%
+   * - 33, late register leaves and input port diodes
+     - Run 33: late register leaves and input port diodes
+     - sign-off, SIGNOFF PASS, every own check passing
+     - 0.055
+     - 0.00
+     - 0.130 (sign-off, fast)
+     - 0
+     - 0
+     - 1.0373
+     - 61.6%

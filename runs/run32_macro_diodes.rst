@@ -1,10 +1,10 @@
 Run 32: antenna diodes at the macros
 ====================================
 
-The SRAM abstracts carry no metal or gates of the macros' own, so
-``check_antennas``, which sign-off's ``antenna`` check runs, passes nets
-that cross a macro's edge while the GDS breaks the kit's cumulative antenna
-rule on them. The kit's antenna deck passes most of them too, because it
+The SRAM LEFs give each pin's gate or diffusion area and a partial metal
+area on Metal2, and ``check_antennas``, which sign-off's ``antenna`` check
+runs, still passes nets that cross a macro's edge while the GDS breaks the
+kit's cumulative antenna rule on them. The kit's antenna deck passes most of them too, because it
 counts a diode or a driver that only a higher metal joins. On release 1.2's
 block a strict copy of the deck, which counts each layer's metal unless a
 diode or driver joins the gate on that layer or below, gives four such nets

@@ -5,19 +5,19 @@ tralee_ics,bench_muted_end_ns,149300
 tralee_ics,bench_muted_start_ns,114586
 tralee_ics,bench_sustained_end_ns,91084
 tralee_ics,bench_sustained_start_ns,56659
-tralee_ics,cell_area_um2,1.03676e+06
+tralee_ics,cell_area_um2,1.0373e+06
 tralee_ics,core_area_um2,3.04765e+06
 tralee_ics,die_area_um2,3.12333e+06
 tralee_ics,excepted_endpoints,3012
 tralee_ics,exceptions,22
-tralee_ics,hold_slack_ns,0.111303
+tralee_ics,hold_slack_ns,0.130234
 tralee_ics,max_delays_ns,58.68
 tralee_ics,period_ns,8.68
-tralee_ics,power_mw,79.482
-tralee_ics,setup_slack_ns,0.10016
+tralee_ics,power_mw,79.536
+tralee_ics,setup_slack_ns,0.054836
 tralee_ics,synth_cells,85916
 tralee_ics,timed_endpoints,31748
-tralee_ics,wire_length_um,3.70931e+06
+tralee_ics,wire_length_um,3.71245e+06
 tralee_ics_eco1,bench_bin_interval_cycles,24
 tralee_ics_eco1,bench_latency_cycles,15
 tralee_ics_eco1,bench_muted_end_ns,149300

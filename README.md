@@ -34,26 +34,24 @@ every sign-off figure and the layout picture equal to run 30's. It is
 recorded in "Run 31: rebuild after the crossing reasons changed".
 
 Release 1.2's block breaks the kit's antenna rule on nets at the SRAM
-macros, which sign-off's antenna check cannot see (see Listed weaknesses).
-The flow now places a diode beside every macro signal pin, and `make
-antenna-check` runs a strict copy of the kit's antenna deck on the final
-GDS. Run 32, a clean checkout of 2e98043 with empty build and home folders,
-built by one `make signoff SIGNOFF_RECORD=--record`, gave `SIGNOFF PASS
-tralee_ics: 28 passed` (`lock` has nothing to compare outside the project's
-folder, and passes inside it), and the strict deck finds no net at a macro
-over the limit. Two own checks fail, so the block that the flow builds now
-is not signed off:
+macros, which sign-off's antenna check passes (see Listed weaknesses). The
+flow now places a diode beside every macro signal pin and near every gate on
+an input port's net, and `make antenna-check` runs a strict copy of the kit's
+antenna deck on the final GDS. The fourth and fifth repair rounds now bring
+planned register clock leaves back to the skew plan from both sides, at both
+corners. Run 33, a clean checkout of 56b87e9 with empty build and home
+folders, built by one `make signoff SIGNOFF_RECORD=--record`, gave
+`SIGNOFF PASS tralee_ics: 28 passed` (`lock` has nothing to compare
+outside the project's folder, and passes inside it), and every own check of
+`make signoff` passed:
+the strict antenna deck finds no gate over the limit, and every planned
+clock pin is within 0.15 ns of its plan at both corners. `signoff/pending`
+holds only the `tool:` row for sign-off's antenna check. The run is recorded
+in "Run 33: late register leaves and input port diodes". Trial 33a, on run
+32's rounds, is recorded in "Trial 33a: late register leaves and input port
+diodes on run 32's rounds".
 
-- `make antenna-check`: one gate at 202.7 against 200, the hold cell on
-  input port `err_data[61]`, which has no diode. The kit's unmodified deck
-  gives the same figure.
-- `make clock-check`: ten read registers of the coefficient and power reads
-  are up to 0.186 ns late of their plan at slow, against 0.15 ns.
-
-Both stand in `signoff/pending`, with sign-off's antenna blind spot as a
-`tool:` row. The run is recorded in "Run 32: antenna diodes at the macros".
-
-![Final block of run 32](doc/images/final.png)
+![Final block of run 33](doc/images/final.png)
 
 Release 1.2 lays out the adaptation hold bits (`HOLD_RX0` to `HOLD_RX3` of
 `CONTROL`) from the RTL, with two mends:
@@ -72,8 +70,8 @@ Release 1.2 lays out the adaptation hold bits (`HOLD_RX0` to `HOLD_RX3` of
   `signoff run --only coverage`) and passes after it.
 
 `make clock-check` now judges every clock pin of every planned group of the
-skew plan on its own, and the fourth repair round delays clock leaves whose
-planned register pins routing left early. Trial 30a, the RTL with the hold
+skew plan on its own, and the repair rounds correct clock leaves whose
+planned register pins routing left off their plan. Trial 30a, the RTL with the hold
 bits before these changes, had ten read register pins 0.153 ns early at
 slow ("Trials 30a and 30b: the folded RTL, and early register leaves").
 
@@ -96,9 +94,12 @@ The clock distribution:
 - Clock wire is estimated at extraction's values, `make clock-check-cts`
   reads the spread at the clock stage, and `make clock-routes` compares the
   estimate with the routed wires.
-- The fourth repair round brings each macro back to its planned offset and
-  delays each clock leaf whose planned register pins are more than 0.10 ns
-  early at slow (26 leaves in run 30).
+- The fourth repair round brings each macro back to its planned offset. The
+  fourth and the fifth round delay each clock leaf whose planned register
+  pins average more than 0.10 ns early, and feed the planned pins of a leaf
+  whose latest one is more than 0.08 ns late from higher up their clock
+  path, at either corner (two taps for sixteen read registers and 13 delayed
+  leaves in run 33).
 
 Listed weaknesses:
 
@@ -122,7 +123,7 @@ Listed weaknesses:
   release of over 10,000 cells). The ordinary run includes them and passes.
 - Activ fill goes only in the ring between the rows and the die edge and in
   the macro halos, since the rows leave no room under the kit's keep-outs,
-  and Activ reaches 35.62% against the 35% minimum (run 32).
+  and Activ reaches 35.63% against the 35% minimum (run 33).
 - `make current-check` is not part of `make signoff`. Its script, run on run
   30's final block with sign-off's extraction, passed every routed signal net,
   the worst at 0.255 of its limit (`clock_spine_row_2_net`). It bounds each
@@ -130,7 +131,7 @@ Listed weaknesses:
   limit for its narrowest wire and fewest-cut via. The kit's LEF gives no RMS
   or peak limit, so neither is checked.
 - Sign-off's RTL comparison is not a full proof: 347 of 21,428 compare points (lane product registers such as
-  `u_lane[0].unit.product_ii[10]`) rest on 20,000 random cycles (runs 30 and 32).
+  `u_lane[0].unit.product_ii[10]`) rest on 20,000 random cycles (runs 30, 32 and 33).
 - `core_reset_read` shows the old snapshot fault only through its bound
   checker, which runs in sign-off's extra bench (coverage and mutants). At
   the ports, zero-delay simulation gives only the old value or zero. The
@@ -159,49 +160,52 @@ Listed weaknesses:
   the words at once. A restart within a flip-flop's setup window of the ring
   node's load of new words could capture a mix of old and new words. No
   check judges this case, and no test stops `core_clk`.
-- Sign-off's `antenna` check runs `check_antennas` on the database, whose
-  SRAM abstracts hold none of the macros' own metal and gates, so it cannot
-  judge a net at a macro. It also passes the port net of `err_data[61]`
-  (202.7 in the GDS). `make antenna-check` stands in. Its run on the full GDS is not part of CI,
-  and took 20.5 min on four threads on run 32's GDS.
-- The flow puts diodes only on macro nets. Input port nets have none, and
-  one of them (`err_data[61]`, run 32) is over the limit.
-- The router decides the metal by which a macro pin's diode joins the pin.
-  Only the GDS check shows whether it joins low enough. A diode beside a
-  macro output guards the register that placement pulls to that pin, and a
-  gate that repair later puts on the output gets a diode of its own within
-  25 um where legalization finds room.
+- Sign-off's `antenna` check runs `check_antennas` on the database. It
+  passed four nets at the SRAM macros of release 1.2's block that the GDS
+  breaks when a diode or driver counts only where it joins the gate on that
+  layer or below, and the input port net `err_data[61]` of run 32's block,
+  which the kit's unmodified deck fails at 202.7. `make antenna-check`
+  stands in. Its run on the full GDS is not part of CI, and took 15 minutes
+  on eight threads on run 33's GDS.
+- The router decides the metal by which a diode joins its net. Only the GDS
+  check shows whether it joins low enough. A diode beside a macro output
+  guards the register that placement pulls to that pin, and a gate that
+  repair later puts on the output gets a diode of its own within 25 um
+  where legalization finds room. Input port gates get theirs on the nearest
+  free sites within 80 um, since placement packs the input buffers along the
+  west edge (farthest 82.8 um in run 33).
 - `make clock-check-fault`'s late-pin case proves the per-pin judgement at
   the slow corner only, and needs an accumulator group with no pin over the
   limit in its baseline. `make clock-check` uses its own extraction, with a
   note, when sign-off's parasitics are older than the database.
-- The fourth round's leaf fix treats early leaves only. Late pins, such as
-  `u_normalization.read_data[0]` on the left half of spine row 2, are left
-  to the clock stage's balance, and in run 32 ten of them miss their plan
-  by up to 0.036 ns at slow (`make clock-check`).
+- The repair rounds predict a late leaf's new arrival from the delay of the
+  buffer levels that its tap skips, and leave out the load that the taps add
+  to the net that feeds them. The fifth round's clock changes are timed on
+  placement estimates of the nets they touch, and only `make clock-check`
+  judges the result.
 - In the testbench, the ring test holds receive antenna 0 during part of its
   traffic, and the second case of `hold_ring_reset` accepts either block 13
   or block 14 as the first one after the hold.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.100 ns at slow (`tx_first` to the gate input of a clock gate copy), every corner and mode passes | run 32 sign-off |
-| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.111 ns at fast, every corner and mode passes; removal and recovery pass | run 32 sign-off |
-| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 32 `bench`; `make variants` in CI at 2e98043 |
-| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 32 `bench` |
-| Starting utilization | 53% | 53.48% | `make utilization-check` on run 32 |
-| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 32 `goals` |
-| Core insertion delay | 2.7 ns or less | 2.379 ns latest at slow (`gain_q[77]`), 1.111 ns at fast | `make clock-check` on run 32 |
-| Skew outside scheduled offsets | 0.6 ns or less | 0.370 ns slow, 0.217 ns fast | `make clock-check` on run 32 |
-| Scheduled offsets | within 150 ps of plan | **missed** at slow: 10 of 288 read register pins over, worst 0.186 ns (`u_normalization.read_data[0]`); 0.104 ns at fast; worst macro 0.084 ns (`u_history_0`, slow). Run 30 met it at 0.143 ns | `make clock-check` on run 32 |
-| Hold buffers | under 8% of cell area | 3.10% (1,942 hold cells, 31,696 um2 of 1,022,070 um2) | `make hold-buffer-check` on run 32 |
-| Muted power | 15% of full load or less | 2.2% (1.176 mW against 54.417 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 32 |
-| Static IR drop | 2% per rail | 0.11% (1.37 mV) on the worse rail; total power 79.48 mW, of it clock network 28.10 mW and macros 25.01 mW | sign-off `ir` and `power` on run 32 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 143.3 ps (limit 150 ps); port-register skew 0.192 ns on `core_clk` (limit 0.5 ns) and 0.183 ns on `scan_clk` in shift mode (limit 1.2 ns) | run 32 sign-off |
-| Routing | clean | no global-route overflow, 0 detailed-routing violations after routing and after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 32 sign-off |
-| Antennas in the GDS | the kit's cumulative ratio of 200, macros' own metal and gates included | **missed**: no net at a macro over 200; one input port net at 202.7 (`err_data[61]`, no diode) | `make antenna-check` on run 32 |
-| DRC | clean | the kit's deck with its extra rules passes sign-off; the kit's density deck, which sign-off leaves out, passes every rule but TopMetal2's, which are the chip's (Activ 35.62%, Metal1 to Metal5 36.8% to 45.4%) | sign-off `drc` and `make density-check` on run 32 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing, `lock` passing in the project's folder; the release bars were not run | run 32 `make signoff` |
+| Clock | 8.680 ns (115.2 MHz) | sign-off setup WNS +0.055 ns at slow (`tx_valid` to the gate input of a clock gate copy), every corner and mode passes | run 33 sign-off |
+| Hold, slow and fast corner | no negative slack | sign-off hold WNS +0.130 ns at fast (shift mode; +0.145 ns in func), every corner and mode passes; removal and recovery pass | run 33 sign-off |
+| Bin interval | 24 cycles or fewer | 24 at 3 lanes, 24 at 4 and 5 lanes | run 33 `bench`; `make variants` in CI at 56b87e9 |
+| Transmit bin to estimate | 16 cycles or fewer | 15 at 3 lanes | run 33 `bench` |
+| Starting utilization | 53% | 53.48% | `make utilization-check` on run 33 |
+| Outline | die area at most 3,123,327 um2 | 2091.84 x 1493.10 um, 3,123,326 um2 | run 33 `goals` |
+| Core insertion delay | 2.7 ns or less | 2.411 ns latest at slow (`gain_q[6]`), 1.121 ns at fast | `make clock-check` on run 33 |
+| Skew outside scheduled offsets | 0.6 ns or less | 0.395 ns slow, 0.223 ns fast | `make clock-check` on run 33 |
+| Scheduled offsets | within 150 ps of plan | every pin of every planned group within plan at both corners: worst 0.099 ns at slow (`estimate_q[23]`, early) and 0.062 ns at fast; worst macro 0.080 ns (`u_history_1`, slow) | `make clock-check` on run 33 |
+| Hold buffers | under 8% of cell area | 2.98% (1,866 hold cells, 30,455 um2 of 1,021,054 um2) | `make hold-buffer-check` on run 33 |
+| Muted power | 15% of full load or less | 2.1% (1.168 mW against 54.471 mW) with the ungated spine. Zero-delay gate-level activity of the testbench's muted and sustained windows, typical corner and sign-off typical parasitics | `make mute-power-check` on run 33 |
+| Static IR drop | 2% per rail | 0.12% (1.44 mV) on the worse rail; total power 79.54 mW, of it clock network 28.17 mW and macros 25.01 mW | sign-off `ir` and `power` on run 33 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; clock-pin slew at typ 139.3 ps (limit 150 ps); port-register skew 0.185 ns on `core_clk` (limit 0.5 ns) and 0.179 ns on `scan_clk` in shift mode (limit 1.2 ns) | run 33 sign-off |
+| Routing | clean | no global-route overflow, 0 detailed-routing violations after routing and after each of the five repair rounds; sign-off routing, antenna and LVS pass | run 33 sign-off |
+| Antennas in the GDS | the kit's cumulative ratio of 200, macros' own metal and gates included | no gate over 200 on the strict copy of the kit's deck | `make antenna-check` on run 33 |
+| DRC | clean | the kit's deck with its extra rules passes sign-off; the kit's density deck, which sign-off leaves out, passes every rule but TopMetal2's, which are the chip's (Activ 35.63%, Metal1 to Metal5 36.9% to 45.4%) | sign-off `drc` and `make density-check` on run 33 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing, `lock` passing in the project's folder; the release bars were not run | run 33 `make signoff` |
 
 ## Release
 
@@ -356,6 +360,6 @@ commit 0a7b68c, whose `make signoff` builds the frozen design and ECO 1.
 | `make clock-check-cts` | the skew plan's limits read on the clock stage's own estimate |
 | `make clock-routes` | the clock stage's estimate of every `core_clk` net against its routed wires and extraction: lengths, layers, detours, RC per layer and the causes of growth in skew |
 | `make mutant-proof` | the proof that the mutants check's survivor changes no output at three lanes, and `make mutant-proof-fault` shows it failing on a mutant that differs and on a time limit |
-| `make signoff` | every stage from a clean checkout, the whole sign-off (`signoff/tralee_ics.toml`) and the project's own checks on the final block |
+| `make signoff` | every stage from a clean checkout, the whole sign-off (`signoff/tralee_ics.toml`) and the project's own checks on the final block; the checks that read only the layout run beside sign-off, and `make clock-check` and `make mute-power-check`, which read its extraction, after it |
 
 `build/` is scratch and is never committed.
